@@ -44,7 +44,9 @@
       "+test=stop_states",
       "+test=backpressure",
       "+test=window_edges",
-      "+test=full_scale"
+      "+test=full_scale",
+      "+test=holdoff",
+      "+test=stop_stalled"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,9 @@ cycle. If the last SOSF symbol is on the port in cycle 0, ``detect_strobe`` is h
 and in no other cycle for that hypothesis, for every pattern of ``sample_valid`` after cycle
 0. The strobe is a one-cycle pulse. It is raised only while the engine runs, once the delay
 line has been filled after the symbol-domain reset (from the 241st valid sample on), and at
-most once in every ``256 - P`` hypotheses (fidenza_acq Specification, sections 5.1 and 5.2).
+most once in every five valid hypotheses, whether or not it starts a capture (fidenza_acq
+Specification, sections 5.1 and 5.2). Every SOSF that crosses the threshold therefore gives
+its strobe, during an accumulation as well.
 
 3 Result stream
 ===============
@@ -171,8 +173,10 @@ symbol-domain reset.
 The configuration is loaded by a four-phase handshake. Writing CONTROL.enable = 1 raises the
 request once the acknowledge from the symbol side is low. The symbol side copies every RWL
 register when it sees the request rise, raises its acknowledge and starts the engine. Writing
-CONTROL.enable = 0 lowers the request. The engine then finishes the window it is capturing or
-processing, goes idle and lowers its acknowledge. A new load waits for that acknowledge to
+CONTROL.enable = 0 lowers the request. The engine then discards the window it is capturing,
+finishes the window it is processing, goes idle and lowers its acknowledge, within a bounded
+number of symbol cycles that depends neither on ``sample_valid`` nor on ``result_ready``
+(specification, section 5.6). A new load waits for that acknowledge to
 fall, so CONTROL.enable may be written 1 again at any time and takes effect after the
 engine is idle. Software reads STATUS[2] to see that a load or a disable is complete.
 
@@ -196,7 +200,7 @@ to three cycles later. The delay line keeps its contents through the reset but c
 so a strobe is possible from the 241st valid sample after the reset.
 
 A reset of the APB domain alone returns every register to its reset value. The request falls
-with it, so the symbol side finishes its window and goes idle as for a disable. The first APB
+with it, so the symbol side discards or finishes its window and goes idle as for a disable. The first APB
 transfer after the reset ends sees the reset values, with one or two wait states when it
 starts within two APB cycles of the release (section 4.2).
 
@@ -223,6 +227,6 @@ Estimate and format record               Never in one cycle; the format record c
 Record with the buffer full              Dropped and counted; queued records keep their order
 Configuration write while enabled        Refused with PSLVERR; the running copy is not touched
 Enable while a disable is pending        Held until the acknowledge falls, then loaded
-Crossing during hold-off or processing   Raises no capture; a strobe outside the hold-off is
-                                         raised and counted as suppressed
+Crossing during hold-off or processing   Raises no capture; a strobe outside the four-hypothesis
+                                         hold-off is raised and counted as suppressed
 =======================================  ==========================================================

@@ -238,18 +238,31 @@ the engine is running and the delay line is filled when that hypothesis is at st
 5.2 Strobe
 ----------
 
-``detect_strobe`` is asserted for one cycle for the first crossing hypothesis after the
-detector is enabled. After a strobe for hypothesis ``h`` the hypotheses ``h + 1`` to
-``h + 255 - P`` cannot raise it (hold-off), where ``P`` is the pre-trigger count. The hold-off
-is cleared when the detector is disabled. A strobe that does not start a capture increments
-the saturating 16-bit suppressed count.
+A hypothesis crosses when it is valid, the detector is enabled (section 5.1) and its
+detection sum is at least the threshold. ``detect_strobe`` is asserted for one cycle for a
+crossing hypothesis unless it lies in the hold-off of an earlier strobe: after a strobe for
+hypothesis ``h`` the hypotheses ``h + 1`` to ``h + 4`` (``HOLDOFF_LENGTH`` = 4 valid
+hypotheses) cannot raise it, so that the neighbouring hypotheses of one SOSF, which both cross
+at half-symbol timing, give one strobe. A crossing inside the hold-off does not extend it.
+The hold-off is the same whatever the capture does: a strobe that starts no capture, because
+the search has not yet written ``P`` hypotheses, or because a capture, processing or the
+format phase is under way, still holds off only the next four hypotheses and leaves the
+capture trigger as it was. Every SOSF that crosses therefore gives its strobe, also during an
+accumulation, even after a noise crossing five or more hypotheses before it. The hold-off is
+cleared when the detector is disabled. A strobe that does not start a capture increments the
+saturating 16-bit suppressed count.
 
 5.3 Search and the first window
 -------------------------------
 
 In the search state every valid hypothesis is written into the write bank at the next
 address of a circular buffer. A strobe starts a capture only in the search state and only
-once ``P`` hypotheses have been written since the search began. The hit hypothesis ``H`` then
+once ``P`` hypotheses have been written since the search began. The capture trigger is thus
+armed only in the search state, which the engine enters when it starts running and again in
+the cycle after the format record of an acquisition has been handed to the result stream
+(section 5.5). From a hit until then, through the later windows, the estimate and the SFFI
+field, crossings raise only the strobe and the suppressed count, so a noise crossing cannot
+move the superframe timer before the SFFI field of the acquisition has been despread. The hit hypothesis ``H`` then
 takes position ``P`` of window 0. The window covers ``H - P`` to ``H + 255 - P`` and is complete
 after hypothesis ``H + 255 - P`` has been written. The window offset is the address of
 hypothesis ``H - P``, and position ``p`` lies at address ``(offset + p) mod 256``.
@@ -278,10 +291,14 @@ and the pre-trigger count of writes is needed again before the next capture.
 5.6 Disable
 -----------
 
-When the engine stops running, no new window opens and no strobe is raised. The search stops
-at once. A window in capture is completed and processed, and a window in processing is
-completed. A later window opens only if the engine is still running when its first
-hypothesis arrives. The wait for an estimate ends at once. In the format phase the engine
+When the engine stops running, no new window opens, no strobe is raised and nothing more is
+written to the segment store. The search stops at once. A window in capture, the first or a
+later one, is discarded at once: it is not handed to the frequency engine, and it waits for
+no further valid symbol. A window in processing is completed; its processing takes a bounded
+number of cycles (section 6) and waits neither for ``sample_valid`` nor for
+``result_ready``, since a record that finds the result buffer full is dropped. A window whose
+last hypothesis is written while the engine still runs is complete and is processed. The wait
+for an estimate ends at once. In the format phase the engine
 goes idle at once unless the last SFFI symbol has already passed, in which case it waits for
 the decision. No record is sent once the engine stops running (``record_enable`` follows the
 run signal), and the SFFI field signals are driven only while it runs, so a cut-short field
@@ -289,7 +306,10 @@ has no last symbol and the despreader restarts its sums on the next first symbol
 state reads 6 (stopping) while the engine is not running and not yet idle. The engine then
 goes idle and the symbol side acknowledges. For the last window of an accumulation,
 processing ends with the estimate, so no estimate of an old accumulation can arrive after a
-new load.
+new load. The acknowledge therefore falls within a bounded number of symbol cycles after the
+request falls (the processing of one window, at most 2,500 cycles, or the format decision),
+for every pattern of ``sample_valid`` and ``result_ready``; a disable while the samples have
+stopped in the middle of a window completes like any other.
 
 6 Frequency engine timing
 =========================
@@ -310,6 +330,14 @@ the read request (a request registered at edge ``a`` gives data after edge ``a +
 register loads only in the cycle after a read and holds its value until the next read,
 because the sky130 model drives unknown data after every edge without a read while the IHP
 model holds it. On IHP the wrapper maps to ``RM_IHPSG13_2P_512x32_c2_bm_bist``.
+
+On sky130 ``dout1`` is valid from the falling edge after a read until the next rising edge
+at the macro, and the read register loads on that rising edge. The register's clock must
+therefore arrive no later than the macro's ``clk1``, at every corner and with the on-chip
+variation of the constraints. The macro's timing view launches ``dout1`` from the falling
+edge only, so static timing shows about half a cycle of hold slack here and cannot see this
+limit. The layout drives each ``clk1`` through a buffer of its own from the latest leaf of
+its read registers' clock, and the clock report checks the lag of every read register.
 
 =============  ======  =====================================================  =======================
 Group          Macros  Word                                                   Address

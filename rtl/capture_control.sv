@@ -36,8 +36,9 @@ module capture_control
 );
 
     // Phases of an acquisition. Stopping is shown on engine_state but is not a
-    // phase of its own. With run low the engine completes what it has started
-    // and then returns to idle.
+    // phase of its own. With run low the engine discards a window that it is
+    // capturing, completes the processing that it has started, which takes a
+    // bounded number of cycles, and returns to idle.
     typedef enum logic [2:0] {
         IDLE          = 3'd0,
         SEARCH        = 3'd1,
@@ -148,18 +149,19 @@ module capture_control
     assign first_offset = capture_start ? hit_offset_stage8 : capture_offset;
     assign first_full   = capture_start && (write_address == hit_offset_stage8);
 
-    // A later window opens on position 0 only while running
-    assign later_open = (phase == LATER_WINDOWS) && (frame_position[19:8] == 12'd0)
-                        && (run || frame_position[7:0] != 8'd0);
+    // A later window is open from position 0 to 255 while running. Once run
+    // falls nothing more is written, and a window in capture is discarded:
+    // it neither completes nor waits for more valid symbols.
+    assign later_open = (phase == LATER_WINDOWS) && (frame_position[19:8] == 12'd0) && run;
 
-    assign store_write_enable  = hypothesis_valid
+    assign store_write_enable  = hypothesis_valid && run
                                  && ((phase == SEARCH && !first_full)
                                      || phase == FIRST_WINDOW
                                      || later_open);
     assign store_write_address = {write_bank, write_address};
 
     assign next_address    = write_address + 8'(store_write_enable);
-    assign first_done      = first_window && (next_address == first_offset);
+    assign first_done      = first_window && run && (next_address == first_offset);
     assign later_done      = later_open && hypothesis_valid && (frame_position[7:0] == 8'd255);
     assign window_complete = first_done || later_done;
 
@@ -280,15 +282,8 @@ module capture_control
     // Phase sequence
     // ------------------------------------------------------------------------
 
-    always_comb begin
-        if (!run) begin
-            after_window = IDLE;
-        end else if (last_window) begin
-            after_window = ESTIMATE;
-        end else begin
-            after_window = LATER_WINDOWS;
-        end
-    end
+    // A window completes only while running
+    assign after_window = last_window ? ESTIMATE : LATER_WINDOWS;
 
     always_comb begin
         phase_next = phase;
@@ -308,15 +303,17 @@ module capture_control
                 end
             end
             FIRST_WINDOW: begin
-                if (first_done) begin
+                if (!run) begin
+                    phase_next = IDLE;
+                end else if (first_done) begin
                     phase_next = after_window;
                 end
             end
             LATER_WINDOWS: begin
-                if (later_done) begin
-                    phase_next = after_window;
-                end else if (!run && !later_open) begin
+                if (!run) begin
                     phase_next = IDLE;
+                end else if (later_done) begin
+                    phase_next = after_window;
                 end
             end
             ESTIMATE: begin

@@ -11,7 +11,6 @@ module coarse_detector
     input  logic signed [SEGMENT_WIDTH-1:0] segment_i [SEGMENTS],
     input  logic signed [SEGMENT_WIDTH-1:0] segment_q [SEGMENTS],
     input  logic [15:0]                     threshold,
-    input  logic [7:0]                      pretrigger,
     input  logic                            detector_enable,
     output logic                            hypothesis_valid,
     output logic                            detect_strobe
@@ -48,7 +47,7 @@ module coarse_detector
     logic [SUM_WIDTH:0]         detection_sum;
     logic                       crossing;
     logic                       strobe_next;
-    logic [7:0]                 holdoff;
+    logic [2:0]                 holdoff;
 
     // max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
     function automatic logic [MAGNITUDE_WIDTH-1:0] segment_magnitude(
@@ -139,21 +138,22 @@ module coarse_detector
 
     assign detection_sum = (SUM_WIDTH + 1)'(lower_sum) + (SUM_WIDTH + 1)'(upper_sum);
     assign crossing      = valid_stage7 && enable_stage7 && (17'(detection_sum) >= 17'(threshold));
-    assign strobe_next   = crossing && (holdoff == 8'd0);
+    assign strobe_next   = crossing && (holdoff == 3'd0);
 
-    // Hold-off covers the 255 - P hypotheses after a strobe
+    // Hold-off covers the HOLDOFF_LENGTH valid hypotheses after a strobe,
+    // whether or not the strobe starts a capture
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             detect_strobe <= 1'b0;
-            holdoff       <= 8'd0;
+            holdoff       <= 3'd0;
         end else begin
             detect_strobe <= strobe_next;
             if (!enable_stage7) begin
-                holdoff <= 8'd0;
+                holdoff <= 3'd0;
             end else if (strobe_next) begin
-                holdoff <= ~pretrigger;
-            end else if (valid_stage7 && holdoff != 8'd0) begin
-                holdoff <= holdoff - 8'd1;
+                holdoff <= 3'(HOLDOFF_LENGTH);
+            end else if (valid_stage7 && holdoff != 3'd0) begin
+                holdoff <= holdoff - 3'd1;
             end
         end
     end

@@ -135,7 +135,6 @@ module fidenza_acq
         .segment_i        (segment_i),
         .segment_q        (segment_q),
         .threshold        (config_threshold),
-        .pretrigger       (config_pretrigger),
         .detector_enable  (detector_enable),
         .hypothesis_valid (hypothesis_valid),
         .detect_strobe    (detect_strobe)

@@ -24,6 +24,10 @@ package fidenza_pkg;
     localparam int PRETRIGGER_MIN    = 2;
     localparam int PRETRIGGER_MAX    = 253;
 
+    // Valid hypotheses after a strobe that cannot raise another, so that the
+    // neighbouring hypotheses of one SOSF give one strobe
+    localparam int HOLDOFF_LENGTH    = 4;
+
     // SOSF row of the Walsh-Hadamard set, a static choice of the transmitter
     localparam int SOSF_INDEX        = 0;
 

@@ -274,13 +274,18 @@ signoff-early: $(FLOW)/9_place.odb
 	$(SIGNOFF_EARLY) $(FLOW)/9_place.def
 
 # Skew and insertion delay of the symbol clock at every corner, on the
-# extracted wires of the last stage, against 0.7 ns and 3.5 ns. The check
-# must fail on a clock tree that delays one SRAM clock pin by 1 ns.
+# extracted wires of the last stage, against 0.7 ns and 3.5 ns, and the
+# lag of each SRAM read register behind its macro's clk1. The check must
+# fail on a clock tree that delays one SRAM clock pin by 1 ns, and on one
+# that delays one read register by 0.5 ns.
 clock-report: $(FLOW)/14_eco.odb
 	$(call layout_check,clock_report,14_eco)
 
 clock-report-fails: $(FLOW)/14_eco.odb
 	$(call layout_check_fails,clock_report,14_eco,CHECK_DAMAGE=tests/cases/clock_sram_late.tcl)
+	$(call layout_check_fails,clock_report,14_eco,CHECK_DAMAGE=tests/cases/clock_read_register_late.tcl)
+	@grep -q "^check read_clock_.*FAIL" $(FLOW)/clock_report_14_eco_bad.log || \
+	    { echo "check: a late read register failed no read clock item"; exit 1; }
 
 # Slack and electrical checks of sign-off on the final DEF, between layouts
 signoff-quick: $(FLOW)/final.def

@@ -57,8 +57,106 @@ foreach corner $corners {
     puts [format "check clock_%s: latest   %.3f ns at %s" $corner {*}$latest]
 }
 
+# ----------------------------------------------------------------------------
+# Read registers behind each SRAM
+# ----------------------------------------------------------------------------
+# dout1 is valid from the falling edge after a read until the next rising
+# edge at the macro, where the model drives it unknown. The timing view
+# launches dout1 from the falling edge only, so the timer sees half a cycle
+# of hold slack on this path. The read register loads on that rising edge,
+# so its latest clock arrival must not come after the earliest arrival at
+# the macro's clk1, at every corner, with the derates of the constraints.
+# As in the timer, the derates do not count on the part of the tree that
+# both pins share. The macro's output hold after the rising edge is not in
+# its view and is taken as zero.
+set lag_limit 0.0
+
+proc sta_pin {iterm} {
+    return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc arrival_pair {corner pin} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(sym_clk \^\)[^\n]* [rf] (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} { return "" }
+    return [list $early $late]
+}
+
+# Driver outputs from a clock pin back to the port, nearest first
+proc clock_drivers {iterm} {
+    set found {}
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} break
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} break
+        lappend found $driver
+        set iterm ""
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set iterm $input }
+        }
+        if {$iterm eq ""} break
+    }
+    return $found
+}
+
+# Late less early arrival at the last driver that two clock pins share
+proc common_credit {corner first second} {
+    set shared [clock_drivers $first]
+    foreach driver [clock_drivers $second] {
+        if {[lsearch -exact $shared $driver] >= 0} {
+            set pair [arrival_pair $corner [sta_pin $driver]]
+            if {$pair eq ""} { return "" }
+            return [expr {[lindex $pair 1] - [lindex $pair 0]}]
+        }
+    }
+    return 0.0
+}
+
+set lag_failures 0
+foreach corner $corners {
+    set worst ""
+    set checked 0
+    foreach macro [sram_instances] {
+        set clock_pin [$macro findITerm clk1]
+        set macro_pair [arrival_pair $corner [sta_pin $clock_pin]]
+        set registers [read_registers $macro]
+        if {$macro_pair eq "" || [dict size $registers] != 32} {
+            puts [format "check read_clock_%s: FAIL %s has %d read registers or no clk1 arrival" \
+                $corner [plain_name $macro] [dict size $registers]]
+            incr lag_failures
+            continue
+        }
+        dict for {bit inst} $registers {
+            set register_pin [$inst findITerm CLK]
+            set pair [arrival_pair $corner [sta_pin $register_pin]]
+            set credit [common_credit $corner $clock_pin $register_pin]
+            if {$pair eq "" || $credit eq ""} {
+                puts "check read_clock_$corner: FAIL no clock arrival at [plain_name $inst]"
+                incr lag_failures
+                continue
+            }
+            set lag [expr {[lindex $pair 1] - [lindex $macro_pair 0] - $credit}]
+            if {$worst eq "" || $lag > [lindex $worst 0]} { set worst [list $lag [plain_name $inst] $credit] }
+            incr checked
+        }
+    }
+    if {$worst eq ""} {
+        puts "check read_clock_$corner: FAIL no read register found"
+        incr lag_failures
+        continue
+    }
+    set verdict [expr {[lindex $worst 0] <= $lag_limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr lag_failures }
+    puts [format "check read_clock_%s: %s worst lag %+.3f ns (limit %+.1f, shared-tree credit %.3f ns) of %d read registers behind their clk1, at %s" \
+        $corner $verdict [lindex $worst 0] $lag_limit [lindex $worst 2] $checked [lindex $worst 1]]
+}
+incr failures $lag_failures
+
 if {$failures} {
-    puts "check clock: FAIL at $failures corners"
+    puts "check clock: FAIL, $failures items"
     exit 1
 }
 puts "check clock: PASS at every corner"

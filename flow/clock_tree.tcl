@@ -429,6 +429,192 @@ foreach net $tap_nets {
     if {[dict exists $chains $net]} { lappend trunk_cells {*}[dict get $chains $net] }
 }
 
+# ----------------------------------------------------------------------------
+# SRAM read clocks
+# ----------------------------------------------------------------------------
+# The read register behind an SRAM loads dout1 on the rising edge at which
+# the macro ends it, so the register's clock must not come after the
+# macro's clk1. The tree builder spreads a macro's 32 read registers over
+# up to five leaves, some under other taps. Each macro's read registers
+# therefore get four leaves of their own, eight registers each in order of
+# x (through copies of their clock gate where they are gated), behind a tap
+# of their own, and clk1 hangs behind a buffer on the first leaf. The tap
+# copies the one of the leaf that held most of them and is fed from the
+# trunk ahead of that tap's delay cells, and stands beside it; hung on the
+# tap's output, the leaves slowed every other branch of that tap by 0.6 ns,
+# and placed beside the registers, the new taps' long branches slowed the
+# trunk by 0.45 ns. A buffer at the middle of the registers feeds the four
+# leaves, which spread by 0.27 ns when fed from afar. Delay cells ahead
+# of the new tap bring the registers' middle arrival to read_early before
+# the taps' target, so that clk1, one buffer delay later, stays inside the
+# skew and insertion limits. A copy of the gate with 16 registers took
+# 0.87 ns at the slow corner.
+set read_leaf_cell  sky130_fd_sc_hd__buf_16
+set read_clock_cell sky130_fd_sc_hd__buf_8
+set read_early      0.2
+set read_leaves     4
+
+proc clock_input {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} { set pin [$inst findITerm A] }
+    return $pin
+}
+
+# Tap above a leaf, the trunk net ahead of its delay cells, and the clock
+# gate in front of the leaf if any
+proc tap_above {net} {
+    set gate ""
+    set tap ""
+    for {set level 0} {$level < 24} {incr level} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[string match clock_trunk_* [$inst getName]] && $tap ne ""} { return [list $net $tap $gate] }
+        if {[string match clock_tap_* [$inst getName]]} { set tap $inst }
+        if {$gate eq "" && [is_clock_gate $inst]} { set gate $inst }
+        set net [[clock_input $inst] getNet]
+    }
+    error "clock_tree: no trunk above [$net getName]"
+}
+
+proc read_leaf {name feed gate loads} {
+    global read_leaf_cell
+    if {$gate eq ""} {
+        set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $read_leaf_cell] $name]
+    } else {
+        set inst [odb::dbInst_create [block] [$gate getMaster] $name]
+        foreach pin {GATE SCE} { [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+    }
+    [clock_input $inst] connect $feed
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$inst getFirstOutput] connect $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    if {[llength $loads]} { place_near $inst $loads }
+    return $inst
+}
+
+set read_groups {}
+foreach macro [sram_instances] {
+    set pins [lmap register [dict values [read_registers $macro]] {$register findITerm CLK}]
+    set counts [dict create]
+    foreach pin $pins { dict incr counts [[$pin getNet] getName] }
+    set majority [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    lassign [tap_above [[block] findNet $majority]] trunk tap gate
+
+    set keyed [lsort -real -index 0 [lmap pin $pins {list [lindex [location $pin] 0] $pin}]]
+    set pins [lmap item $keyed {lindex $item 1}]
+    set name clock_read_[llength $read_groups]
+    set head [odb::dbInst_create [block] [$tap getMaster] ${name}_tap]
+    set feed [odb::dbNet_create [block] ${name}_tap_net]
+    $feed setSigType CLOCK
+    [$head findITerm A] connect $trunk
+    [$head getFirstOutput] connect $feed
+    lassign [$tap getLocation] x y
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
+    set hub [read_leaf ${name}_hub $feed "" {}]
+    place_near $hub $pins
+    set feed [[$hub getFirstOutput] getNet]
+
+    set size [expr {[llength $pins] / $read_leaves}]
+    set leaves {}
+    for {set leaf 0} {$leaf < $read_leaves} {incr leaf} {
+        set loads [lrange $pins [expr {$leaf * $size}] [expr {($leaf + 1) * $size - 1}]]
+        lappend leaves [read_leaf ${name}_leaf_$leaf $feed $gate $loads]
+    }
+
+    # The leaf nearest clk1 feeds its buffer; the first leaf by x, 460 um
+    # away, came 0.28 ns after its siblings.
+    set clock_pin [$macro findITerm clk1]
+    lassign [location $clock_pin] pin_x pin_y
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [location [clock_input $leaf]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
+    }
+    set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $read_clock_cell] ${name}_clk1]
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect [[[lindex $nearest 1] getFirstOutput] getNet]
+    [$driver findITerm X] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    place_at $driver {*}[location $clock_pin]
+    lappend trunk_cells $head $hub {*}$leaves $driver
+    lappend read_groups [list $macro $head $pins {} {}]
+    puts [format "clock_tree: %s read tap on %s%s" [plain_name $macro] [$trunk getName] \
+        [expr {$gate eq "" ? "" : ", leaves copies of [$gate getName]"}]]
+}
+detailed_placement
+
+set read_target [expr {$target - $read_early}]
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set changes 0
+    set updated {}
+    foreach group $read_groups {
+        lassign $group macro head pins chain banned
+        lassign [arrival_range $pins] early late
+        set missing [expr {$read_target - ($early + $late) / 2.0}]
+
+        # Overshoot: the last delay cell comes out again, and its kind is not
+        # tried again on this group.
+        if {$missing < -$tolerance && [llength $chain]} {
+            set pad [lindex $chain 0]
+            set feed [[$pad findITerm A] getNet]
+            set output [[$pad findITerm X] getNet]
+            set input [$head findITerm A]
+            $input disconnect
+            $input connect $feed
+            lappend banned [[$pad getMaster] getName]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output
+            lappend updated [list $macro $head $pins [lrange $chain 1 end] $banned]
+            incr changes
+            continue
+        }
+        if {$missing < $tolerance} {
+            lappend updated $group
+            continue
+        }
+        set choice ""
+        foreach {cell delay} $delay_cells {
+            if {$cell in $banned} continue
+            if {$delay <= $missing + $tolerance} { set choice $cell; break }
+        }
+        if {$choice eq ""} { lappend updated $group; continue }
+        incr padded
+        set pad [odb::dbInst_create [block] [[ord::get_db] findMaster $choice] clock_pad_$padded]
+        set output [odb::dbNet_create [block] clock_pad_${padded}_net]
+        $output setSigType CLOCK
+        set input [$head findITerm A]
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm X] connect $output
+        $input disconnect
+        $input connect $output
+        lassign [$head getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        lappend updated [list $macro $head $pins [linsert $chain 0 $pad] $banned]
+        incr changes
+    }
+    set read_groups $updated
+    if {!$changes} break
+    detailed_placement
+}
+estimate_parasitics -placement
+foreach group $read_groups {
+    lassign $group macro head pins chain banned
+    lappend trunk_cells {*}$chain
+    lassign [arrival_range $pins] early late
+    lassign [arrival_range [list [$macro findITerm clk1]]] clock_arrival
+    puts [format "clock_tree: %s read registers %.3f to %.3f ns, clk1 %.3f ns (target %.3f ns)" \
+        [plain_name $macro] $early $late $clock_arrival $read_target]
+}
+
 # Repair keeps its hands off the trunk, the taps and their chains.
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 set_dont_touch [lmap net $trunk_nets {$net getName}]

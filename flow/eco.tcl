@@ -35,6 +35,26 @@ set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
     || [dict get $before limits] > 0 || [dict get $before antennas] > 0}]
 
 # ----------------------------------------------------------------------------
+# SRAM clk1 buffers
+# ----------------------------------------------------------------------------
+# Each clk1 buffer stands at its macro pin, so the read leaf that feeds it
+# drives the wire to the pin. Where that leaf is a copy of a clock gate,
+# sign-off read 0.18 ns of slew at the typical corner on the leaf's eight
+# registers, against its 0.15 ns. The buffer moves beside such a leaf and
+# drives the wire itself.
+set moved 0
+set clock_moves {}
+foreach inst [[block] getInsts] {
+    if {![string match clock_read_*_clk1 [$inst getName]]} continue
+    set leaf [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match *__sdlclkp_* [[$leaf getMaster] getName]]} continue
+    lappend clock_moves $inst [$leaf getLocation]
+    incr moved
+}
+puts "eco: $moved clk1 buffers to stand beside their leaves"
+if {$moved} { set needed 1 }
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 # Each net whose pins changed or moved loses its wires and is routed again
@@ -56,6 +76,10 @@ if {$needed} {
     remove_fillers
     set old_pins [net_pins]
     global_route -start_incremental
+    foreach {inst location} $clock_moves {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+    }
     repair_design -case_ports
     repair_timing -setup -hold -hold_margin 0.05
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -37,7 +37,8 @@ The table lists every finding of the review.
      - Two neighbouring hypotheses cross and give two strobes. A noise crossing 400 cycles
        after a hit swaps banks mid-transform.
      - Strobe on the first crossing after arming, hold-off until the window closes, capture
-       only from the search state, suppressed strobes counted (section 5).
+       only from the search state, suppressed strobes counted (section 5). The hold-off was
+       later cut to four hypotheses (S1).
      - Run ``gaps_alternate`` (half-symbol timing, two equal neighbouring sums, one strobe)
        and run ``gaps_random`` (a forced SOSF 1,100 symbols after the capture: no second
        capture, counted as suppressed).
@@ -192,3 +193,58 @@ requirements, the plan and the changes. The table lists the faults shown and the
      - ``make clock-report`` (run 52).
 
 No fault was shown in C2.
+
+5 Second review of the plan
+===========================
+
+A second reading of the plan against the requirements gave four cases, shown by reasoning
+alone. Each was turned into a directed testbench case or a layout check and run on the design
+as it then stood (RTL of the previous release, layout of run 52).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 27 26
+
+   * - ID
+     - Case
+     - Outcome
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A hold-off that lasts until a window closes never ends when the crossing opens no
+       window (hit 50 hypotheses after arming with P = 128), and a noise crossing between two
+       windows hides the next SOSF's strobe.
+     - Fixed
+     - The design held off for 255 - P hypotheses, so it never hung, but a crossing up to
+       255 - P hypotheses before an SOSF hid its strobe (seen on the previous RTL). The
+       hold-off is now four valid hypotheses whatever the capture does (specification,
+       section 5.2).
+     - Run ``holdoff``: early hit with P = 128, then a capture; crossings 60 and 3
+       hypotheses before an SOSF inside an accumulation.
+   * - S2
+     - The capture trigger re-arms when the read bank is released, so a noise crossing
+       before the SFFI field moves the superframe timer.
+     - Already handled
+     - The trigger is armed only in the search state, which follows the format record; the
+       rule is now stated (specification, section 5.3).
+     - Run ``holdoff``: crossings while the estimate is awaited, in the format phase and
+       before P writes of the new search; no capture, records correct.
+   * - S3
+     - Disable waits for a window in capture to fill, and never completes when
+       ``sample_valid`` stays low.
+     - Fixed
+     - A window in capture is discarded at once; only the bounded processing of a window
+       and the format decision finish before the acknowledge (specification, section 5.6).
+     - Run ``stop_stalled``: disable in the first and a later window and an APB reset, each
+       with the samples stopped and ``result_ready`` low, acknowledge within 2,519 cycles.
+   * - S4
+     - The read register behind an SRAM loads ``dout1`` at the rising edge at which the
+       macro ends it; timing analysis, which launches ``dout1`` from the falling edge, sees
+       half a cycle of hold slack.
+     - Fixed
+     - The previous layout clocked read registers up to 0.310 ns after their ``clk1`` at
+       the slow corner. Each macro's read registers now have leaves of their own, and
+       ``clk1`` hangs one buffer behind them (specification, section 7).
+     - ``make clock-report``: no read register after its ``clk1`` at any corner, with the
+       derates and the shared tree credited; ``make clock-report-fails``.
+

@@ -92,5 +92,8 @@ chain report of the signed-off layout.
 
 The sky130 SRAM has a typical-only timing view, so every figure that rests on it is an
 estimate. Sign-off derates the macros by 10%, and the read paths are held to a margin in the
-layout. The reference and payload scrambler sequences and the SFFI code construction are
+layout. The view also launches ``dout1`` from the falling edge only, so no timer sees that
+each read register must be clocked no later than its macro's ``clk1``. The block's clock tree
+puts ``clk1`` one buffer behind the read registers, and the project's clock report checks the
+lag at every corner; a change to the tree inside the block must keep that order. The reference and payload scrambler sequences and the SFFI code construction are
 open items of the specification (section 10), kept in one package.

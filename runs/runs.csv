@@ -55,3 +55,17 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 54,place-correlator-fence,eco,1.307,0.00,0.039,0,0,
 55,place-correlator-fence-test-mode-held,global route,,,,2,,
 56,place-correlator-fence-met1-open,global route,,,,2,,
+57,synth-sky130-holdoff-discard,synthesis,0.120,,,,,
+58,route-read-clock-latest-leaf,eco,1.366,0.00,0.108,0,0,
+59,route-read-leaf-clkbuf8,eco,,,,0,0,
+60,route-read-leaves-two-levels-up,clock tree,,,,,,
+61,route-read-leaves-on-tap,eco,0.330,0.00,0.069,0,0,
+62,route-read-leaves-four-padded,eco,0.874,0.00,0.095,0,0,
+63,route-read-tap-among-registers,eco,1.063,0.00,0.063,0,0,
+64,route-read-tap-beside-tap,eco,1.062,0.00,0.100,0,0,
+65,route-read-hub,eco,0.724,0.00,0.105,0,0,
+66,route-read-clk1-nearest-leaf,eco,0.726,0.00,0.078,0,0,
+67,signoff-read-clocks,signoff,0.726,0.00,0.078,0,,
+68,route-clk1-buffer-beside-leaf,global route,,,,2,,
+69,route-read-tap-offset,global route,,,,1,,
+70,route-eco-clk1-buffers,eco,0.417,0.00,0.108,0,0,

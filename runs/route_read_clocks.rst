@@ -1,5 +1,5 @@
 ==============================================
-Runs 57 to 70: read clocks of the SRAMs
+Runs 57 to 71: read clocks of the SRAMs
 ==============================================
 
 1. The limit
@@ -84,4 +84,29 @@ the tree of run 66 and moves the four buffers in the ECO stage instead,
 which reroutes 108 nets on the routed database: the clock report reads
 lag -0.169, -0.093 and -0.060 ns, skew 0.671, 0.362 and 0.235 ns and
 insertion 3.317, 1.798 and 1.190 ns at the slow, typical and fast corners.
+
+5. Sign-off
+===========
+
+The whole sign-off run on the layout of run 70, from a clean checkout of
+commit 54773dd (run 71), ended in ``SIGNOFF PASS fidenza_acq: 29 passed``
+in 20.5 minutes; frozen, rebuilt, levels and faults do not apply, and its
+figures were recorded with ``--record``.
+
+=====================  ===========  ===========
+Figure                 Run 53       Run 71
+=====================  ===========  ===========
+setup_slack_ns         +1.581       +0.651
+hold_slack_ns          +0.043       +0.096
+power_mw               151.77       152.46
+ir_drop_pct            0.080        0.080
+drc_violations         0            0
+cell_area_um2          332,610      328,311
+synth_cells            19,605       19,497
+lines and branches     100%         100%
+mutants (control)      29/30 (18)   29/30 (18)
+=====================  ===========  ===========
+
+The clocks check, which failed in run 67 on the typical-corner slew, passes
+with all 16 items. The surviving mutants are the same three as in run 53.
 

@@ -69,3 +69,4 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 68,route-clk1-buffer-beside-leaf,global route,,,,2,,
 69,route-read-tap-offset,global route,,,,1,,
 70,route-eco-clk1-buffers,eco,0.417,0.00,0.108,0,0,
+71,signoff-pass-read-clocks,signoff,0.651,0.00,0.096,0,0,328311

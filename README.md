@@ -11,19 +11,18 @@ the IHP SG13G2 reference synthesis from the same RTL.
 
 ![Routed layout, 2,267.3 x 1,618.4 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 52.
+The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 70.
 
 ## Status
 
-The whole run of the installed `signoff` command on the layout of commit 9dd0c85 (run 53)
-ends in `SIGNOFF PASS fidenza_acq: 29 passed`, and the own checks of `make own-checks` (clock
-skew and insertion, port comparison, flop count, scan shift, reset X check) pass on the same
-layout. One item of the project's own floorplan check is not met and stands in
-`signoff/pending`: 79.8% of the correlator units' cell area lies in their slot, against 80%
-(runs 54 and 55 record the attempts). The block is therefore **not fully signed off**, and the
-hand-off carries that listed miss. The block is flat, so its flat timing is the sign-off
-timing. `make signoff` runs the own checks and the whole sign-off run after a build from a
-clean checkout; it was not run in one piece from a clean checkout in this form.
+The whole run of the installed `signoff` command on the layout of run 70, from a clean
+checkout of commit 54773dd (run 71), ends in `SIGNOFF PASS fidenza_acq: 29 passed`, and the
+own checks (clock skew, insertion and SRAM read-clock order, port comparison, flop count, scan
+shift, reset X check, floorplan check) pass on the same layout and netlists, each also seen to
+fail on its planted bad input. Nothing stands in `signoff/pending`. The block is flat, so its
+flat timing is the sign-off timing. `make signoff` runs the own checks and the whole sign-off
+run after a build from a clean checkout; run 71 ran the sign-off command alone, after the own
+checks had been run one by one.
 
 **RTL freeze** is declared at commit cb744a5, the last change to `rtl/`. At freeze the netlist
 has 19,605 cells and 6,006 flops after synthesis (242,000 um2 of standard cells) and
@@ -31,7 +30,10 @@ has 19,605 cells and 6,006 flops after synthesis (242,000 um2 of standard cells)
 45% utilization by the plan's measure needs about 740,000 um2 of free core, and the macro
 arrangement needs 2,267.3 um of width, so the arrangement sets the outline at
 2,267.3 x 1,618.4 um (1.40:1, 3.669 mm2). Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. Two such changes followed, each from a case of the second review of
+the plan that failed on the design (design review, section 5): the strobe hold-off is four
+hypotheses, and a disable discards a window in capture. With them synthesis gives 19,505 cells
+and 6,001 flops, and the outline is unchanged.
 
 Open items, none of which fails a check:
 
@@ -40,6 +42,8 @@ Open items, none of which fails a check:
   items O1 and O2).
 - The configuration copy after an enable at once followed by a disable rests on the clock
   ratio, with 13 ns of margin (item O3).
+- The clock skew of the symbol domain has 29 ps left against 0.7 ns at the slow corner,
+  because the SRAM read registers are clocked early on purpose (design review, S4).
 - Three mutants survive, each shown to change no output in zero-delay simulation (an early
   internal copy of the timing fraction, the configuration copy enable while idle, and the
   SRAM write clock inverted).
@@ -53,20 +57,21 @@ Each figure names the run that made it (run table in `runs/runs.csv`, sign-off f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +1.581 ns (func), +2.782 ns (shift) | sign-off, run 53 |
-| Hold at ff, 1.95 V, -40 C | 0 ns | +0.043 ns | sign-off, run 53 |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 53 |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.414 ns (ss), 0.213 (tt), 0.154 (ff) | `make clock-report`, run 52 |
-| Insertion delay, symbol domain | 3.5 ns | 3.260 ns (ss), 1.768 (tt), 1.184 (ff) | `make clock-report`, run 52 |
-| Static IR drop per rail, 12 mW per SRAM | 3% | 0.080% (estimate) | sign-off ir, run 53 |
-| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 53 |
-| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 53 |
-| Starting utilization | 45% | 31.4% at placement; the macro arrangement sets the outline | run 52 |
-| Cells | about 37,000 | 19,605 after synthesis at SEGMENTS = 8 | run 53 |
-| Ports: same output sequences on IHP and sky130 | identical | 503,412 cycles over all ten runs, identical | `make port-compare PORT_RUNS=all` |
-| Ports: flop counts | equal apart from listed remaps | 6,006 each, 62 listed remaps | `make flop-count` |
+| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +0.651 ns | sign-off, run 71 |
+| Hold at ff, 1.95 V, -40 C | 0 ns | +0.096 ns | sign-off, run 71 |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 71 |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.671 ns (ss), 0.362 (tt), 0.235 (ff) | `make clock-report`, run 70 |
+| Insertion delay, symbol domain | 3.5 ns | 3.317 ns (ss), 1.798 (tt), 1.190 (ff) | `make clock-report`, run 70 |
+| SRAM read register clocked after its clk1 | never | worst lag -0.169 ns (ss), -0.093 (tt), -0.060 (ff) | `make clock-report`, run 70 |
+| Static IR drop per rail, 12 mW per SRAM | 3% | 0.080% (estimate) | sign-off ir, run 71 |
+| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 71 |
+| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 71 |
+| Starting utilization | 45% | 31.2% at placement; the macro arrangement sets the outline | `make check-floorplan`, run 57 |
+| Cells | about 37,000 | 19,497 by sign-off's count (19,505 in the synthesis report) at SEGMENTS = 8 | run 71 |
+| Ports: same output sequences on IHP and sky130 | identical | 585,573 cycles over all twelve runs, identical | `make port-compare PORT_RUNS=all`, run 57 netlists |
+| Ports: flop counts | equal apart from listed remaps | 6,001 each, 62 listed remaps | `make flop-count`, run 57 netlists |
 
-The power of the workload run is 151.8 mW, of which the eight SRAMs take 116.2 mW.
+The power of the workload run is 152.5 mW (sign-off, run 71).
 
 ## Building and testing
 

@@ -350,6 +350,22 @@ proc input_of {inst} {
     }
 }
 
+# Puts a delay cell ahead of a clock input, at a given location
+proc insert_pad {cell input location} {
+    global padded
+    incr padded
+    set pad [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] clock_pad_$padded]
+    set output [odb::dbNet_create [block] clock_pad_${padded}_net]
+    $output setSigType CLOCK
+    [$pad findITerm A] connect [$input getNet]
+    [$pad findITerm X] connect $output
+    $input disconnect
+    $input connect $output
+    $pad setLocation {*}$location
+    $pad setPlacementStatus PLACED
+    return $pad
+}
+
 # Delay of each cell at the slow corner, late derate included, driving the
 # next cell of its chain
 set delay_cells {
@@ -404,18 +420,7 @@ for {set round 1} {$round <= 8} {incr round} {
         }
         if {$choice eq ""} continue
         set head [expr {[llength $chain] ? [lindex $chain 0] : $tap}]
-        set input [input_of $head]
-        incr padded
-        set pad [odb::dbInst_create [block] [[ord::get_db] findMaster $choice] clock_pad_$padded]
-        set feed [odb::dbNet_create [block] clock_pad_${padded}_net]
-        $feed setSigType CLOCK
-        [$pad findITerm A] connect [$input getNet]
-        [$pad findITerm X] connect $feed
-        $input disconnect
-        $input connect $feed
-        lassign [$tap getLocation] x y
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
+        set pad [insert_pad $choice [input_of $head] [$tap getLocation]]
         dict set chains $net [linsert $chain 0 $pad]
         incr changes
     }
@@ -586,18 +591,7 @@ for {set round 1} {$round <= 8} {incr round} {
             if {$delay <= $missing + $tolerance} { set choice $cell; break }
         }
         if {$choice eq ""} { lappend updated $group; continue }
-        incr padded
-        set pad [odb::dbInst_create [block] [[ord::get_db] findMaster $choice] clock_pad_$padded]
-        set output [odb::dbNet_create [block] clock_pad_${padded}_net]
-        $output setSigType CLOCK
-        set input [$head findITerm A]
-        [$pad findITerm A] connect [$input getNet]
-        [$pad findITerm X] connect $output
-        $input disconnect
-        $input connect $output
-        lassign [$head getLocation] x y
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
+        set pad [insert_pad $choice [$head findITerm A] [$head getLocation]]
         lappend updated [list $macro $head $pins [linsert $chain 0 $pad] $banned]
         incr changes
     }

@@ -68,8 +68,10 @@ foreach corner $corners {
 # the macro's clk1, at every corner, with the derates of the constraints.
 # As in the timer, the derates do not count on the part of the tree that
 # both pins share. The macro's output hold after the rising edge is not in
-# its view and is taken as zero.
-set lag_limit 0.0
+# its view and is taken as zero, and the register's own hold time, at or
+# below zero on these pins, is left out; the limit keeps the hold
+# uncertainty of the constraints, 0.05 ns.
+set lag_limit -0.05
 
 proc sta_pin {iterm} {
     return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -150,7 +152,7 @@ foreach corner $corners {
     }
     set verdict [expr {[lindex $worst 0] <= $lag_limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr lag_failures }
-    puts [format "check read_clock_%s: %s worst lag %+.3f ns (limit %+.1f, shared-tree credit %.3f ns) of %d read registers behind their clk1, at %s" \
+    puts [format "check read_clock_%s: %s worst lag %+.3f ns (limit %+.2f, shared-tree credit %.3f ns) of %d read registers behind their clk1, at %s" \
         $corner $verdict [lindex $worst 0] $lag_limit [lindex $worst 2] $checked [lindex $worst 1]]
 }
 incr failures $lag_failures

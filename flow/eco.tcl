@@ -55,6 +55,34 @@ puts "eco: $moved clk1 buffers to stand beside their leaves"
 if {$moved} { set needed 1 }
 
 # ----------------------------------------------------------------------------
+# Clock cells that drive nothing
+# ----------------------------------------------------------------------------
+# The read leaves took every register from some leaves of the tree builder,
+# from some copies of the accumulator's clock gate and from one whole tap.
+# Those cells, and any cell above them left without a load, come out, the
+# tap's delay cells included, up to the first cell on a trunk net, which
+# stays so that the trunk keeps its routes.
+proc idle_clock_cells {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+        if {[[$input getNet] isDoNotTouch]} continue
+        lappend found $inst
+    }
+    return $found
+}
+set idle [llength [idle_clock_cells]]
+puts "eco: $idle clock cells drive nothing"
+if {$idle} { set needed 1 }
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 # Each net whose pins changed or moved loses its wires and is routed again
@@ -80,6 +108,18 @@ if {$needed} {
         $inst setLocation {*}$location
         $inst setPlacementStatus PLACED
     }
+    set removed 0
+    while {[llength [set idle [idle_clock_cells]]]} {
+        foreach inst $idle {
+            set net [[$inst getFirstOutput] getNet]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "eco: $removed clock cells removed"
     repair_design -case_ports
     repair_timing -setup -hold -hold_margin 0.05
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -236,7 +236,8 @@ as it then stood (RTL of the previous release, layout of run 52).
      - A window in capture is discarded at once; only the bounded processing of a window
        and the format decision finish before the acknowledge (specification, section 5.6).
      - Run ``stop_stalled``: disable in the first and a later window and an APB reset, each
-       with the samples stopped and ``result_ready`` low, acknowledge within 2,519 cycles.
+       with the samples stopped and ``result_ready`` low; the bench allows 2,519 cycles, and
+       the acknowledge falls within 22 to 37.
    * - S4
      - The read register behind an SRAM loads ``dout1`` at the rising edge at which the
        macro ends it; timing analysis, which launches ``dout1`` from the falling edge, sees
@@ -245,6 +246,67 @@ as it then stood (RTL of the previous release, layout of run 52).
      - The previous layout clocked read registers up to 0.310 ns after their ``clk1`` at
        the slow corner. Each macro's read registers now have leaves of their own, and
        ``clk1`` hangs one buffer behind them (specification, section 7).
-     - ``make clock-report``: no read register after its ``clk1`` at any corner, with the
-       derates and the shared tree credited; ``make clock-report-fails``.
+     - ``make clock-report`` (run 73): worst lag -0.169, -0.093 and -0.060 ns at the slow,
+       typical and fast corners, with the derates and the shared tree credited, against
+       -0.05 ns; ``make clock-report-fails``.
 
+
+6 Review of the second changes
+==============================
+
+The four changes of section 5 were reviewed in the same way as the plan, by a reader who had
+only the requirements, the plan and the changed text, RTL and clock-tree scripts. The table
+lists the faults shown and the outcome. No fault was shown in the logic of S1, S2 or S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - S1-1
+     - Low
+     - The interface document said that every crossing SOSF gives its strobe; a strobe one to
+       four hypotheses before its first crossing hides or delays it.
+     - The interface document states the exception, as the specification did.
+     - Interface document, section 2.
+   * - S2-1
+     - Low
+     - "Handed to the result stream" does not say what happens to a format record that finds
+       the buffer full.
+     - The search restarts after the format decision whether the record is queued or dropped.
+     - Specification, section 5.3.
+   * - S4-1
+     - Medium
+     - The accumulator macros' ``clk1`` now comes from copies of the accumulator's clock gate;
+       an enable that covers only the load cycle would suppress the read edge.
+     - None needed. The RTL clocks each accumulator wrapper, macro and read register alike,
+       from the accumulator's gated clock, so ``clk1`` was behind that gate before the change,
+       and the copies share its enable. Stated in the specification.
+     - Specification, section 7; sign-off's equivalence of the routed netlist with the RTL
+       (run 73).
+   * - S4-2
+     - Medium
+     - The work tree held the read registers 0.1 ns before the taps' target, which no run
+       backed and which would move ``clk1`` later.
+     - That was the trial of run 72, which did not route; the flow keeps 0.2 ns.
+     - Run 72 in the run record.
+   * - S4-3
+     - Low
+     - The specification said ``clk1`` hangs on the latest leaf, the scripts take the leaf
+       nearest the pin.
+     - The specification follows the scripts and points to the clock report.
+     - Specification, section 7.
+   * - S4-4
+     - Low
+     - A lag limit of zero ignores the 0.05 ns hold uncertainty of the constraints.
+     - The clock report now requires a lag of -0.05 ns or less; the register's own hold time,
+       at or below zero on these pins, is still left out.
+     - ``make clock-report`` (run 73): -0.169, -0.093 and -0.060 ns.
+
+The reader also found that the read leaves left some cells of the tree builder with no load.
+The ECO stage removes such clock cells (40 in run 73); two delay cells whose input is a trunk
+net stay, so that the trunk keeps its routes.

@@ -44,8 +44,9 @@ and in no other cycle for that hypothesis, for every pattern of ``sample_valid``
 0. The strobe is a one-cycle pulse. It is raised only while the engine runs, once the delay
 line has been filled after the symbol-domain reset (from the 241st valid sample on), and at
 most once in every five valid hypotheses, whether or not it starts a capture (fidenza_acq
-Specification, sections 5.1 and 5.2). Every SOSF that crosses the threshold therefore gives
-its strobe, during an accumulation as well.
+Specification, sections 5.1 and 5.2). An SOSF that crosses the threshold therefore gives its
+strobe, during an accumulation as well, unless an earlier strobe lies one to four
+hypotheses before its first crossing hypothesis.
 
 3 Result stream
 ===============

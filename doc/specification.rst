@@ -259,8 +259,8 @@ In the search state every valid hypothesis is written into the write bank at the
 address of a circular buffer. A strobe starts a capture only in the search state and only
 once ``P`` hypotheses have been written since the search began. The capture trigger is thus
 armed only in the search state, which the engine enters when it starts running and again in
-the cycle after the format record of an acquisition has been handed to the result stream
-(section 5.5). From a hit until then, through the later windows, the estimate and the SFFI
+the cycle after the format decision of an acquisition, whether its record is queued in the
+result stream or dropped because the buffer is full (section 5.5). From a hit until then, through the later windows, the estimate and the SFFI
 field, crossings raise only the strobe and the suppressed count, so a noise crossing cannot
 move the superframe timer before the SFFI field of the acquisition has been despread. The hit hypothesis ``H`` then
 takes position ``P`` of window 0. The window covers ``H - P`` to ``H + 255 - P`` and is complete
@@ -336,8 +336,12 @@ at the macro, and the read register loads on that rising edge. The register's cl
 therefore arrive no later than the macro's ``clk1``, at every corner and with the on-chip
 variation of the constraints. The macro's timing view launches ``dout1`` from the falling
 edge only, so static timing shows about half a cycle of hold slack here and cannot see this
-limit. The layout drives each ``clk1`` through a buffer of its own from the latest leaf of
-its read registers' clock, and the clock report checks the lag of every read register.
+limit. The layout gives each macro's read registers leaves of their own and drives its
+``clk1`` through a buffer from the leaf nearest the pin, and the clock report checks, for
+every read register, that its latest clock arrival is at least the hold uncertainty of the
+constraints (0.05 ns) before the earliest arrival at ``clk1``. The four accumulator macros and
+their read registers are clocked behind the accumulator's clock gate, as their wrapper is in
+the RTL, so ``clk1`` and the read register see the same enabled edges.
 
 =============  ======  =====================================================  =======================
 Group          Macros  Word                                                   Address

@@ -287,7 +287,7 @@ lists the faults shown and the outcome. No fault was shown in the logic of S1, S
        from the accumulator's gated clock, so ``clk1`` was behind that gate before the change,
        and the copies share its enable. Stated in the specification.
      - Specification, section 7; sign-off's equivalence of the routed netlist with the RTL
-       (run 73).
+       (run 74).
    * - S4-2
      - Medium
      - The work tree held the read registers 0.1 ns before the taps' target, which no run

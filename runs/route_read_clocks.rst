@@ -1,5 +1,5 @@
 ==============================================
-Runs 57 to 71: read clocks of the SRAMs
+Runs 57 to 74: read clocks of the SRAMs
 ==============================================
 
 1. The limit
@@ -109,4 +109,39 @@ mutants (control)      29/30 (18)   29/30 (18)
 
 The clocks check, which failed in run 67 on the typical-corner slew, passes
 with all 16 items. The surviving mutants are the same three as in run 53.
+
+6. Skew margin
+==============
+
+With the read registers the earliest sinks, skew at the slow corner has
+29 ps left against 0.7 ns. Run 72 brought the read registers 0.1 ns
+before the taps' target in place of 0.2 ns, which would have moved them
+and their clk1 about 0.1 ns later, still under the latest sink. Its
+placement after the tree differed enough that global route kept one gcell
+edge over capacity in the south channel after three rounds of spreading,
+as in runs 68 and 69, so run 70 stands. Global route at the inner-gap
+mouths of the south channel is close to capacity, and a change of the
+tree step moves the overflow rather than removing it.
+
+7. Cells without a load
+=======================
+
+An independent review of the changes found that the read leaves had left
+cells of the tree builder without a load. Run 73 keeps the tree of run 70
+and removes in the ECO stage every clock cell whose output drives nothing,
+and then those above it: 40 cells (leaf buffers, copies of the
+accumulator's clock gate and one whole tap with its delay cells), up to
+two delay cells whose input is a trunk net, which stay so that the trunk
+keeps its routes; 106 nets were rerouted with no router violation. The
+clock report's read clock item now keeps the 0.05 ns hold uncertainty of
+the constraints as its limit. On run 73 it reads lag -0.169, -0.093 and
+-0.060 ns, skew 0.669, 0.361 and 0.234 ns and insertion 3.317, 1.798 and
+1.190 ns at the slow, typical and fast corners.
+
+The whole sign-off run on run 73, from a clean checkout of commit a0b2ecd
+(run 74), ended in ``SIGNOFF PASS fidenza_acq: 29 passed`` in 19.7
+minutes, with setup +0.656 ns, hold +0.092 ns, power 152.26 mW, IR drop
+0.080%, cell area 327,664 um2, DRC 0, LVS clean, coverage 100% and the
+same three surviving mutants; its figures are recorded in
+runs/signoff.csv.
 

@@ -70,3 +70,6 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 69,route-read-tap-offset,global route,,,,1,,
 70,route-eco-clk1-buffers,eco,0.417,0.00,0.108,0,0,
 71,signoff-pass-read-clocks,signoff,0.651,0.00,0.096,0,0,328311
+72,route-read-early-0.1,global route,,,,1,,
+73,route-eco-idle-clock-cells,eco,0.412,0.00,0.104,0,0,
+74,signoff-pass-idle-cells-removed,signoff,0.656,0.00,0.092,0,0,327664

@@ -11,17 +11,17 @@ the IHP SG13G2 reference synthesis from the same RTL.
 
 ![Routed layout, 2,267.3 x 1,618.4 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 70.
+The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 73.
 
 ## Status
 
-The whole run of the installed `signoff` command on the layout of run 70, from a clean
-checkout of commit 54773dd (run 71), ends in `SIGNOFF PASS fidenza_acq: 29 passed`, and the
+The whole run of the installed `signoff` command on the layout of run 73, from a clean
+checkout of commit a0b2ecd (run 74), ends in `SIGNOFF PASS fidenza_acq: 29 passed`, and the
 own checks (clock skew, insertion and SRAM read-clock order, port comparison, flop count, scan
 shift, reset X check, floorplan check) pass on the same layout and netlists, each also seen to
 fail on its planted bad input. Nothing stands in `signoff/pending`. The block is flat, so its
 flat timing is the sign-off timing. `make signoff` runs the own checks and the whole sign-off
-run after a build from a clean checkout; run 71 ran the sign-off command alone, after the own
+run after a build from a clean checkout; run 74 ran the sign-off command alone, after the own
 checks had been run one by one.
 
 **RTL freeze** is declared at commit cb744a5, the last change to `rtl/`. At freeze the netlist
@@ -42,8 +42,10 @@ Open items, none of which fails a check:
   items O1 and O2).
 - The configuration copy after an enable at once followed by a disable rests on the clock
   ratio, with 13 ns of margin (item O3).
-- The clock skew of the symbol domain has 29 ps left against 0.7 ns at the slow corner,
-  because the SRAM read registers are clocked early on purpose (design review, S4).
+- The clock skew of the symbol domain has 31 ps left against 0.7 ns at the slow corner,
+  because the SRAM read registers are clocked early on purpose, and the read clock order has
+  10 ps left against its 0.05 ns limit at the fast corner (design review, S4). Two delay
+  cells on trunk nets drive nothing and stay, so that the trunk keeps its routes.
 - Three mutants survive, each shown to change no output in zero-delay simulation (an early
   internal copy of the timing fraction, the configuration copy enable while idle, and the
   SRAM write clock inverted).
@@ -57,21 +59,21 @@ Each figure names the run that made it (run table in `runs/runs.csv`, sign-off f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +0.651 ns | sign-off, run 71 |
-| Hold at ff, 1.95 V, -40 C | 0 ns | +0.096 ns | sign-off, run 71 |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 71 |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.671 ns (ss), 0.362 (tt), 0.235 (ff) | `make clock-report`, run 70 |
-| Insertion delay, symbol domain | 3.5 ns | 3.317 ns (ss), 1.798 (tt), 1.190 (ff) | `make clock-report`, run 70 |
-| SRAM read register clocked after its clk1 | never | worst lag -0.169 ns (ss), -0.093 (tt), -0.060 (ff) | `make clock-report`, run 70 |
-| Static IR drop per rail, 12 mW per SRAM | 3% | 0.080% (estimate) | sign-off ir, run 71 |
-| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 71 |
-| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 71 |
+| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +0.656 ns | sign-off, run 74 |
+| Hold at ff, 1.95 V, -40 C | 0 ns | +0.092 ns | sign-off, run 74 |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 74 |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.669 ns (ss), 0.361 (tt), 0.234 (ff) | `make clock-report`, run 73 |
+| Insertion delay, symbol domain | 3.5 ns | 3.317 ns (ss), 1.798 (tt), 1.190 (ff) | `make clock-report`, run 73 |
+| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.169 ns (ss), -0.093 (tt), -0.060 (ff) | `make clock-report`, run 73 |
+| Static IR drop per rail, 12 mW per SRAM | 3% | 0.080% (estimate) | sign-off ir, run 74 |
+| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 74 |
+| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 74 |
 | Starting utilization | 45% | 31.2% at placement; the macro arrangement sets the outline | `make check-floorplan`, run 57 |
-| Cells | about 37,000 | 19,497 by sign-off's count (19,505 in the synthesis report) at SEGMENTS = 8 | run 71 |
+| Cells | about 37,000 | 19,497 by sign-off's count (19,505 in the synthesis report) at SEGMENTS = 8 | run 74 |
 | Ports: same output sequences on IHP and sky130 | identical | 585,573 cycles over all twelve runs, identical | `make port-compare PORT_RUNS=all`, run 57 netlists |
 | Ports: flop counts | equal apart from listed remaps | 6,001 each, 62 listed remaps | `make flop-count`, run 57 netlists |
 
-The power of the workload run is 152.5 mW (sign-off, run 71).
+The power of the workload run is 152.3 mW (sign-off, run 74).
 
 ## Building and testing
 

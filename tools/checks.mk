@@ -31,7 +31,7 @@ POPPY_RUN     := $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --build-thread
 # write that meets a read; those lines are left out of the logs.
 MODEL_FILTER  := grep -v -E '^ *[0-9]+ (Reading|Writing|WARNING: Writing and reading) '
 
-.PHONY: port-compare port-compare-fails flop-count flop-count-fails scan-shift scan-shift-fails
+.PHONY: port-compare port-compare-fails flop-count flop-count-fails scan-shift scan-shift-fails scan-shift-routed
 
 # ----------------------------------------------------------------------------
 # Port comparison
@@ -117,6 +117,14 @@ scan-shift: $(FLOW)/9_place.odb
 	@echo "scan: shift simulation of $(FLOW)/9_place.v"
 	@$(call SCAN_SHIFT,$(FLOW)/9_place.v,$(PORTS)/scan/shift.log)
 	@set -o pipefail; $(call SCAN_CHECK,$(FLOW)/9_place.v,$(PORTS)/scan/shift.log) | tee $(PORTS)/scan/check.log
+
+# The routed netlist, through the clock tree, its gate copies and the read
+# leaves that the layout adds after the chains are stitched
+scan-shift-routed: $(FLOW)/final.gds
+	@mkdir -p $(PORTS)/scan_routed
+	@echo "scan: shift simulation of $(FLOW)/final.v"
+	@$(call SCAN_SHIFT,$(FLOW)/final.v,$(PORTS)/scan_routed/shift.log)
+	@set -o pipefail; $(call SCAN_CHECK,$(FLOW)/final.v,$(PORTS)/scan_routed/shift.log) | tee $(PORTS)/scan_routed/check.log
 
 # The same netlist with one chain cut by tests/cases/scan_damage.txt
 scan-shift-fails: $(FLOW)/9_place.odb

@@ -313,7 +313,7 @@ own-checks: final
 	$(MAKE) clock-report clock-report-fails
 	$(MAKE) port-compare PORT_RUNS=all
 	$(MAKE) port-compare-fails flop-count flop-count-fails
-	$(MAKE) scan-shift scan-shift-fails
+	$(MAKE) scan-shift scan-shift-routed scan-shift-fails
 	$(MAKE) sim-xcheck sim-xcheck-fault
 
 # Every stage to GDS, the own checks, then the whole sign-off run

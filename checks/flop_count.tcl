@@ -21,7 +21,7 @@ set remaps {
         pattern {*.g_set.u_stage[01]}
         sky130  {synchronizer set}
         ihp     {synchronizer scan set}
-        count   4
+        count   6
         reason  "SG13G2 has no flop with set alone, so the synchronizer wrapper builds its set variant from the scan flop with set and reset, scan and reset held off"
     }
     {

@@ -103,6 +103,17 @@ Bits     Field               Meaning
 3:0      format              Decided SFFI format
 =======  ==================  ================================================================
 
+3.3 Format record latency
+-------------------------
+
+With ``result_ready`` held high, the format record is on ``result_valid`` at most 40 cycles
+after the cycle in which the last SFFI symbol is on the sample port, for every pattern of
+``sample_valid``. The despreader takes 38 of these cycles, because every stage after the
+delay line runs each cycle: 9 cycles until the last group is summed, 8 to add its sum to
+the 16 format correlations, 16 to read them out one a cycle, 3 for the metric, one for the
+decision and one to register the record in the buffer. With ``result_ready`` low the record
+may also wait behind earlier records (section 3.1).
+
 4 Registers
 ===========
 
@@ -159,11 +170,19 @@ Bits     Field               Meaning
 31:24    records_dropped     Records dropped with the buffer full, wrapping
 =======  ==================  ===================================================================
 
-Bits 3 to 31 come from the symbol domain through the status handshake and are at most eight
-APB-clock cycles plus four symbol-clock cycles old when read. STATUS[2] crosses on its own
-path and can fall before bits 3 to 6 show the idle state, so software polls STATUS[2]. They read 0 after an APB-domain
-reset until the first status transfer, and show the symbol domain's reset values after a
-symbol-domain reset.
+Bits 3 to 31 come from the symbol domain through the status handshake. With ``T_APB`` and
+``T_SYM`` the two clock periods, a value read is at most ``8 T_APB + 4 T_SYM`` old (213 ns at
+50 and 75 MHz), counted from the last symbol-clock edge at which it was current to the APB
+edge that registers the read data. One status transfer takes
+at most ``3 T_APB`` from the symbol side to the APB copy and ``3 T_SYM`` back before the next
+value is taken, and that value takes at most ``3 T_APB`` to the copy. Each of the three
+synchronizers on this path can add one period of its clock while its first flop resolves.
+Without that, as in simulation, the age is at most ``6 T_APB + 3 T_SYM``. Bits 3 to 31 read 0
+after an APB-domain reset until the first status transfer, and show the symbol domain's reset
+values after a symbol-domain reset.
+
+STATUS[2] crosses on its own path and can fall before bits 3 to 6 show the idle state, so
+software polls STATUS[2]. Its timing is given in section 5.3.
 
 5 Control
 =========
@@ -171,43 +190,77 @@ symbol-domain reset.
 5.1 Load and disable
 --------------------
 
-The configuration is loaded by a four-phase handshake. Writing CONTROL.enable = 1 raises the
-request once the acknowledge from the symbol side is low. The symbol side copies every RWL
-register when it sees the request rise, raises its acknowledge and starts the engine. Writing
-CONTROL.enable = 0 lowers the request. The engine then discards the window it is capturing,
-finishes the window it is processing, goes idle and lowers its acknowledge, within a bounded
-number of symbol cycles that depends neither on ``sample_valid`` nor on ``result_ready``
-(specification, section 5.6). A new load waits for that acknowledge to
-fall, so CONTROL.enable may be written 1 again at any time and takes effect after the
-engine is idle. Software reads STATUS[2] to see that a load or a disable is complete.
+The configuration is loaded by a four-phase handshake between the request (STATUS[1]) and an
+acknowledge from the symbol side. The request changes only while it equals the acknowledge.
+It rises when CONTROL.enable is 1 and the acknowledge is low, and it falls when
+CONTROL.enable is 0 and the acknowledge is high. When the symbol side sees the request high
+with its acknowledge low, it copies every RWL register, raises its acknowledge and starts the
+engine. When it sees the request low, the engine discards the window it is capturing,
+finishes the window it is processing and goes idle within a bounded number of symbol cycles
+that depends neither on ``sample_valid`` nor on ``result_ready`` (fidenza_acq Specification,
+section 5.6), and the symbol side then lowers its acknowledge. STATUS[2] rises and falls with
+the acknowledge, except after a reset of the symbol domain (section 5.2). Software reads
+STATUS[2] to see that a load or a disable is complete.
 
-The request falls as soon as CONTROL.enable is written 0, even before the acknowledge has
-risen. The symbol side copies the configuration within four symbol cycles of the request
-edge, and the copy path is bounded to one symbol period. The earliest configuration write
-after an enable that is at once followed by a disable lands four APB cycles (80 ns) after
-the request rises, so the copy has settled 13 ns before any write can change a register.
-This margin rests on the ratio of the two clock periods of section 8 of the specification and
-is listed there as a known weakness.
+CONTROL.enable may be written at any time. The request takes the value last written at its
+next change, so no write is lost and the last one wins:
+
+- A disable written while a load is in progress takes effect once the acknowledge has risen.
+  The configuration is loaded and the engine starts, and then stops as for any disable.
+- An enable written while a disable is in progress takes effect once the acknowledge has
+  fallen, so the engine is loaded again after it has gone idle.
+- A value written back before the request has changed leaves the handshake as it was.
+
+The RWL registers cannot be written while the request is high, and the symbol side copies
+them as it raises the acknowledge, so the copy never sees a register change. This holds
+at every ratio of the two clocks.
 
 5.2 Single-domain resets
 ------------------------
 
 A reset of the symbol domain alone clears the loaded configuration and the engine, empties
-the result buffer and lowers the acknowledge. The engine then stays idle, even though
+the result buffer and lowers STATUS[2]. The engine then stays idle, even though
 CONTROL.enable is still 1, until software writes CONTROL.enable = 0 and then 1. STATUS shows
-this state as enable 1, request 1 and acknowledge 0. A sample in the first three cycles
+this state as enable 1, request 1 and acknowledge 0. The handshake acknowledge itself is set
+by the reset, so a request that is high then is taken as acknowledged without a load, and
+the disable that software writes completes the handshake. A sample in the first three cycles
 after ``sym_rst_n`` rises may be lost, because the reset synchronizer releases the domain up
 to three cycles later. The delay line keeps its contents through the reset but counts as empty,
 so a strobe is possible from the 241st valid sample after the reset.
 
 A reset of the APB domain alone returns every register to its reset value. The request falls
-with it, so the symbol side discards or finishes its window and goes idle as for a disable. The first APB
+with it, so the symbol side discards or finishes its window and goes idle as for a disable.
+The APB side takes the acknowledge as high until it has resampled it after the release, so
+no new request rises before the symbol side has ended the old handshake. The first APB
 transfer after the reset ends sees the reset values, with one or two wait states when it
 starts within two APB cycles of the release (section 4.2).
 
 No port accepts a transfer while the logic behind it is in reset: ``result_valid`` and
 ``detect_strobe`` are low while the symbol domain is in reset, and ``apb_pready`` is low while
 the APB domain is in reset.
+
+5.3 Clock ratios
+----------------
+
+The block is timed for a symbol clock of up to 75 MHz and an APB clock of up to 50 MHz.
+Within these limits any ratio of the two is supported. Both handshakes wait for each edge
+of the other side, so their outcome does not depend on the ratio. Each synchronizer takes two
+periods of its clock, or three while its first flop resolves, so the delays below scale with
+the two periods ``T_APB`` and ``T_SYM``.
+
+========================================  =====================================================
+Delay                                     Bound
+========================================  =====================================================
+Enable write to STATUS[2] high            ``4 T_APB + 4 T_SYM`` after the access cycle, with
+                                          the acknowledge low beforehand
+Disable write to engine stopped           ``T_APB + 3 T_SYM`` after the access cycle, with the
+                                          acknowledge high beforehand
+Engine idle to STATUS[2] low              ``T_SYM + 3 T_APB``
+Age of STATUS bits 3 to 31                ``8 T_APB + 4 T_SYM`` (section 4.3)
+========================================  =====================================================
+
+The engine goes idle within the processing of one window or the format decision after it
+stops (fidenza_acq Specification, section 5.6).
 
 6 Ordering on shared resources
 ==============================
@@ -227,7 +280,11 @@ Estimate and format record               Never in one cycle; the format record c
                                          one superframe later
 Record with the buffer full              Dropped and counted; queued records keep their order
 Configuration write while enabled        Refused with PSLVERR; the running copy is not touched
+Configuration write in a handshake       Refused with PSLVERR while STATUS[1] or STATUS[2] is
+                                         high, so a copy in progress is not touched
 Enable while a disable is pending        Held until the acknowledge falls, then loaded
+Disable while a load is pending          Held until the acknowledge rises, then the engine
+                                         stops as for any disable
 Crossing during hold-off or processing   Raises no capture; a strobe outside the four-hypothesis
                                          hold-off is raised and counted as suppressed
 =======================================  ==========================================================

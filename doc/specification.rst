@@ -288,6 +288,13 @@ The last window gives the peak position ``p``, so the peak hypothesis is
 ``h_peak + L + 1 + n``. After the format decision the engine returns to the search state,
 and the pre-trigger count of writes is needed again before the next capture.
 
+The format record is on ``result_valid`` at most 40 cycles after the cycle in which the last
+SFFI symbol is on the sample port, with ``result_ready`` held high. The despreader takes 38
+of these cycles whatever ``sample_valid`` does: 9 until the last group is summed, 8 to add
+its sum to the 16 correlations, 16 to read them out, 3 for the metric, one for the decision
+and one for the buffer register. The measured figure is ``format_latency_cycles``, and the
+testbench fails on a figure over 40.
+
 5.6 Disable
 -----------
 
@@ -355,7 +362,8 @@ A word is never read in the cycle in which it is written.
 8 Clocks, resets and modes
 ==========================
 
-The two functional clocks are asynchronous to each other.
+The two functional clocks are asynchronous to each other, and any ratio of the two is
+supported up to the frequencies below.
 
 ==================  =============  ========
 Clock (SDC = port)  func           shift
@@ -368,10 +376,14 @@ In ``func`` the inputs ``scan_en`` and ``test_mode`` are 0, and in ``shift`` bot
 domain has an asynchronous active-low reset (``sym_rst_n``, ``apb_presetn``), asserted at once
 and released through ``reset_synchronizer``, which ``test_mode`` bypasses.
 
-Configuration crosses from the APB domain as static values, copied by the symbol side when
-it sees the load request rise. Status returns by a toggle handshake with held data. The
-handshake, disable and single-domain resets are specified in the interface document
-(fidenza_acq Interface, section 4).
+Configuration crosses from the APB domain as static values under a four-phase handshake.
+The load request rises only while the acknowledge from the symbol side is low and falls only
+once it is high, the symbol side copies the values as it raises the acknowledge, and the
+values cannot be written while the request is high. A load or disable therefore completes at
+every ratio of the two clocks, and no copy sees a value change. Status returns by a toggle
+handshake with held data. The handshakes, their delays as a function of both clock periods,
+the age of STATUS, disable and single-domain resets are specified in the interface document
+(fidenza_acq Interface, sections 4.3 and 5).
 
 Clock gates are instantiated through ``clock_gate`` with ``scan_en`` on the test enable. Each
 correlator slice is gated by the valid symbol. The frequency engine units, the despreader and
@@ -450,9 +462,6 @@ O1  Exact reference and payload scrambler sequences of EN 302        Package fun
     307-2, Annex E, not confirmed from a cited source
 O2  Exact SFFI code construction of EN 302 307-2, Annex E, not      Package functions, section 3.9
     confirmed from a cited source
-O3  The configuration copy after an enable that is at once          apb_registers, interface section 5.1
-    followed by a disable rests on the clock ratio (13 ns of
-    margin at 75 and 50 MHz), not on the handshake alone
 ==  ==============================================================  =====================================
 
 Appendix A: Unit interfaces

@@ -39,18 +39,25 @@ module apb_registers
     // Crossings
     // ------------------------------------------------------------------------
 
-    // Four signals cross, each through one synchronizer:
+    // Five signals cross, each through one synchronizer:
     //
     //   request              APB to symbol   load request, level
-    //   configured           symbol to APB   load acknowledge, level
+    //   load_acknowledge     symbol to APB   load acknowledge, level
+    //   configured           symbol to APB   loaded configuration, STATUS[2]
     //   status_toggle        symbol to APB   status handshake request
     //   status_acknowledge   APB to symbol   status handshake acknowledge
     //
-    // The RWL registers cross as held data. They cannot be written while
-    // request or acknowledge is high, and the symbol side copies them within
-    // four symbol cycles of the request rising. A disable followed at once by
-    // a configuration write changes them four APB cycles after that rise at
-    // the earliest, which leaves one symbol period for the bounded path delay.
+    // The load is a four-phase handshake. The request changes only while it
+    // equals the acknowledge, so it stays high until the acknowledge has
+    // risen and rises again only after it has fallen, whatever the clock
+    // ratio. The symbol side copies the RWL registers as it raises the
+    // acknowledge, and they cannot be written while the request is high, so
+    // they cross as held data.
+    //
+    // The acknowledge differs from configured only after a reset of the
+    // symbol domain, which sets it. A request that is high then is
+    // acknowledged without a load, so the engine stays idle, and a request
+    // that is low cannot rise before the symbol side has seen it low.
     //
     // The status word crosses as held data. The symbol side loads status_hold
     // only when the handshake is idle and then toggles status_toggle, and
@@ -94,6 +101,7 @@ module apb_registers
     logic        enable;
     logic        request;
     logic        acknowledge;
+    logic        loaded;
     logic [15:0] threshold;
     logic [7:0]  pretrigger;
     logic [19:0] superframe_length;
@@ -144,7 +152,7 @@ module apb_registers
                 read_only  = 1'b1;
                 read_value = {status_copy.dropped, status_copy.sent, status_copy.acquisition,
                               1'b0, status_copy.state, status_copy.busy,
-                              acknowledge, request, enable};
+                              loaded, request, enable};
             end
             ADDRESS_SUPPRESSED: begin
                 read_only  = 1'b1;
@@ -156,7 +164,7 @@ module apb_registers
         endcase
     end
 
-    assign error = ~mapped | (apb_pwrite & (read_only | (configuration & (enable | request | acknowledge))));
+    assign error = ~mapped | (apb_pwrite & (read_only | (configuration & (enable | request | loaded))));
 
     // ------------------------------------------------------------------------
     // Response
@@ -240,35 +248,47 @@ module apb_registers
     // Load request, APB side
     // ------------------------------------------------------------------------
 
-    // A new request waits until the acknowledge of the previous load is low.
+    // The request follows enable at the next phase change, so the last
+    // value written is carried by the next handshake and none is lost. The
+    // acknowledge synchronizer resets to 1, so after an APB-domain reset no
+    // request rises before the symbol side is seen to have dropped the old one.
+    logic load_acknowledge;
     logic configured;
 
     always_ff @(posedge apb_clk or negedge apb_reset_n) begin
         if (!apb_reset_n) begin
             request <= 1'b0;
-        end else begin
-            request <= enable & (request | ~acknowledge);
+        end else if (request == acknowledge) begin
+            request <= enable;
         end
     end
 
     synchronizer #(
-        .RESET_VALUE (1'b0)
+        .RESET_VALUE (1'b1)
     ) u_acknowledge_sync (
         .clk      (apb_clk),
         .reset_n  (apb_reset_n),
-        .data_in  (configured),
+        .data_in  (load_acknowledge),
         .data_out (acknowledge)
+    );
+
+    synchronizer #(
+        .RESET_VALUE (1'b0)
+    ) u_configured_sync (
+        .clk      (apb_clk),
+        .reset_n  (apb_reset_n),
+        .data_in  (configured),
+        .data_out (loaded)
     );
 
     // ------------------------------------------------------------------------
     // Load request, symbol side
     // ------------------------------------------------------------------------
 
-    // The request synchronizer and its previous value reset to 1, so a
-    // request that is already high when the symbol domain leaves reset is
-    // not taken as a rise.
+    // The request synchronizer resets to 1 along with the acknowledge, so
+    // a request that is already high when the symbol domain leaves reset is
+    // not taken as a new one.
     logic request_sync;
-    logic request_seen;
     logic load;
 
     synchronizer #(
@@ -280,12 +300,12 @@ module apb_registers
         .data_out (request_sync)
     );
 
-    assign load       = request_sync & ~request_seen;
+    assign load       = request_sync & ~load_acknowledge;
     assign engine_run = configured & request_sync;
 
     always_ff @(posedge sym_clk or negedge sym_reset_n) begin
         if (!sym_reset_n) begin
-            request_seen              <= 1'b1;
+            load_acknowledge          <= 1'b1;
             configured                <= 1'b0;
             config_threshold          <= RESET_THRESHOLD;
             config_pretrigger         <= RESET_PRETRIGGER;
@@ -293,8 +313,8 @@ module apb_registers
             config_accumulation_count <= 5'(RESET_ACCUMULATION) + 5'd1;
             config_gain               <= 2'd0;
         end else begin
-            request_seen <= request_sync;
             if (load) begin
+                load_acknowledge          <= 1'b1;
                 configured                <= 1'b1;
                 config_threshold          <= threshold;
                 config_pretrigger         <= pretrigger;
@@ -302,7 +322,8 @@ module apb_registers
                 config_accumulation_count <= 5'(accumulation) + 5'd1;
                 config_gain               <= gain;
             end else if (~request_sync & engine_idle) begin
-                configured <= 1'b0;
+                load_acknowledge <= 1'b0;
+                configured       <= 1'b0;
             end
         end
     end

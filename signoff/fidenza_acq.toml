@@ -157,9 +157,10 @@ reason = "The phase register is loaded only with named states, so no input leads
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_registers.request", "u_apb_registers.configured",
+from   = ["u_apb_registers.request", "u_apb_registers.load_acknowledge",
+          "u_apb_registers.configured",
           "u_apb_registers.status_toggle", "u_apb_registers.status_acknowledge"]
-reason = "Load request and acknowledge of the configuration handshake, and the toggle and acknowledge of the status handshake, each a level through a two-flop synchronizer."
+reason = "Request and acknowledge of the four-phase configuration handshake, the configured flag, and the toggle and acknowledge of the status handshake, each a level through a two-flop synchronizer."
 
 [[crossing]]
 scheme = "qualified"
@@ -169,7 +170,7 @@ from   = ["u_apb_registers.threshold", "u_apb_registers.pretrigger",
 to     = ["u_apb_registers.config_threshold", "u_apb_registers.config_pretrigger",
           "u_apb_registers.config_superframe_length", "u_apb_registers.config_accumulation_count",
           "u_apb_registers.config_gain"]
-reason = "Configuration held static while the request is high; the symbol side copies it on the rising edge of the synchronized request."
+reason = "Configuration held static while the request is high; the symbol side copies it while the synchronized request is high and its own acknowledge is still low, and raises the acknowledge with the copy."
 
 [[crossing]]
 scheme = "qualified"

@@ -256,7 +256,7 @@ check-floorplan: $(FLOW)/9_place.odb
 	$(call layout_check,check_floorplan,9_place)
 
 # Each check must fail on a bad input: the floorplan check on a damaged
-# layout (a macro turned out of the R0 family, a port on the wrong edge, a
+# layout (5% larger outline, macro in a wrong quarter turn, misplaced port, a
 # read register far from its pin), the constraint check on an SDC with a
 # query that matches nothing and an output without a budget.
 check-floorplan-fails: $(FLOW)/9_place.odb

@@ -51,6 +51,12 @@ The sizing parameter ``SEGMENTS`` may be 6, 7 or 8. The delay line is always cut
 holds ``DELAY_LENGTH = SEGMENTS * SEGMENT_LENGTH`` symbols (240, 238 or 240). The pull-in range
 of the frequency search is plus or minus the symbol rate over twice the segment length.
 
+The build uses ``SEGMENTS = 8``, the top of the range. The requirements estimated about
+37,000 cells. Synthesis at ``SEGMENTS = 8`` gives about 19,500 cells and 6,000 flops, with
+the flop count at the plan's estimate, because the logic maps into fewer cells than
+estimated. The planned size is therefore 19,500 cells. Nothing was padded or cut to reach a
+size.
+
 3 Symbol arithmetic
 ===================
 
@@ -403,54 +409,124 @@ the first global placement.
 
 Utilization is the standard-cell area (scan flops and taps included, fill and decap
 excluded) over the core area left for standard cells, which is the core outside the macros,
-their halos and the hard blockages between macros. The outline is a rectangle of 1.4:1 and
-is the larger of two sizes: the one that gives 45% by this measure, and the smallest that
-holds the macro arrangement. The netlist of 19,600 cells (242,000 um2 after synthesis,
-332,000 um2 with scan flops and taps at placement) needs about 740,000 um2 of free core for
-45%. The arrangement of three macros and four gaps across needs 2,267.3 um of width, which
-at 1.4:1 gives 2,267.3 x 1,618.4 um and about 1,060,000 um2 of free core. The arrangement
-therefore sets the outline, and utilization is 31% at placement and 33% after routing.
+their halos and the hard blockages. It is measured on the placed netlist after scan
+insertion. The outline is a rectangle of 1.40:1 computed from the netlist at 45%. The
+synthesized netlist with its flops swapped for scan flops is 281,700 um2. Repair at placement
+adds buffers at the ports and on long or heavily loaded nets, which the plan takes as 13% (the
+first placements of this floorplan measured 13.5%), so 318,400 um2 are expected at placement.
+With taps at 1.64% of the free core, 45% needs 734,000 um2 of free core. The macro columns are
+blocked over the core's full height, so the free core is the core width less four macro
+widths times the core height. The width that gives that area at 1.40:1, snapped down to whole
+sites and rows, gives an outline of 2,155.56 x 1,539.52 um (3,318,528 um2, against the goal of
+at most 3,350,000 um2). The core margins are 5.44 um south and north and 4.6 um west and east.
 
-9.2 Macros and channels
------------------------
+9.2 Macros, channels and corridors
+----------------------------------
 
-The macros stand in three rows of three slots. The middle row holds two macros at its east
-end, and its free west slot holds the input stage, the correlator slices in delay-line order
-and the coarse detector. The segment-store macros take the four slots nearest that slot
-(south-west, north-west, north-centre and middle-centre) and the accumulator macros the four
-nearest the east edge (south-centre, south-east, middle-east and north-east). All macros
-stand in R0 except the two north store macros, which stand in MX so that every store read
-port faces an inner channel.
+The eight macros stand in two rows of four, turned a quarter, so that each is 416.54 um wide
+and 683.1 um tall. A quarter turn puts the write data face (``din0``, two ``addr0`` bits, two
+``addr1`` bits, ``wmask0``) and the read data face (``dout1``, ``clk1``, two ``addr1`` bits) on
+the east and west sides, and the write control face (seven ``addr0`` bits, ``csb0``, ``web0``,
+``clk0``) and the read control face (five ``addr1`` bits, ``csb1``) on the north and south
+sides. Each macro faces ``dout1`` into its group's read channel and its read controls into the
+middle corridor. The layout script tries the four quarter turns and keeps the one that does
+this.
 
-The gaps at the die edges are 35 um wide and the two inner columns of gaps 74 um. The plan
-had 35 um inner gaps, but 160 to 200 nets cross a macro row at an inner gap against 111
-vertical tracks on met2 and met4 in 35 um. The channels between and beside the rows are
-74.2 um (south, with the despreader), 121.7 um (both inner channels, with the frequency
-engine) and 51.3 um (north, with the APB registers). Each macro's top edge lies 0.8 um above a
-multiple of 6.9 um. The wrapper's read registers are placed within 50 um of the ``dout1``
-pins, because ``dout1`` may drive only 27.6 fF.
+The core is cut into columns from west to east, listed in the table below. A macro column
+holds two macros of one group. Each macro column is a hard placement blockage over the core's
+full height, and its strips above, between and below the macros are the routing corridors.
+
+=================  ===================  =========  ==============================================
+Column             x (um)               Width      Content
+=================  ===================  =========  ==============================================
+Correlator         4.60 to 164.22       159.6 um   Input stage, correlator slices, coarse
+                                                   detector, segment store write side (fenced)
+Store west         164.22 to 580.98     416.8 um   Store macros 0 (south) and 1 (north)
+Store read         580.98 to 695.52     114.5 um   Four ``dout1`` faces, 128 read register
+                                                   bits, transform, capture control; APB
+                                                   registers at the north end
+Store east         695.52 to 1,112.28   416.8 um   Store macros 2 and 3
+Write              1,112.28 to 1,171.62 59.3 um    Write faces of store 2 and 3 and of
+                                                   accumulator 0 and 1
+Accumulator west   1,171.62 to 1,588.38 416.8 um   Accumulator macros 0 and 1
+Accumulator read   1,588.38 to 1,702.92 114.5 um   Four ``dout1`` faces, 128 read register
+                                                   bits, accumulator, peak search
+Accumulator east   1,702.92 to 2,119.68 416.8 um   Accumulator macros 2 and 3
+East               2,119.68 to 2,150.96 31.3 um    Write faces of accumulator 2 and 3
+=================  ===================  =========  ==============================================
+
+The widths follow from the wires that each column carries. A read channel takes two
+``dout1`` faces, 64 read register bits on each, and the unit that reads them. Where the
+middle corridor opens into it, about 300 nets cross the channel from north to south (the
+read data of the north macros, the unit's own wires, and the nets that turn out of the
+corridor), against about 17 gcells of 15 vertical tracks each at 114.5 um. The write channel
+between the groups carries the write data of four faces, about 40 nets a face, along the
+faces from the corridors; the east channel carries two such faces. The correlator column
+takes what is left and holds its units at 60%. Each macro's west face lies 1.38 um short of a
+6.9 um router cell edge, so that every data pin (1.06 um deep) stands inside a cell whose
+tracks are mostly free. The despreader, the result stream and the peak search are placed by
+their wiring; the despreader settles in the accumulator read channel.
+
+The corridors are 43.7 um (south), 81.2 um (middle) and 37.6 um (north), 162.5 um in all.
+The middle corridor takes half of the height that the rows leave, because it serves the read
+control faces of both rows and most of the nets that cross a macro column; with shares of
+0.3, 0.4 and 0.3 the global routes overflowed at the corridor's mouths (section 9.5). Each
+row's face toward the middle corridor lies 0.8 um inside a router cell, and each macro's
+bottom edge 0.15 um above a multiple of 0.68 um, which puts every met4 data pin on a met3
+track. Soft blockages keep global placement out of the write channels for 200 um on each side
+of the middle corridor, where the write data turn north and south along the faces. The
+wrapper's read registers are placed within 50 um of the ``dout1`` pins, because ``dout1`` may
+drive only 27.6 fF.
 
 9.3 Pins
 --------
 
-Samples enter on the west edge at its centre, results and the strobe leave on the east edge,
-APB sits on the west half of the north edge, ``sym_clk`` and ``sym_rst_n`` on the north edge
-at the east corner, and the test ports on the south edge. Signals route on met1 to met4.
+Samples enter on the west edge at its centre, beside the input stage. Results, ``result_ready``
+and the strobe leave on the east edge within 70 um of the middle corridor's centre, through
+which they cross the east accumulator column. APB sits on the north edge over the store read
+channel, in the west half, with ``sym_clk`` and ``sym_rst_n`` on the north edge 20 to 60 um
+from the east corner, and the test ports on the south edge within 400 um of its centre.
+Signals route on met1 to met4. The scan enable is kept out of the placer's timing repair: one
+buffer at the south end of each placeable column takes that column's scan flops, so that its
+tree does not grow from the port across every column.
 
 9.4 Clock and power
 -------------------
 
-The symbol clock enters at the north-east corner. A trunk of placed inverters runs west along
-the north edge channel and down the west edge to the correlator slot, with drops down the
-gap columns to the macro rows and a second inverter halfway down each east drop, and the tree
-builder works below the regional taps. Clock gates
-are cloned to their registers, and the SRAM clock pins hang on the register tree. The budget
-at the slow corner with the 5% late derate is 1.6 ns for the trunk, 0.5 ns for the gates and
-1.2 ns for the local tree, against the limit of 3.5 ns on insertion and 0.7 ns on skew.
+The symbol clock enters at the north-east corner. A trunk of placed inverters runs down the
+east channel to the middle corridor and west along it in two legs of about 1 mm, and at each
+channel a drop inverter drives four regional taps, about 0.75 mm up and down the channel. The
+tree builder works below the taps, clock gates are cloned to their registers, and a chain of
+delay cells ahead of each early tap balances the taps. Each SRAM's read registers have
+leaves of their own behind a tap of the macro's own, and its ``clk1`` hangs one buffer behind
+them (section 7). The budget at the slow corner with the 5% late derate is 1.65 ns for the
+trunk (its east-west legs on met3), 0.5 ns for the gates and 1.15 ns for the local tree,
+against the limit of 3.5 ns on insertion and 0.7 ns on skew. The tree's own design figures,
+reported at every corner by the clock report, are a skew margin of at least 0.15 ns, an
+insertion margin of at least 0.2 ns, and a read register clock at least 0.1 ns ahead of
+``clk1`` at the slow corner and 0.05 ns at the fast one.
 
 The power grid uses met1 rails, met4 straps of 1.6 um at a pitch of 27.14 um running
-north-south and met5 straps of 1.6 um at 27.2 um running east-west, with the block's supply
-pins on met5. Over the macros the met5 straps cross the macros' met4 rings.
+north-south, stopped by the macros, and met5 straps of 1.6 um at a pitch of 27.2 um running
+east-west, with the block's supply pins on met5. The supplies alternate every 13.6 um. A
+turned macro's met4 ring sides run east-west along its north and south edges, so met5 is kept
+off the macros, and over each macro 30 met5 straps run north-south at a 13.6 um step, each
+with one via to each ring side of its own net. Each such strap ends on the nearest east-west
+strap beyond the macro edge on the side where that strap is of its own net, so that no strap
+crosses one of the other net. That needs the nearest straps beyond a row's two edges to be of
+opposite nets, which the pitch and offset give for the planned rows, and the power grid stage
+stops if any strap finds no strap of its own net.
+
+9.5 Floorplan runs
+------------------
+
+The arrangement was judged at placement and global route before the rest of the flow, in the
+runs recorded as the outline floorplan runs (run table, runs 75 to 90). The correlator column
+is fenced, since left to its wiring the placer spread a third of the slices into the store
+read channel and the detector's paths grew by 1.3 ns. Fences for the other units made every
+unit span the full height of its channel and overflowed by tens of thousands of tracks. The
+scan enable's tree, grown by the placer from the port at the south edge, filled the write
+channel with buffers until it was distributed by column.
 
 10 Open items
 =============

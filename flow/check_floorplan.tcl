@@ -26,6 +26,7 @@ proc pending_row {name} {
 
 proc verdict {name fails detail} {
     global failures
+    set detail [string trimright $detail]
     if {!$fails} {
         puts "check $name: PASS $detail"
     } elseif {[set row [pending_row $name]] ne ""} {
@@ -46,7 +47,7 @@ proc overlap {a b} {
     lassign $b bx0 by0 bx1 by1
     set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
     set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
-    return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+    return [expr {$width > 0.001 && $height > 0.001 ? $width * $height : 0.0}]
 }
 
 proc box_um {box} {
@@ -73,72 +74,180 @@ proc area_in {boxes region} {
 }
 
 # ----------------------------------------------------------------------------
-# Utilization and aspect
+# Utilization
 # ----------------------------------------------------------------------------
-# Rows exist only outside the macros, their halos and the hard gaps, so
-# the row area is the plan's free area.
-set cell_area [area_in $cells [list 0 0 $die_width $die_height]]
-set free_area [area_in $rows [list 0 0 $die_width $die_height]]
-set utilization [expr {$cell_area / $free_area}]
-verdict utilization [expr {$utilization > $plan(utilization)}] \
-    [format "%.1f%% of %.0f um2 free (target %.0f%%)" [expr {100 * $utilization}] $free_area [expr {100 * $plan(utilization)}]]
-
-# Below the target utilization the outline must be the smallest that holds
-# the macro arrangement; a larger one would be wasted area.
-set smallest [plan_smallest_width]
-set oversize [expr {$utilization < $plan(utilization) && abs($die_width - $smallest) > 0.01}]
-verdict outline $oversize [format "%.2f um wide, smallest for the macros %.2f um" $die_width $smallest]
-
-set aspect [expr {$die_width / $die_height}]
-verdict aspect [expr {abs($aspect - $plan(aspect)) > 0.02}] \
-    [format "%.3f, die %.2f x %.2f um" $aspect $die_width $die_height]
-
-# ----------------------------------------------------------------------------
-# Macros: slots and orientation
-# ----------------------------------------------------------------------------
-set wrong {}
-foreach macro [sram_instances] {
-    set name [plain_name $macro]
-    regexp {g_ram\[(\d+)\]} $name -> index
-    set slot [lindex [expr {[string match u_segment_store.* $name] ? $plan(store_slots) : $plan(accumulator_slots)}] $index]
-    lassign [dict get $slots $slot] llx lly
-    lassign [box_um [$macro getBBox]] x y
-    if {abs($x - $llx) > 0.01 || abs($y - $lly) > 0.01} { lappend wrong "$name not in $slot" }
-    set orient [$macro getOrient]
-    set planned [expr {$slot in $plan(flipped_slots) ? "MX" : "R0"}]
-    if {$orient ni {R0 MX MY R180}} { lappend wrong "$name turned $orient, outside the R0 family" }
-    if {$orient ne $planned} { lappend wrong "$name in $orient, planned $planned" }
-    set top [expr {[microns [[$macro getBBox] yMax]]}]
-    set lines [expr {($top - $plan(edge_offset)) / $plan(edge_grid)}]
-    if {abs($lines - round($lines)) > 0.001} { lappend wrong "$name top edge off the 6.9 um grid offset" }
+# Free core is the core outside the macros, their halos and the hard
+# blockages, measured on the layout as the union of those boxes.
+proc union_area {boxes} {
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set total 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x0 [lindex $xs $i]
+        set x1 [lindex $xs $i+1]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set y0 [lindex $ys $j]
+            set y1 [lindex $ys $j+1]
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+                    set total [expr {$total + ($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
+            }
+        }
+    }
+    return $total
 }
-verdict macros [llength $wrong] "[llength [sram_instances]] macros [lrange $wrong 0 7]"
+
+proc clip {box region} {
+    lassign $box x0 y0 x1 y1
+    lassign $region rx0 ry0 rx1 ry1
+    return [list [expr {max($x0, $rx0)}] [expr {max($y0, $ry0)}] [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}]]
+}
+
+set core [box_um [[block] getCoreArea]]
+set blocked {}
+foreach macro [sram_instances] {
+    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+    set box [list [expr {$x0 - $plan(halo_x)}] $y0 [expr {$x1 + $plan(halo_x)}] $y1]
+    if {[overlap $box $core] > 0} { lappend blocked [clip $box $core] }
+}
+set hard_boxes {}
+foreach blockage [[block] getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [box_um [$blockage getBBox]]
+    lappend hard_boxes $box
+    if {[overlap $box $core] > 0} { lappend blocked [clip $box $core] }
+}
+lassign $core cx0 cy0 cx1 cy1
+set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $blocked]}]
+set cell_area [area_in $cells [list 0 0 $die_width $die_height]]
+set utilization [expr {$cell_area / $free_area}]
+verdict utilization [expr {abs($utilization - $plan(utilization)) > 0.01}] \
+    [format "%.1f%% (%.0f um2 of cells and taps over %.0f um2 free core, plan %.0f um2), target %.0f%% within one point" \
+        [expr {100 * $utilization}] $cell_area $free_area [plan_free_area $die_width $die_height] [expr {100 * $plan(utilization)}]]
 
 # ----------------------------------------------------------------------------
-# Keep-outs
+# Outline
 # ----------------------------------------------------------------------------
-set gaps [plan_gaps $die_width $die_height]
-# A cell counts as inside a gap by its centre, since global placement may
-# still let an edge overlap before legalization.
-set intruders 0
-foreach box $gaps {
-    lassign $box gx0 gy0 gx1 gy1
-    foreach cell $cells {
-        lassign $cell x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
-        if {$x > $gx0 && $x < $gx1 && $y > $gy0 && $y < $gy1} { incr intruders }
+# The outline that the plan computes from the placed netlist; taps stay
+# out of the area, since the plan adds their share.
+set netlist_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {tap|fill|decap} [$master getName]]} continue
+    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+lassign [plan_outline $netlist_area] plan_width plan_height
+set aspect [expr {$die_width / $die_height}]
+set width_error [expr {$die_width / $plan_width - 1}]
+set height_error [expr {$die_height / $plan_height - 1}]
+set off {}
+if {abs($aspect - $plan(aspect)) > 0.02} { lappend off [format "aspect off %.2f" $plan(aspect)] }
+if {abs($width_error) > 0.02} { lappend off [format "width %+.1f%%" [expr {100 * $width_error}]] }
+if {abs($height_error) > 0.02} { lappend off [format "height %+.1f%%" [expr {100 * $height_error}]] }
+verdict outline [llength $off] \
+    [format "die %.2f x %.2f um, %.0f um2, aspect %.3f; computed %.2f x %.2f um for %.0f um2 of cells at %.0f%% and %.2f %s" \
+        $die_width $die_height [expr {$die_width * $die_height}] $aspect $plan_width $plan_height \
+        $netlist_area [expr {100 * $plan(utilization)}] $plan(aspect) [join $off {, }]]
+
+# ----------------------------------------------------------------------------
+# Macros: slots and faces
+# ----------------------------------------------------------------------------
+# The face of a placed macro on which a pin lies, by the nearest edge
+proc pin_face {macro pin} {
+    set box [$macro getBBox]
+    set shape [[$macro findITerm $pin] getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set distance [dict create \
+        west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    return [lindex [lsort -stride 2 -index 1 -real $distance] 0]
+}
+
+# Slot by group and generate index, as the macro placement takes it
+set wrong {}
+set macros [sram_instances]
+if {[llength $macros] != 8} { lappend wrong "[llength $macros] macros, the plan holds 8" }
+foreach macro $macros {
+    set name [plain_name $macro]
+    if {![regexp {g_ram\[(\d+)\]} $name -> index]} {
+        lappend wrong "$name has no generate index"
+        continue
+    }
+    if {[string match u_segment_store.* $name]} {
+        set slot store_$index
+    } elseif {[string match u_energy_accumulator.* $name]} {
+        set slot accumulator_$index
+    } else {
+        lappend wrong "$name in no macro group"
+        continue
+    }
+    if {![dict exists $slots $slot]} {
+        lappend wrong "$name has no slot $slot"
+        continue
+    }
+    lassign [dict get $slots $slot] llx lly urx ury column row
+    set box [box_um [$macro getBBox]]
+    set orient [$macro getOrient]
+    foreach actual $box planned [list $llx $lly $urx $ury] {
+        if {abs($actual - $planned) > 0.01} {
+            lappend wrong [format "%s %s at (%.2f, %.2f), %s at (%.2f, %.2f)" $name $orient {*}[lrange $box 0 1] $slot $llx $lly]
+            break
+        }
+    }
+    set read_face [plan_read_face $column]
+    set control_face [expr {$row eq "south" ? "north" : "south"}]
+    set faces {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set face [pin_face $macro dout1\[$bit\]]
+        if {$face ne $read_face} { dict lappend faces $face dout1\[$bit\] }
+    }
+    dict for {face pins} $faces {
+        lappend wrong "$name $orient [llength $pins] dout1 pins on the $face face, planned $read_face"
+    }
+    set face [pin_face $macro csb1]
+    if {$face ne $control_face} { lappend wrong "$name $orient csb1 on the $face face, planned $control_face" }
+}
+verdict macros [llength $wrong] "[llength $macros] macros at their slots, dout1 to the read channel, csb1 to the middle corridor [lrange $wrong 0 7]"
+
+# ----------------------------------------------------------------------------
+# Corridors
+# ----------------------------------------------------------------------------
+# Every corridor box lies under hard blockages, and no cell overlaps one
+set corridors [plan_corridors $die_width $die_height]
+set uncovered {}
+foreach box $corridors {
+    set covered {}
+    foreach hard $hard_boxes {
+        if {[overlap $hard $box] > 0} { lappend covered [clip $hard $box] }
+    }
+    set open [expr {[overlap $box $box] - [union_area $covered]}]
+    if {$open > 0.1} {
+        lappend uncovered [format "x %.2f to %.2f with %.1f um2 open" [lindex $box 0] [lindex $box 2] $open]
     }
 }
-set hard 0
-set soft 0
-foreach blockage [[block] getBlockages] {
-    if {[$blockage isSoft]} { incr soft; continue }
-    set box [box_um [$blockage getBBox]]
-    foreach gap_box $gaps { if {[overlap $box $gap_box] > 0.99 * [overlap $gap_box $gap_box]} { incr hard; break } }
+set intruders {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set cell [box_um [$inst getBBox]]
+    foreach box $corridors {
+        if {[overlap $cell $box] > 0} { lappend intruders [plain_name $inst]; break }
+    }
 }
-verdict keep_outs [expr {$intruders || $hard < [llength $gaps] || $soft == 0}] \
-    "[llength $gaps] gaps, $hard hard blockages over them, $intruders cells inside, $soft soft blockages at channel mouths"
+verdict corridors [expr {[llength $uncovered] + [llength $intruders]}] \
+    "[llength $corridors] macro columns, [llength $uncovered] not fully under hard blockages, [llength $intruders] cells inside [lrange $uncovered 0 3] [lrange $intruders 0 3]"
 
 # ----------------------------------------------------------------------------
 # Pin sides
@@ -158,7 +267,9 @@ set rules [list \
     {sample_*}                                 left   [expr {$die_height / 2 - 100}] [expr {$die_height / 2 + 100}] \
     {result_* detect_strobe}                   right  0 $die_height \
     {scan_* test_mode}                         bottom 0 $die_width]
+# Ports on a wrong edge or span are listed before ports off the die edge
 set misplaced {}
+set off_edge {}
 foreach bterm [[block] getBTerms] {
     set name [$bterm getName]
     foreach {patterns edge low high} $rules {
@@ -166,11 +277,16 @@ foreach bterm [[block] getBTerms] {
         foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1 } }
         if {!$hit} continue
         lassign [edge_of $bterm $die_width $die_height] side place
-        if {$side ne $edge || $place < $low || $place > $high} { lappend misplaced "$name on $side" }
+        if {$side eq "inside"} {
+            lappend off_edge $name
+        } elseif {$side ne $edge || $place < $low || $place > $high} {
+            lappend misplaced [format "%s on %s at %.1f" $name $side $place]
+        }
         break
     }
 }
-verdict pin_sides [llength $misplaced] "[llength [[block] getBTerms]] ports [lrange $misplaced 0 7]"
+verdict pin_sides [expr {[llength $misplaced] + [llength $off_edge]}] \
+    "[llength [[block] getBTerms]] ports, [llength $misplaced] on a wrong edge or span, [llength $off_edge] off the die edge [lrange $misplaced 0 7] [lrange $off_edge 0 3]"
 
 # ----------------------------------------------------------------------------
 # Read registers
@@ -190,41 +306,44 @@ foreach macro [sram_instances] {
         incr counted
     }
 }
-verdict read_registers [llength $far] [format "%d bits, farthest %.1f um from dout1 (limit 50) %s" $counted $worst [lrange $far 0 3]]
+verdict read_registers [llength $far] [format "%d bits, farthest %.1f um from dout1 (limit 50), %d over the limit %s" $counted $worst [llength $far] [lrange $far 0 3]]
 
 # ----------------------------------------------------------------------------
 # Region density
 # ----------------------------------------------------------------------------
-set regions [dict create correlator_slot [plan_correlator_slot $die_width $die_height]]
-dict for {name box} [plan_channels $die_width $die_height] {
-    dict set regions channel_$name $box
-}
+# Cell area over row area in each channel; the correlator column has a
+# limit of its own.
+set channels [plan_channels $die_width $die_height]
 set dense {}
 set figures {}
-dict for {name box} $regions {
+dict for {name box} $channels {
     set free [area_in $rows $box]
     if {$free <= 0} continue
     set density [expr {[area_in $cells $box] / $free}]
-    set limit [expr {$name eq "correlator_slot" ? $plan(correlator_density_limit) : $plan(density_limit)}]
+    set limit [expr {$name eq "correlator" ? $plan(correlator_density_limit) : $plan(density_limit)}]
     lappend figures [format "%s %.0f%%" $name [expr {100 * $density}]]
     if {$density > $limit} { lappend dense [format "%s %.0f%% over %.0f%%" $name [expr {100 * $density}] [expr {100 * $limit}]] }
 }
 verdict region_density [llength $dense] "[join $figures {, }] $dense"
 
-# The slices, the input stage and the coarse detector lie in the slot; a
-# few spill into the outer halves of the inner channels beside it.
-set slot [plan_correlator_slot $die_width $die_height]
+# ----------------------------------------------------------------------------
+# Correlator column
+# ----------------------------------------------------------------------------
+# The slices, the input stage, the coarse detector and the segment store's
+# logic lie in the correlator column; the store's macros do not count.
+set column [dict get $channels correlator]
 set inside 0.0
 set total 0.0
 foreach inst [[block] getInsts] {
-    if {![regexp {^(g_slice|u_sample_input|u_coarse_detector)} [plain_name $inst]]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    if {![regexp {^(g_slice|u_sample_input|u_coarse_detector|u_segment_store)} [plain_name $inst]]} continue
     set box [box_um [$inst getBBox]]
-    set area [overlap $box $box]
-    set total [expr {$total + $area}]
-    set inside [expr {$inside + [overlap $box $slot]}]
+    set total [expr {$total + [overlap $box $box]}]
+    set inside [expr {$inside + [overlap $box $column]}]
 }
 set share [expr {$total > 0 ? $inside / $total : 0.0}]
-verdict correlator_slot [expr {$share < 0.8}] [format "%.1f%% of the correlator units' cell area in the slot (least 80%%)" [expr {100 * $share}]]
+verdict correlator_column [expr {$share < 0.8}] \
+    [format "%.1f%% of the correlator units' cell area (%.0f um2) in the correlator column (least 80%%)" [expr {100 * $share}] $total]
 
 # ----------------------------------------------------------------------------
 # Scan chains

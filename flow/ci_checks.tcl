@@ -84,7 +84,7 @@ foreach macro $macros {
         lappend illegal "$name outside the die"
     }
     if {[$box xMin] % 5 || [$box yMin] % 5} { lappend illegal "$name off the 5 nm grid" }
-    if {[$macro getOrient] ni {R0 MX MY R180}} { lappend illegal "$name turned [$macro getOrient]" }
+    if {[$macro getOrient] ni {R90 R270 MXR90 MYR90}} { lappend illegal "$name not turned a quarter ([$macro getOrient])" }
     foreach other $macros {
         if {$other eq $macro} continue
         set second [$other getBBox]

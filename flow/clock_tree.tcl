@@ -8,32 +8,30 @@ load_scenes 9_place
 set die [[block] getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
-set slots [plan_slots $die_width $die_height]
 set channels [plan_channels $die_width $die_height]
-set slot_box [plan_correlator_slot $die_width $die_height]
+set layout [plan_layout $die_width $die_height]
 
 set trunk_cell  sky130_fd_sc_hd__clkinv_16
 set tap_cell    sky130_fd_sc_hd__clkbuf_16
 set turn_cell   sky130_fd_sc_hd__clkinv_8
 
 # ----------------------------------------------------------------------------
-# Columns and channels of the trunk
+# Channels and bands of the trunk
 # ----------------------------------------------------------------------------
-# The trunk runs in the channels and down the gaps between macro columns:
-# its columns are the centres of the four gaps, its levels the centres of
-# the four channels.
-lassign [dict get $slots north_west] west_llx - west_urx
-lassign [dict get $slots north_centre] centre_llx - centre_urx
-lassign [dict get $slots north_east] east_llx - east_urx
-set columns [dict create \
-    west_edge  [expr {$west_llx / 2.0}] \
-    west_inner [expr {($west_urx + $centre_llx) / 2.0}] \
-    east_inner [expr {($centre_urx + $east_llx) / 2.0}] \
-    east_edge  [expr {($east_urx + $die_width) / 2.0}]]
-set levels {}
+# The trunk runs down the east channel from the port to the middle
+# corridor, west along it, and up and down each channel. Its drivers stand
+# in the channels at the middle corridor's height; each channel is cut
+# into four bands, and each band of each channel has a tap.
+set centres [dict create]
 dict for {name box} $channels {
-    dict set levels $name [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+    dict set centres $name [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
 }
+lassign [dict get $layout corridor_middle] low high
+set middle_level [expr {($low + $high) / 2.0}]
+lassign $plan(core_margin) core_bottom core_top
+set core_low $core_bottom
+set core_high [expr {$die_height - $core_top}]
+set bands 4
 
 proc location {iterm} {
     set inst [$iterm getInst]
@@ -45,34 +43,20 @@ proc location {iterm} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Region of a point: a quarter of the correlator slot, or the channel
-# nearest in y with the column nearest in x. Macro clock pins in a gap take
-# the channel at the nearer end of the gap.
+# Region of a point: the channel nearest in x and its band in y. Macro
+# clock pins take the channel nearest their pin.
 proc region_of {x y} {
-    global slot_box channels columns
-    lassign $slot_box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set half [expr {$y > ($y0 + $y1) / 2.0 ? "north" : "south"}]
-        set side [expr {$x > ($x0 + $x1) / 2.0 ? "east" : "west"}]
-        return slot/${half}_$side
-    }
+    global centres channels core_low core_high bands
     set channel ""
     set nearest 1e9
     dict for {name box} $channels {
-        lassign $box - low - high
-        set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0.0)}]
+        lassign $box x0 - x1 -
+        set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
         if {$distance < $nearest} { set channel $name; set nearest $distance }
     }
-    set column ""
-    set nearest 1e9
-    dict for {name middle} $columns {
-        if {abs($x - $middle) < $nearest} { set column $name; set nearest [expr {abs($x - $middle)}] }
-    }
-
-    # West of the slot the inner channels belong to the slot.
-    if {$column eq "west_edge" && $channel eq "middle_north"} { return slot/north_west }
-    if {$column eq "west_edge" && $channel eq "south_middle"} { return slot/south_west }
-    return $channel/$column
+    set band [expr {int(($y - $core_low) / (($core_high - $core_low) / $bands))}]
+    set band [expr {min(max($band, 0), $bands - 1)}]
+    return $channel/band$band
 }
 
 # Places a cell on the row site nearest a point; detailed placement then
@@ -185,52 +169,38 @@ foreach iterm [$port_net getITerms] {
 # Trunk
 # ----------------------------------------------------------------------------
 # Placed inverters carry the clock from the port at the north-east corner
-# west along the north edge channel and down the west edge to the four
-# taps of the slot, with drops down the gap columns to the channels below
-# the north row, and a second inverter halfway down each east drop. Each
-# drives about 1 to 1.8 mm of met4. An inverter takes
-# 0.3 to 0.5 ns for that load at the slow corner, where a buffer takes 0.5
-# to 0.7 ns. Drivers in order, each with its column, channel and the
-# driver that feeds it:
+# down the east channel to the middle corridor, and west along the
+# corridor in two legs of about 1 mm each. At each channel a drop inverter
+# drives the channel's four taps, about 0.75 mm up and down. An inverter
+# takes 0.3 to 0.5 ns for such a load at the slow corner, where a buffer
+# takes 0.5 to 0.7 ns. Drivers in order, each with its channel, its
+# height (at the port or at the middle corridor) and the driver that
+# feeds it:
 set pin_box [$clock_port getBBox]
-dict set columns port [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-dict set columns middle [expr {([dict get $columns west_inner] + [dict get $columns east_inner]) / 2.0}]
+set port_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set port_y [expr {$core_high - 2 * $plan(row_height)}]
 
 set drivers {
-    root              port        north_edge  {}
-    drop_east_edge    east_edge   north_edge  root
-    drop_east_inner   east_inner  north_edge  root
-    north_middle      middle      north_edge  root
-    drop_west_inner   west_inner  north_edge  north_middle
-    south_west_inner  west_inner  north_edge  north_middle
-    north_west        west_edge   north_edge  north_middle
-    low_east_edge     east_edge   south_middle  drop_east_edge
-    low_east_inner    east_inner  south_middle  drop_east_inner
+    root                  write_east        port    {}
+    line_east             write_east        middle  root
+    drop_write_east       write_east        middle  line_east
+    drop_accumulator_read accumulator_read  middle  line_east
+    line_centre           write_middle      middle  line_east
+    drop_write_middle     write_middle      middle  line_centre
+    drop_store_read       store_read        middle  line_centre
+    drop_correlator       correlator        middle  line_centre
 }
 
-# Driver that feeds each region's tap. The west end of the south edge
-# channel, which holds the despreader and lies farthest from the port, has
-# a drop of its own down the west inner gap.
+# Each region's tap hangs on its channel's drop.
 proc tap_parent {region} {
-    lassign [split $region /] channel column
-    if {$channel eq "slot"} { return north_west }
-    if {$channel eq "north_edge"} {
-        return [dict get {east_edge root east_inner root west_inner north_middle west_edge north_west} $column]
-    }
-    if {$channel eq "south_edge" && $column in {west_edge west_inner}} { return south_west_inner }
-
-    # The east drops run 1.5 mm to the south edge, and sign-off read 0.80 ns
-    # of slew at their far end against the 0.75 ns limit, so the two
-    # southern channels take a second inverter halfway down.
-    if {$channel in {south_middle south_edge} && $column in {east_edge east_inner}} { return low_$column }
-    return drop_$column
+    return drop_[lindex [split $region /] 0]
 }
 
 set trunk_nets {}
 set trunk_cells {}
 set driver_net [dict create]
 set inversions [dict create]
-foreach {name column channel parent} $drivers {
+foreach {name channel level parent} $drivers {
     set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $trunk_cell] clock_trunk_$name]
     if {$parent eq ""} {
         [$inst findITerm A] connect $port_net
@@ -242,7 +212,11 @@ foreach {name column channel parent} $drivers {
     set net [odb::dbNet_create [block] clock_trunk_${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
-    place_at $inst [dict get $columns $column] [dict get $levels $channel]
+    if {$level eq "port"} {
+        place_at $inst $port_x $port_y
+    } else {
+        place_at $inst [dict get $centres $channel] $middle_level
+    }
     dict set driver_net $name $net
     lappend trunk_nets $net
     lappend trunk_cells $inst

@@ -5,55 +5,79 @@
 # ----------------------------------------------------------------------------
 # Plan figures
 # ----------------------------------------------------------------------------
+# The macros stand turned a quarter, so each is 416.54 um across (east to
+# west) and 683.1 um along (south to north).
 set plan(macro_master)   sky130_sram_2kbyte_1rw1r_32x512_8
-set plan(macro_width)    683.1
-set plan(macro_height)   416.54
-set plan(gap)            35.0
+set plan(macro_across)   416.54
+set plan(macro_along)    683.1
 set plan(aspect)         1.4
 set plan(utilization)    0.45
-set plan(halo_y)         2.72
 set plan(site_width)     0.46
 set plan(row_height)     2.72
 set plan(core_margin)    {5.44 5.44 4.6 4.6}
 
-# The gaps at the die edges are 35 um wide. The two inner columns of gaps
-# are 74 um wide, because 160 to 200 nets cross a macro row at one of them
-# against the 111 vertical tracks of a 35 um gap (runs 25 and 26).
-set plan(inner_gap)      74.0
+# Placement halo in front of the data faces (six sites), so that the read
+# registers can stand within a few um of dout1.
+set plan(halo_x)         0.0
 
-# The edge channels carry one macro face each and hold little logic, while
-# the inner channels serve two faces and hold the transform, accumulator
-# and peak search. The edge channels are therefore kept near 80 um (south,
-# the despreader) and 55 um (north), and the inner channels take the rest,
-# about 120 um each (runs 27 to 30).
-set plan(south_channel)  80.0
-set plan(north_channel)  55.0
+# The turned macros' met4 data pins all lie 0.19 um off a multiple of
+# 0.68 um along the face, so a bottom edge 0.15 um above a multiple of
+# 0.68 um puts every one of them on a met3 track.
+set plan(track_pitch_y)  0.68
+set plan(track_offset_y) 0.15
+
+# The router's grid cells are 6.9 um square from the die origin. A data
+# face that lies just inside a cell leaves that cell's tracks to the pins:
+# a west face 1.38 um short of a cell edge puts the east face 1.16 um past
+# one, each more than the 1.06 um pin depth.
+set plan(gcell)          6.9
+set plan(gcell_offset_x) 5.52
+set plan(face_inside)    0.8
+
+# Columns from west to east. A macro column holds two macros, one in each
+# row, with hard-blocked routing corridors above, between and below them.
+# The correlator column takes the width that the channels leave.
+#   read channels   two dout1 faces, 64 read register bits and the unit
+#                   that reads them (transform, or accumulator and peak
+#                   search)
+#   write channels  two write faces, 80 din0 and address pins fed from
+#                   the corridors and run north-south along the faces
+set plan(columns) {
+    correlator        channel  {}
+    store_west        macros   {store 0 1}
+    store_read        channel  112.0
+    store_east        macros   {store 2 3}
+    write_middle      channel  62.0
+    accumulator_west  macros   {accumulator 0 1}
+    accumulator_read  channel  112.0
+    accumulator_east  macros   {accumulator 2 3}
+    write_east        channel  34.0
+}
+
+# Corridor heights as shares of what the two macro rows leave: the middle
+# corridor serves the read control faces of both rows, each edge corridor
+# the write control faces of one row.
+set plan(corridor_shares) {south 0.25 middle 0.5 north 0.25}
+
+# Each macro faces dout1 into its group's read channel and its read
+# controls (csb1, addr1) into the middle corridor; the write controls and
+# clk0 face the edge corridor.
+set plan(read_face) {store_west east store_east west accumulator_west east accumulator_east west}
+
+# Repair at placement adds buffers at the ports and on long or heavily
+# loaded nets. The outline is sized for the cell area at placement, which
+# the plan estimates as the netlist's area after the scan swap times this
+# figure.
+set plan(placement_growth) 1.13
+
+# Density limits at placement, before the tree adds 7 to 10 points
+set plan(density_limit)            0.62
+set plan(correlator_density_limit) 0.62
 
 # One tap (0.46 um wide) every 28 um of row, with taps 14 um apart in
 # alternate rows, takes 1.6% of the free area.
 set plan(tap_distance)   14.0
 set plan(tap_share)      [expr {0.46 / (2 * 14.0)}]
-
-# Macro top edges sit 0.8 um above a multiple of 6.9 um; that offset routed
-# on sky130hd, where 2.5 and 3.6 um overflowed.
-set plan(edge_grid)      6.9
-set plan(edge_offset)    0.8
-
-# Slots are named by row (north, middle, south) and column (west, centre,
-# east). The west slot of the middle row holds the correlators; the store
-# macros take the four slots nearest it, the accumulator macros the four
-# nearest the east edge, each list in generate index order.
-set plan(store_slots)       {south_west north_west north_centre middle_centre}
-set plan(accumulator_slots) {south_centre south_east middle_east north_east}
-
-# Every store macro faces its read port (dout1) into an inner channel,
-# where the frequency engine reads it beside the correlator slot, so the
-# two in the north row stand in MX; all others stand in R0.
-set plan(flipped_slots)     {north_west north_centre}
-
-# Density limits at placement, before the tree adds 7 to 10 points
-set plan(density_limit)            0.62
-set plan(correlator_density_limit) 0.60
 
 # ----------------------------------------------------------------------------
 # Scan plan
@@ -64,133 +88,163 @@ set plan(chains) {sym_clk {0 1 2 3 4 5 6} apb_pclk {7}}
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The smallest outline holds three macros and their four gaps across, at
-# the plan's aspect ratio. A larger cell area widens it to 45% utilization.
-proc plan_outline {cell_area} {
-    global plan
-    set width [plan_smallest_width]
-    set height [expr {$width / $plan(aspect)}]
-    for {set step 0} {$step < 200} {incr step} {
-        set free [plan_free_area $width $height]
-        if {$cell_area / $free + $plan(tap_share) <= $plan(utilization)} break
-        set width [expr {$width + 4 * $plan(site_width)}]
-        set height [expr {$width / $plan(aspect)}]
-    }
-    set width [expr {round($width / 0.005) * 0.005}]
-    set height [expr {round($height / $plan(row_height)) * $plan(row_height)}]
-    return [list $width $height]
-}
-
-proc plan_smallest_width {} {
-    global plan
-    return [expr {2 * $plan(gap) + 2 * $plan(inner_gap) + 3 * $plan(macro_width)}]
-}
-
-# Core area left for cells: outside the macros, their halos and the gaps.
-# Across the three rows lie six inner gaps and five gaps at the die edges.
+# Free core is every column but the four macro columns, whose macros,
+# halos and corridors are blocked over the core's full height.
 proc plan_free_area {width height} {
     global plan
     lassign $plan(core_margin) bottom top left right
-    set core [expr {($width - $left - $right) * ($height - $bottom - $top)}]
-    set inner [expr {($width - 3 * $plan(macro_width) - 2 * $plan(gap)) / 2.0}]
-    set across [expr {8 * $plan(macro_width) + 6 * $inner + 5 * ($plan(gap) - $left)}]
-    return [expr {$core - $across * ($plan(macro_height) + 2 * $plan(halo_y))}]
+    set blocked [expr {4 * ($plan(macro_across) + 2 * $plan(halo_x))}]
+    return [expr {($width - $left - $right - $blocked) * ($height - $bottom - $top)}]
+}
+
+# The outline at the plan's utilization and aspect ratio, with the width
+# found by bisection and both sides snapped down to whole sites and rows,
+# so that the area never grows past the computed one.
+proc plan_outline {cell_area} {
+    global plan
+    set target [expr {$cell_area / ($plan(utilization) - $plan(tap_share))}]
+    set low 1000.0
+    set high 4000.0
+    for {set step 0} {$step < 60} {incr step} {
+        set width [expr {($low + $high) / 2}]
+        if {[plan_free_area $width [expr {$width / $plan(aspect)}]] < $target} {
+            set low $width
+        } else {
+            set high $width
+        }
+    }
+    set width [expr {floor($high / $plan(site_width)) * $plan(site_width)}]
+    set height [expr {floor($high / $plan(aspect) / $plan(row_height)) * $plan(row_height)}]
+    return [list [format %.2f $width] [format %.2f $height]]
 }
 
 # ----------------------------------------------------------------------------
-# Slots and channels
+# Columns, slots and corridors
 # ----------------------------------------------------------------------------
-# Returns a dict with the edge and inner gaps, the bottom edge of each
-# macro row and the box {llx lly urx ury} of each slot, in um. Any width
-# beyond the smallest goes to the inner gaps.
-proc plan_slots {width height} {
+# Returns a dict keyed by column name, each {x0 x1 kind}, plus the row
+# bottoms (row_south, row_north), the corridors {south middle north} as
+# {y0 y1} and the slot of every macro as {column row}.
+proc plan_layout {width height} {
     global plan
-    set gap $plan(gap)
-    set inner_gap [expr {($width - 3 * $plan(macro_width) - 2 * $gap) / 2.0}]
-    set channel [expr {($height - 3 * $plan(macro_height) - $plan(south_channel) - $plan(north_channel)) / 2.0}]
-    set result [dict create gap $gap inner_gap $inner_gap channel $channel]
-
-    # Each row's top edge goes to the grid line below or above its planned
-    # place; of the eight choices the one that keeps the inner channels,
-    # which serve two macro faces each, widest is taken, then the edge ones.
-    set best {}
-    foreach south {0 1} {
-        foreach middle {0 1} {
-            foreach north {0 1} {
-                set tops {}
-                foreach index {0 1 2} up [list $south $middle $north] {
-                    set even [expr {$plan(south_channel) + ($index + 1) * $plan(macro_height) + $index * $channel}]
-                    set lines [expr {floor(($even - $plan(edge_offset)) / $plan(edge_grid)) + $up}]
-                    lappend tops [expr {$lines * $plan(edge_grid) + $plan(edge_offset)}]
-                }
-                lassign $tops one two three
-                set inner [expr {min($two - $one, $three - $two) - $plan(macro_height)}]
-                set edge [expr {min($one - $plan(macro_height), $height - $three)}]
-                set score [list [format %.3f $inner] [format %.3f $edge]]
-                if {$best eq "" || [lindex $score 0] > [lindex $best 0 0] ||
-                    ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] > [lindex $best 0 1])} {
-                    set best [list $score $tops]
-                }
-            }
+    lassign $plan(core_margin) bottom top left right
+    set site $plan(site_width)
+    set fixed 0.0
+    foreach {name kind size} $plan(columns) {
+        if {$kind eq "macros"} {
+            set fixed [expr {$fixed + $plan(macro_across) + 2 * $plan(halo_x)}]
+        } elseif {$size ne ""} {
+            set fixed [expr {$fixed + $size}]
         }
     }
-
-    set rows {south middle north}
-    foreach row $rows index {0 1 2} {
-        set top [lindex $best 1 $index]
-        set bottom [expr {round(($top - $plan(macro_height)) / 0.005) * 0.005}]
-        dict set result row_$row $bottom
-        foreach column {west centre east} step {0 1 2} {
-            set llx [expr {$gap + $step * ($plan(macro_width) + $inner_gap)}]
-            set llx [expr {round($llx / 0.005) * 0.005}]
-            dict set result ${row}_$column [list $llx $bottom \
-                [expr {$llx + $plan(macro_width)}] [expr {$bottom + $plan(macro_height)}]]
+    set correlator [expr {$width - $left - $right - $fixed}]
+    set result [dict create]
+    set x $left
+    foreach {name kind size} $plan(columns) {
+        if {$kind eq "macros"} {
+            set x [expr {round(($x - $plan(gcell_offset_x)) / $plan(gcell)) * $plan(gcell) + $plan(gcell_offset_x)}]
+            dict set result [lindex [dict keys $result] end] \
+                [lreplace [lindex [dict values $result] end] 1 1 $x]
+            set span [expr {$plan(macro_across) + 2 * $plan(halo_x)}]
+        } elseif {$size ne ""} {
+            set span $size
+        } else {
+            set span $correlator
         }
+        set x1 [expr {round(($x + $span) / $site) * $site}]
+        if {$name eq [lindex $plan(columns) end-2]} { set x1 [expr {$width - $right}] }
+        dict set result column_$name [list $x $x1 $kind]
+        set x $x1
     }
+
+    # Row bottoms on the pin track grid, with the corridors in their shares.
+    # Of the track positions within 7 um of the planned one, each row takes
+    # the one whose face toward the middle corridor lies nearest 0.8 um
+    # inside a router cell, as the first floorplan's macro faces that routed.
+    set core_top [expr {$height - $top}]
+    set spare [expr {$core_top - $bottom - 2 * $plan(macro_along)}]
+    set south [expr {$bottom + [dict get $plan(corridor_shares) south] * $spare}]
+    set north [expr {$core_top - [dict get $plan(corridor_shares) north] * $spare - $plan(macro_along)}]
+    set south [plan_row_bottom $south north]
+    set north [plan_row_bottom $north south]
+    dict set result row_south $south
+    dict set result row_north $north
+    dict set result corridor_south [list $bottom $south]
+    dict set result corridor_middle [list [expr {$south + $plan(macro_along)}] $north]
+    dict set result corridor_north [list [expr {$north + $plan(macro_along)}] $core_top]
     return $result
 }
 
-# Hard-blocked gaps beside the macro slots, as boxes {llx lly urx ury}
-# spanning the macro's height; the gaps of the free correlator slot are
-# left out.
-proc plan_gaps {width height} {
+# A row bottom on the pin track grid near the planned one, with the given
+# face 0.8 um inside a router cell
+proc plan_row_bottom {planned face} {
     global plan
-    set slots [plan_slots $width $height]
-    set gaps {}
-    foreach slot [concat $plan(store_slots) $plan(accumulator_slots)] {
-        lassign [split $slot _] row column
-        lassign [dict get $slots $slot] llx lly urx ury
-        set west [expr {$column eq "west" ? 0.0 : $llx - [dict get $slots inner_gap]}]
-        set east [expr {$column eq "east" ? $width : $urx + [dict get $slots inner_gap]}]
-        lappend gaps [list $west $lly $llx $ury] [list $urx $lly $east $ury]
+    set pitch $plan(track_pitch_y)
+    set best ""
+    for {set step -10} {$step <= 10} {incr step} {
+        set bottom [expr {(round(($planned - $plan(track_offset_y)) / $pitch) + $step) * $pitch + $plan(track_offset_y)}]
+        if {$face eq "north"} {
+            set inside [expr {fmod($bottom + $plan(macro_along), $plan(gcell))}]
+        } else {
+            set inside [expr {$plan(gcell) - fmod($bottom, $plan(gcell))}]
+        }
+        set error [expr {abs($inside - $plan(face_inside))}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $bottom] }
     }
-    return [lsort -unique $gaps]
+    return [lindex $best 1]
 }
 
-# Horizontal channels: south edge, south-middle, middle-north, north edge
+# Macro slots as a dict: name ({group}_{index}) to {llx lly urx ury column row}
+proc plan_slots {width height} {
+    global plan
+    set layout [plan_layout $width $height]
+    set slots [dict create]
+    foreach {name kind size} $plan(columns) {
+        if {$kind ne "macros"} continue
+        lassign $size group south_index north_index
+        lassign [dict get $layout column_$name] x0 x1
+        set llx [expr {$x0 + $plan(halo_x)}]
+        foreach row {south north} index [list $south_index $north_index] {
+            set lly [dict get $layout row_$row]
+            dict set slots ${group}_$index [list $llx $lly \
+                [expr {$llx + $plan(macro_across)}] [expr {$lly + $plan(macro_along)}] $name $row]
+        }
+    }
+    return $slots
+}
+
+# Hard blockages: each macro column over the core's full height, halos
+# included, so that the corridors above, between and below the macros
+# hold no cell.
+proc plan_corridors {width height} {
+    global plan
+    set layout [plan_layout $width $height]
+    lassign $plan(core_margin) bottom top left right
+    set boxes {}
+    foreach {name kind size} $plan(columns) {
+        if {$kind ne "macros"} continue
+        lassign [dict get $layout column_$name] x0 x1
+        lappend boxes [list $x0 0.0 $x1 $height]
+    }
+    return $boxes
+}
+
+# Placeable columns as a dict: name to {x0 y0 x1 y1}
 proc plan_channels {width height} {
-    set slots [plan_slots $width $height]
-    set south [lindex [dict get $slots south_west] 1]
-    set south_top [lindex [dict get $slots south_west] 3]
-    set middle [lindex [dict get $slots middle_west] 1]
-    set middle_top [lindex [dict get $slots middle_west] 3]
-    set north [lindex [dict get $slots north_west] 1]
-    set north_top [lindex [dict get $slots north_west] 3]
-    return [dict create \
-        south_edge   [list 0 0 $width $south] \
-        south_middle [list 0 $south_top $width $middle] \
-        middle_north [list 0 $middle_top $width $north] \
-        north_edge   [list 0 $north_top $width $height]]
+    global plan
+    set layout [plan_layout $width $height]
+    set channels [dict create]
+    foreach {name kind size} $plan(columns) {
+        if {$kind ne "channel"} continue
+        lassign [dict get $layout column_$name] x0 x1
+        dict set channels $name [list $x0 0.0 $x1 $height]
+    }
+    return $channels
 }
 
-# The correlator slot with half of each inner channel beside it. The
-# slices, the input stage and the coarse detector settle there by their
-# wiring; the floorplan check holds them to it.
-proc plan_correlator_slot {width height} {
-    set slots [plan_slots $width $height]
-    set channels [plan_channels $width $height]
-    lassign [dict get $slots middle_west] llx lly urx ury
-    set below [lindex [dict get $channels south_middle] 1]
-    set above [lindex [dict get $channels middle_north] 3]
-    return [list 0 [expr {($below + $lly) / 2.0}] $urx [expr {($ury + $above) / 2.0}]]
+# The side of the macro that faces each way, by orientation. A quarter
+# turn counter-clockwise (R90) takes the south face east; the mirrors
+# follow from R90 and R270.
+proc plan_read_face {slot_column} {
+    global plan
+    return [dict get $plan(read_face) $slot_column]
 }

@@ -57,11 +57,11 @@ if {$moved} { set needed 1 }
 # ----------------------------------------------------------------------------
 # Clock cells that drive nothing
 # ----------------------------------------------------------------------------
-# The read leaves took every register from some leaves of the tree builder,
-# from some copies of the accumulator's clock gate and from one whole tap.
-# Those cells, and any cell above them left without a load, come out, the
-# tap's delay cells included, up to the first cell on a trunk net, which
-# stays so that the trunk keeps its routes.
+# The read leaves take every register from some leaves of the tree
+# builder and from some copies of the accumulator's clock gate. Those
+# cells, and any cell above them left without a load, come out, delay
+# cells on trunk nets included; a trunk net that loses a pin is routed
+# again.
 proc idle_clock_cells {} {
     set found {}
     foreach inst [[block] getInsts] {
@@ -73,7 +73,6 @@ proc idle_clock_cells {} {
         set input [$inst findITerm CLK]
         if {$input eq "NULL"} { set input [$inst findITerm A] }
         if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
-        if {[[$input getNet] isDoNotTouch]} continue
         lappend found $inst
     }
     return $found

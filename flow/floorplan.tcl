@@ -33,10 +33,11 @@ foreach inst [[block] getInsts] {
         set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $units / $units - $area}]
     }
 }
-lassign [plan_outline [expr {$cell_area + $scan_area}]] die_width die_height
+set placed_area [expr {($cell_area + $scan_area) * $plan(placement_growth)}]
+lassign [plan_outline $placed_area] die_width die_height
 lassign $plan(core_margin) bottom top left right
-puts [format "floorplan: cells %.0f um2, scan swap %.0f um2, die %.2f x %.2f um" \
-    $cell_area $scan_area $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, scan swap %.0f um2, at placement %.0f um2, die %.2f x %.2f um" \
+    $cell_area $scan_area $placed_area $die_width $die_height]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl  Read registers, despreader area, global placement
+# global_place.tcl  Read registers, fences, global placement
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -62,45 +62,50 @@ foreach macro [sram_instances] {
     set bbox [$macro getBBox]
     set registers [read_registers $macro]
     set first [[$macro findITerm dout1\[0\]] getBBox]
-    set facing_north [expr {[$first yMin] > ([$bbox yMin] + [$bbox yMax]) / 2}]
+    set facing_east [expr {[$first xMin] > ([$bbox xMin] + [$bbox xMax]) / 2}]
 
-    # Rows in front of the read face, nearest first
+    # Row segments that start or end at the read face
     set front {}
     foreach row $rows {
         set box [$row getBBox]
-        if {[$box xMax] <= [$bbox xMin] || [$box xMin] >= [$bbox xMax]} continue
-        if {$facing_north && [$box yMin] >= [$bbox yMax]} {
-            lappend front [list [expr {[$box yMin] - [$bbox yMax]}] $row]
-        } elseif {!$facing_north && [$box yMax] <= [$bbox yMin]} {
-            lappend front [list [expr {[$bbox yMin] - [$box yMax]}] $row]
+        if {$facing_east && abs([$box xMin] - [$bbox xMax]) < [dbu 5.0]} {
+            lappend front $row
+        } elseif {!$facing_east && abs([$box xMax] - [$bbox xMin]) < [dbu 5.0]} {
+            lappend front $row
         }
     }
-    set front [lmap item [lsort -integer -index 0 $front] { lindex $item 1 }]
-    if {[llength $front] < 4} {
+    if {[llength $front] < 32} {
         error "global_place: too few rows in front of [plain_name $macro]"
     }
-    set front [lrange $front 0 5]
     set occupied [dict create]
     foreach row $front { dict set occupied $row [row_spans $row] }
 
+    # Each bit goes to the free place nearest its pin, rows nearest in y
+    # first, starting at the face and working into the channel.
     foreach bit [lsort -integer [dict keys $registers]] {
         set flop [dict get $registers $bit]
         set cells [list $flop]
         set gate [hold_gate $flop]
         if {$gate ne ""} { lappend cells $gate }
         set pin [[$macro findITerm dout1\[$bit\]] getBBox]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         set width 0
         foreach cell $cells { incr width [[$cell getMaster] getWidth] }
-        set target [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
-        set placed 0
+        set ranked {}
         foreach row $front {
             set box [$row getBBox]
-            set origin [$box xMin]
-            set x [expr {$origin + round(double($target - $origin) / $site) * $site}]
-            set x [find_free [dict get $occupied $row] $x $width [$box xMin] [$box xMax] $site]
+            lappend ranked [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
+        }
+        set placed 0
+        foreach item [lrange [lsort -integer -index 0 $ranked] 0 5] {
+            set row [lindex $item 1]
+            set box [$row getBBox]
+            set start [expr {$facing_east ? [$box xMin] : [$box xMax] - $width}]
+            set x [find_free [dict get $occupied $row] $start $width [$box xMin] [$box xMax] $site]
             if {$x eq ""} continue
-            if {abs($x - $target) > [dbu 20.0]} continue
+            if {abs($x - $start) > [dbu 20.0]} continue
             dict lappend occupied $row [list $x [expr {$x + $width}]]
+            if {!$facing_east} { set cells [lreverse $cells] }
             foreach cell $cells {
                 $cell setOrient [$row getOrient]
                 $cell setLocation $x [$box yMin]
@@ -119,115 +124,109 @@ foreach macro [sram_instances] {
 puts "global_place: $held read register bits held in front of dout1"
 
 # ----------------------------------------------------------------------------
-# Unit fences
+# Correlator fence
 # ----------------------------------------------------------------------------
-# A fence holds a unit's cells in one channel, sized for them at the unit
-# density and centred on the given x; it holds for global placement only.
-set unit_density 0.55
-set channels [plan_channels $die_width $die_height]
-
-proc unit_cells {unit} {
-    set found {}
-    foreach inst [[block] getInsts] {
-        if {![$inst isFixed] && [string match $unit.* [plain_name $inst]]} { lappend found $inst }
+# The input stage, the slices, the coarse detector and the store's write
+# side are fenced into the correlator column for global placement, with
+# the top-level cells that synthesis left between them. Left to its wiring
+# the placer spreads a third of the slices into the store read channel,
+# and the detector's cells follow them. The other units settle by their
+# wiring next to the macro faces that they use.
+set correlator_units {g_slice u_sample_input u_coarse_detector u_segment_store}
+set pattern "^([join $correlator_units |])"
+set fenced {}
+foreach inst [[block] getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    set name [plain_name $inst]
+    if {[regexp $pattern $name]} {
+        lappend fenced $inst
+        continue
     }
-    return $found
-}
-
-proc cell_area {cells} {
-    set area 0.0
-    foreach inst $cells {
-        set master [$inst getMaster]
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[regexp {^(u_|g_)} $name]} continue
+    set near 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            if {[regexp $pattern [plain_name [$other getInst]]]} { set near 1 }
+        }
     }
-    return $area
+    if {$near} { lappend fenced $inst }
 }
+lassign [dict get [plan_channels $die_width $die_height] correlator] x0 y0 x1 y1
+set region [odb::dbRegion_create [block] correlator]
+odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+set group [odb::dbGroup_create $region correlator]
+foreach inst $fenced { $group addInst $inst }
+puts "global_place: [llength $fenced] cells fenced in the correlator column"
 
-proc fence {unit channel centre} {
-    global channels unit_density
-    set cells [unit_cells $unit]
-    lassign [dict get $channels $channel] x0 y0 x1 y1
-    set length [expr {[cell_area $cells] / $unit_density / ($y1 - $y0)}]
-    set left [expr {min(max($centre - $length / 2, $x0), $x1 - $length)}]
-    set region [odb::dbRegion_create [block] $unit]
-    odb::dbBox_create $region [dbu $left] [dbu $y0] [dbu [expr {$left + $length}]] [dbu $y1]
-    set group [odb::dbGroup_create $region $unit]
-    foreach inst $cells { $group addInst $inst }
-    puts [format "global_place: %d cells of %s fenced in the %s channel, x %.0f to %.0f um" \
-        [llength $cells] $unit $channel $left [expr {$left + $length}]]
-}
-
-# Left to its wiring, the despreader splits over the two channels beside
-# the south macro row and its paths cross the gaps. It is fenced into the
-# south edge channel below the correlators.
-fence u_format_despreader south_edge 0.0
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# At lower target densities the placer spreads small units such as the
-# peak search over the two channels beside a macro row, and their paths
-# cross the gaps (runs 7 to 14). At 0.62, with one free site kept on each
-# side of every cell, the dense units in the inner channels leave room for
-# their own wires (runs 27 to 39). The cells of the correlator slot keep no
-# free sites, so that the slot holds them.
+# At lower target densities the placer spreads small units thinly, and
+# their paths grow long (first floorplan, runs 7 to 14). At 0.62, with one
+# free site kept on each side of every cell, the dense units leave room
+# for their own wires. The cells of the correlator column keep no free
+# sites, so that the column holds them.
 set density 0.62
 set_placement_padding -global -left 1 -right 1
 set slot_cells {}
 foreach inst [[block] getInsts] {
-    if {[regexp {^(g_slice|u_sample_input|u_coarse_detector)} [plain_name $inst]]} { lappend slot_cells [plain_name $inst] }
+    if {[regexp {^(g_slice|u_sample_input|u_coarse_detector|u_segment_store)} [plain_name $inst]]} { lappend slot_cells [plain_name $inst] }
 }
 set_placement_padding -instances [get_cells $slot_cells] -left 0 -right 0
+
+# The scan enable reaches every flop from one port. Buffered by the
+# placer's timing repair, its tree grows from the port at the centre of
+# the south edge and its branches fill the write channel there and cross
+# every macro column. It is kept out of that repair and distributed below.
+set scan_enable [[[block] findBTerm scan_en] getNet]
+set_dont_touch [get_nets [$scan_enable getName]]
 global_placement -timing_driven -density $density
+unset_dont_touch [get_nets [$scan_enable getName]]
 
 # ----------------------------------------------------------------------------
-# Units kept whole
+# Scan enable distribution
 # ----------------------------------------------------------------------------
-# A unit that still lies on both sides of a macro row is fenced into the
-# channel that holds most of its cells, and the placement is repeated. Left
-# out are the macro groups, whose logic follows their macros, the
-# correlator units, which fill their slot, the despreader, fenced already,
-# and the result stream, whose registers follow its pins in both inner
-# channels.
-set own_places {
-    u_segment_store u_energy_accumulator u_sample_input u_coarse_detector
-    u_format_despreader u_result_stream
-}
-set units {}
-foreach inst [[block] getInsts] {
-    set unit [lindex [split [plain_name $inst] .] 0]
-    if {[string match u_* $unit] && $unit ni $own_places} { dict set units $unit 1 }
-}
-set places $channels
-dict set places slot [plan_correlator_slot $die_width $die_height]
-set split 0
-foreach unit [dict keys $units] {
-    set share [dict create]
-    set centre [dict create]
-    set cells [unit_cells $unit]
-    foreach inst $cells {
-        lassign [$inst getLocation] x y
-        set x [microns $x]
-        set y [microns $y]
-        dict for {place box} $places {
+# One buffer at the south end of each placeable column takes that
+# column's scan flops; the port net runs along the south corridor to the
+# five buffers, and repair builds each column's tree locally.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set columns [plan_channels $die_width $die_height]
+set loads [dict create]
+foreach iterm [$scan_enable getITerms] {
+    set x [microns [lindex [[$iterm getInst] getLocation] 0]]
+    set home ""
+    dict for {name box} $columns {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1} { set home $name }
+    }
+    if {$home eq ""} {
+        set nearest ""
+        dict for {name box} $columns {
             lassign $box x0 y0 x1 y1
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                dict incr share $place
-                dict lappend centre $place $x
-                break
-            }
+            set distance [expr {min(abs($x - $x0), abs($x - $x1))}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance; set home $name }
         }
     }
-    if {![dict size $share]} continue
-    set ranked [lsort -stride 2 -index 1 -integer -decreasing $share]
-    lassign $ranked channel count
-    if {$channel eq "slot" || $count >= 0.8 * [llength $cells]} continue
-    set xs [lsort -real [dict get $centre $channel]]
-    fence $unit $channel [lindex $xs [expr {[llength $xs] / 2}]]
-    incr split
+    dict lappend loads $home $iterm
 }
-if {$split} {
-    global_placement -timing_driven -density $density
+dict for {name iterms} $loads {
+    lassign [dict get $columns $name] x0 y0 x1 y1
+    set net [odb::dbNet_create [block] scan_enable_$name]
+    set buffer [odb::dbInst_create [block] $buffer_master scan_enable_buffer_$name]
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set row [lindex $plan(core_margin) 0]
+    $buffer setLocation [dbu [expr {round((($x0 + $x1) / 2) / $plan(site_width)) * $plan(site_width)}]] [dbu [expr {$row + $plan(row_height)}]]
+    $buffer setPlacementStatus PLACED
+    puts "global_place: scan enable buffer of the $name column drives [llength $iterms] flops"
 }
+global_connect
 
 save_stage 7_global_place

@@ -18,4 +18,14 @@ if {!$::env(IMAGE_POWER)} {
         foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
     }
 }
+
+# Supply pin shapes
+# The supply pins repeat the met5 straps, one shape a strap, and none of
+# them touches the die edge. The viewer then marks each shape at its centre,
+# and the marks stack into a band near the middle of the picture.
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} continue
+    foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+}
+
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

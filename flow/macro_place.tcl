@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_place.tcl  SRAM slots, gap blockages and channel mouths
+# macro_place.tcl  Turned SRAM slots and corridor blockages
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -10,11 +10,24 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set slots [plan_slots $die_width $die_height]
 
+# The face of a placed macro on which a pin lies
+proc pin_face {macro pin} {
+    set box [$macro getBBox]
+    set shape [[$macro findITerm $pin] getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set distance [dict create \
+        west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    return [lindex [lsort -stride 2 -index 1 -real $distance] 0]
+}
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Store macros take the slots nearest the correlators and accumulator
-# macros those nearest the east edge, each by its generate index.
+# Each macro goes to the slot of its group and generate index. Of the four
+# quarter turns, the one is kept that faces dout1 into the group's read
+# channel and the read controls (csb1) into the middle corridor.
 set placed 0
 foreach macro [sram_instances] {
     set name [plain_name $macro]
@@ -22,17 +35,29 @@ foreach macro [sram_instances] {
         error "macro_place: $name has no generate index"
     }
     if {[string match u_segment_store.* $name]} {
-        set slot [lindex $plan(store_slots) $index]
+        set slot store_$index
     } elseif {[string match u_energy_accumulator.* $name]} {
-        set slot [lindex $plan(accumulator_slots) $index]
+        set slot accumulator_$index
     } else {
         error "macro_place: $name belongs to no macro group"
     }
-    set orientation [expr {$slot in $plan(flipped_slots) ? "MX" : "R0"}]
-    lassign [dict get $slots $slot] llx lly
-    place_macro -macro_name [$macro getName] -location [list $llx $lly] -orientation $orientation -exact
+    lassign [dict get $slots $slot] llx lly urx ury column row
+    set read_face [plan_read_face $column]
+    set control_face [expr {$row eq "south" ? "north" : "south"}]
+    set chosen ""
+    foreach orientation {R90 R270 MXR90 MYR90} {
+        $macro setPlacementStatus PLACED
+        place_macro -macro_name [$macro getName] -location [list $llx $lly] -orientation $orientation -exact
+        if {[pin_face $macro dout1\[0\]] eq $read_face && [pin_face $macro csb1] eq $control_face} {
+            set chosen $orientation
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        error "macro_place: no quarter turn faces $name as planned"
+    }
     $macro setPlacementStatus FIRM
-    puts "macro_place: $name in $slot, $orientation at ($llx, $lly)"
+    puts "macro_place: $name in $column ($row), $chosen at ($llx, $lly), dout1 $read_face, csb1 $control_face"
     incr placed
 }
 if {$placed != 8} {
@@ -40,33 +65,30 @@ if {$placed != 8} {
 }
 
 # ----------------------------------------------------------------------------
-# Gap blockages
+# Corridors
 # ----------------------------------------------------------------------------
-# The gaps beside every macro, and at the die edges of macro rows, are hard
-# blockages; they carry the side-face control wires and the nets that
-# cross a macro row.
-set gaps [plan_gaps $die_width $die_height]
-foreach box $gaps {
-    lassign $box llx lly urx ury
-    create_blockage -region [list $llx [expr {$lly - $plan(halo_y)}] $urx [expr {$ury + $plan(halo_y)}]]
+# Every macro column is a hard blockage over the core's height. The strips
+# above, between and below its macros carry the control wires and every
+# net that crosses the column.
+foreach box [plan_corridors $die_width $die_height] {
+    create_blockage -region $box
 }
 
 # ----------------------------------------------------------------------------
-# Channel mouths
+# Write channel mouths
 # ----------------------------------------------------------------------------
-# Soft blockages keep the channels free where the gaps open into them, so
-# that the side-face wires reach the channels without overflow.
-set mouth 5.0
-set columns {}
-foreach box $gaps {
-    lappend columns [list [expr {max([lindex $box 0] - $mouth, 0.0)}] [expr {min([lindex $box 2] + $mouth, $die_width)}]]
-}
-foreach channel [dict values [plan_channels $die_width $die_height]] {
-    lassign $channel x0 y0 x1 y1
-    foreach column [lsort -unique $columns] {
-        lassign $column llx urx
-        create_blockage -region [list $llx $y0 $urx $y1] -soft
-    }
+# Where the middle corridor opens into a write channel, the write data of
+# the four macros beside it turn north and south along the faces and need
+# every vertical track. Soft blockages keep global placement out of each
+# write channel over the corridor's height and a margin beyond it;
+# legalization and repair may still use them.
+set layout [plan_layout $die_width $die_height]
+lassign [dict get $layout corridor_middle] low high
+set margin 200.0
+dict for {name box} [plan_channels $die_width $die_height] {
+    if {![string match write_* $name]} continue
+    lassign $box x0 y0 x1 y1
+    create_blockage -region [list $x0 [expr {$low - $margin}] $x1 [expr {$high + $margin}]] -soft
 }
 
 save_stage 2_macros

@@ -9,6 +9,7 @@ set die [[block] getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set channels [plan_channels $die_width $die_height]
+set layout [plan_layout $die_width $die_height]
 
 proc ports {patterns} {
     set found {}
@@ -28,33 +29,27 @@ set corner [expr {$die_width - 60.0}]
 set_io_pin_constraint -pin_names [ports {sym_clk sym_rst_n}] \
     -region top:$corner-[expr {$die_width - 20.0}]
 
-# APB on the west half of the north edge, at its west end, so that the
-# APB registers settle at the west end of the north edge channel
+# APB on the west half of the north edge, centred on the store read
+# channel, at whose north end the APB registers settle
+lassign [dict get $channels store_read] x0 y0 x1 y1
 set apb [ports {apb_*}]
-set_io_pin_constraint -pin_names $apb -region top:40-[expr {$die_width / 4.0}]
+set_io_pin_constraint -pin_names $apb -region top:[expr {$x0 - 60.0}]-[expr {$x1 + 60.0}]
 set_io_pin_constraint -pin_names $apb -group -order
 
-# Samples at the centre of the west edge, beside the correlator slot
+# Samples at the centre of the west edge, beside the input stage
 set middle [expr {$die_height / 2.0}]
 set samples [ports {sample_valid sample_i* sample_q*}]
 set_io_pin_constraint -pin_names $samples \
     -region left:[expr {$middle - 60.0}]-[expr {$middle + 60.0}]
 set_io_pin_constraint -pin_names $samples -group -order
 
-# Results on the east edge, at the ends of the two inner channels; the
-# gap beside the macro between them carries its read controls only.
-set upper [ports {detect_strobe result_valid result_ready}]
-set lower {}
-foreach port [ports {result_data*}] {
-    regexp {\[(\d+)\]} $port -> bit
-    if {$bit >= 32} { lappend upper $port } else { lappend lower $port }
-}
-lassign [dict get $channels middle_north] x0 y0 x1 y1
-set_io_pin_constraint -pin_names $upper -region right:$y0-$y1
-set_io_pin_constraint -pin_names $upper -group -order
-lassign [dict get $channels south_middle] x0 y0 x1 y1
-set_io_pin_constraint -pin_names $lower -region right:$y0-$y1
-set_io_pin_constraint -pin_names $lower -group -order
+# Results on the east edge, level with the middle corridor, through which
+# they cross the east accumulator column
+lassign [dict get $layout corridor_middle] low high
+set centre [expr {($low + $high) / 2.0}]
+set results [ports {detect_strobe result_valid result_ready result_data*}]
+set_io_pin_constraint -pin_names $results -region right:[expr {$centre - 70.0}]-[expr {$centre + 70.0}]
+set_io_pin_constraint -pin_names $results -group -order
 
 # Test ports on the south edge
 set test [ports {scan_* test_mode}]

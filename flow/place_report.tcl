@@ -74,58 +74,43 @@ foreach inst [[block] getInsts] {
 puts $summary [format "standard cells %d, area %.0f um2" $cells $area]
 
 # ----------------------------------------------------------------------------
-# Tracks through the gaps
+# Nets across the macro columns
 # ----------------------------------------------------------------------------
-# A net with pins on both sides of a macro row crosses it through a gap, or
-# through the correlator slot in the middle row. Each is counted at the gap
-# nearest its pins, against the vertical tracks of that gap on met2 and
-# met4, less three met4 tracks for each supply strap.
+# A net with pins on both sides of a macro column crosses it in one of the
+# column's three corridors. The demand of each column is set against the
+# horizontal tracks of its corridors on met1 and met3; the corridors hold
+# no rows, so met1 carries no rails there.
 set die [[block] getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
-set slots [plan_slots $die_width $die_height]
-set slot_east [lindex [dict get $slots middle_west] 2]
-set crossings [dict create]
-set gap_width [dict create]
-foreach row {south middle north} {
-    set bottom [dict get $slots row_$row]
-    set top [expr {$bottom + $plan(macro_height)}]
-    set gaps {}
-    foreach box [plan_gaps $die_width $die_height] {
-        lassign $box llx lly urx ury
-        if {abs($lly - $bottom) > 0.01} continue
-        set middle [expr {round(($llx + $urx) / 2)}]
-        lappend gaps $middle
-        dict set gap_width $middle [expr {$urx - $llx}]
-    }
-    set gaps [lsort -unique -integer $gaps]
+set layout [plan_layout $die_width $die_height]
+set corridor_height 0.0
+foreach name {south middle north} {
+    lassign [dict get $layout corridor_$name] low high
+    set corridor_height [expr {$corridor_height + $high - $low}]
+}
+set capacity [expr {int($corridor_height / 0.34) + int($corridor_height / 0.68)}]
+puts $summary "nets across the macro columns (demand / horizontal tracks on met1 and met3 in its corridors):"
+foreach {name kind size} $plan(columns) {
+    if {$kind ne "macros"} continue
+    lassign [dict get $layout column_$name] x0 x1
+    set demand 0
     foreach net [[block] getNets] {
         if {[$net isSpecial]} continue
-        set xs {}
-        set ys {}
+        set west 0
+        set east 0
         foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs [microns $x]
-            lappend ys [microns $y]
+            set x [microns [lindex [[$iterm getInst] getLocation] 0]]
+            if {$x < $x0} { set west 1 } elseif {$x > $x1} { set east 1 }
         }
-        if {[llength $ys] < 2} continue
-        if {[tcl::mathfunc::min {*}$ys] > $bottom || [tcl::mathfunc::max {*}$ys] < $top} continue
-        set xs [lsort -real $xs]
-        set centre [lindex $xs [expr {[llength $xs] / 2}]]
-        if {$row eq "middle" && $centre < $slot_east} continue
-        set best ""
-        foreach middle $gaps {
-            if {$best eq "" || abs($middle - $centre) < abs($best - $centre)} { set best $middle }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set x [microns [$box xMin]]
+            if {$x < $x0} { set west 1 } elseif {$x > $x1} { set east 1 }
         }
-        dict incr crossings "$row $best"
+        if {$west && $east} { incr demand }
     }
-}
-puts $summary "nets through the gaps (demand / vertical tracks on met2 and met4):"
-dict for {key demand} [lsort -stride 2 -index 0 $crossings] {
-    lassign $key row middle
-    set gap [dict get $gap_width $middle]
-    set capacity [expr {int($gap / 0.46) + int($gap / 0.92) - 3 * max(1, int($gap / 27.14))}]
-    puts $summary [format "  %-6s row, gap centred at x %4d um  %4d / %d" $row $middle $demand $capacity]
+    puts $summary [format "  %-18s x %6.1f to %6.1f um  %4d / %d" $name $x0 $x1 $demand $capacity]
 }
 
 # ----------------------------------------------------------------------------

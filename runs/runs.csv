@@ -73,3 +73,28 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 72,route-read-early-0.1,global route,,,,1,,
 73,route-eco-idle-clock-cells,eco,0.412,0.00,0.104,0,0,
 74,signoff-pass-idle-cells-removed,signoff,0.656,0.00,0.092,0,0,327664
+75,place-turned-first,placement,-0.206,-0.21,0.281,5796,,332561
+76,place-turned-channels-96-67,placement,,,,34218,,337559
+77,place-turned-unit-fences,placement,,,,88302,,346510
+78,place-turned-no-fences,placement,-0.590,-1.08,0.333,849,,335634
+79,place-turned-correlator-fence,placement,-1.252,-6.79,0.274,1319,,330902
+80,place-turned-correlator-glue,placement,0.053,0.00,0.281,636,,331963
+81,place-turned-mouths-all,placement,-0.171,-0.30,0.283,2869,,333754
+82,place-turned-faces-gcell,placement,-0.421,-3.60,0.279,1213,,331448
+83,place-turned-unit-fences-2,placement,0.188,0.00,0.280,30987,,337953
+84,place-turned-scan-enable,placement,-0.213,-0.81,0.275,199,,330436
+85,place-turned-unit-fences-3,placement,-0.132,-0.13,0.277,16633,,335468
+86,place-turned-channels-90-67-60,placement,-0.271,-0.41,0.279,1325,,329003
+87,place-turned-channels-115-42,placement,0.103,0.00,0.278,601,,328794
+88,place-turned-channels-104-68,placement,0.107,0.00,0.280,455,,326482
+89,route-turned-write-mouths,global route,,,,60,,
+90,route-turned-channels-74-36,global route,,,,441,,
+91,route-turned-channels-112-62-34,global route,,,,75,,
+92,route-turned-read-mouths,global route,,,,293,,
+93,route-turned-padding-2,global route,,,,277,,
+94,route-turned-middle-corridor-half,global route,,,,20,,
+95,route-turned-write-ends,global route,,,,132,,
+96,route-turned-despreader-east,global route,,,,295,,
+97,route-turned-routability,global route,,,,1722,,
+98,route-turned-write-north,global route,,,,265,,
+99,route-turned-evacuate,global route,,,,1107,,

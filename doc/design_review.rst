@@ -310,3 +310,204 @@ lists the faults shown and the outcome. No fault was shown in the logic of S1, S
 The reader also found that the read leaves left some cells of the tree builder with no load.
 The ECO stage removes such clock cells (40 in run 73); two delay cells whose input is a trunk
 net stay, so that the trunk keeps its routes.
+
+
+7 Review of the outline correction
+==================================
+
+The outline was fixed from 45% utilization at RTL freeze, with a goal of 3,350,000 um2 on
+the die area. A reader who had the requirements, the plan, the locked limits, the SRAM
+abstract and the first floorplan's figures and run records reviewed that correction. The
+table lists the faults shown and the outcome on the floorplan of runs 75 to 110.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 28 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - High
+     - Two rows of four quarter-turned macros with every strip in front of the macros
+       placeable give 1,017,900 um2 of free core (32.7%); shrunk to 45%, 93 um of corridor
+       remain for about 320 crossing nets.
+     - The strips north and south of the turned macros are hard-blocked corridors. They
+       come to 43.7, 81.2 and 37.6 um, 162.5 um in all (specification, section 9.2).
+     - ``make check-floorplan``, item ``corridors``; global route of run 110.
+   * - O2
+     - High
+     - Two R0 columns of three with two turned macros leave about 270 um of height for four
+       channels against the 369 um that routed.
+     - Dropped from the candidates; not counted as an attempt.
+     - No run; the arithmetic is in the plan.
+   * - O3
+     - High
+     - At the ceiling about 490 um of width remain for the correlator column and four
+       channels, which fit only with the correlator logic near 60%.
+     - The arrangement was placed and globally routed at the outline before other flow work
+       (runs 75 to 99). It fits with the correlator column at 60%, read channels of 114.5 um
+       and write channels of 59.3 and 31.3 um.
+     - Runs 75 to 99, run record of the outline floorplan.
+   * - O4
+     - Medium
+     - After a quarter turn the macro's met4 ring sides run east-west, parallel to the
+       block's met5 straps, and north-south met5 laid over east-west met5 shorts.
+     - Over each turned macro 30 met5 straps run north-south, each ending on the nearest
+       east-west strap of its own net beyond the macro edge; met5 is kept off the macros
+       otherwise. 240 straps, 480 vias, none left out.
+     - CI supply check (``make ci``); sign-off grid, LVS and IR drop (run 111).
+   * - O5
+     - Low
+     - 2,166 x 1,547 um is 3,350,802 um2, over the goal, and rounding to whole rows makes it
+       worse.
+     - The outline is snapped down to whole sites and rows: 2,155.56 x 1,539.52 um,
+       3,318,528 um2.
+     - Sign-off goal ``die_area_um2`` (run 111).
+
+
+8 Review of the turned arrangement
+==================================
+
+The arrangement of section 9 of the specification changes the architecture, so it was
+reviewed once before its flow work, by a reader who had only the requirements, the plan, the
+draft of that section, the SRAM abstract and the technology LEF. The reader ran no layout.
+The table lists the faults shown by arithmetic and their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 28 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - High
+     - The correlator column of the draft (153.2 um) held its units at 61% only without the
+       13% of repair applied elsewhere; with it, 68.9%, the failing band of R8. The
+       despreader had no place.
+     - The column is 159.6 um and holds its units at 60% after repair. The despreader
+       settles by its wiring in the accumulator read channel; fenced into the east channel
+       it overflowed the global routes (run 96).
+     - ``make check-floorplan``, items ``region_density`` and ``correlator_column``
+       (60%, 96.8% of the units' area in the column).
+   * - T2
+     - Medium
+     - With supply fed at the west and east ends of the met5 straps, one net carries all
+       eight macros' current through the middle corridor: 2.94% of drop before any cell.
+     - The block's supply pins are the whole east-west met5 straps, which the chip top
+       joins along their length; sign-off reads the drop with 12 mW on each macro.
+     - Sign-off ``ir`` (run 111).
+   * - T3
+     - Medium
+     - The north-south strap rule holds only if the nearest straps beyond a row's two
+       edges are of opposite nets, which fails for 39% of met5 offsets or a row moved by
+       about 3 um.
+     - The condition is stated (specification, section 9.4), and the power grid stage
+       stops if any strap over a macro finds no strap of its own net.
+     - Power grid stage of every run (240 straps, none left out).
+   * - T4
+     - Low
+     - Utilization at the draft's own estimates was 45.15%, over the target.
+     - The outline is computed from the cell area expected at placement; the placed
+       netlist measures 44.8%.
+     - ``make check-floorplan``, item ``utilization``.
+   * - T5
+     - Low
+     - The list of nets crossing a macro column left out the transform results across the
+       west accumulator column and the read address bits on the write data faces.
+     - The placement report counts every net with pins on both sides of each macro column
+       against its corridors' tracks.
+     - Placement report of run 110.
+   * - T6
+     - Low
+     - A via on a turned met4 data pin inside the macro misses the spacing to the macro's
+       met3 obstruction by 0.005 um, so each data pin needs a short stub outside the face.
+     - The router reached every pin: detailed routing ended with no violation.
+     - Detailed routing of runs 100 and 110.
+   * - T7
+     - Low
+     - met4 runs north-south, so the east-west legs of the trunk take met3, and the trunk
+       needs 1.63 ns against its 1.6 ns budget.
+     - The budget is split as 1.65, 0.5 and 1.15 ns (specification, section 9.4).
+     - ``make clock-report`` (run 110).
+   * - T8
+     - Low
+     - The read register must lead clk1 by at least 0.05 ns, but nothing bounds the lead,
+       which comes off the read path.
+     - The read registers stand one buffer delay before clk1, and the clock report gives
+       the lead at every corner.
+     - ``make clock-report`` (run 110).
+
+
+9 Review of the first full pass
+===============================
+
+The first full pass (run 74) was reviewed against the requirements. The table lists the
+findings and their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 12 25 25
+
+   * - ID
+     - Case
+     - Outcome
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The utilization and outline misses stood in the README as open items that fail no
+       check, with the pending list empty, because the floorplan check passed below 45%.
+     - Fixed
+     - The floorplan check holds utilization to 45% within one point, the outline to the one
+       computed at 45% and 1.40, each macro to its planned slot and faces, and the
+       corridors. The misses were listed as pending until the new floorplan met them.
+     - ``make check-floorplan``; ``make check-floorplan-fails`` (an outline 5% larger
+       fails).
+   * - F2
+     - Software writes enable and then disable on consecutive APB transfers; the request
+       is high for one or two APB cycles, and only the clock ratio lets the symbol side see
+       it.
+     - Fixed
+     - A four-phase handshake: the request changes only while it equals the synchronized
+       acknowledge. The supported ratios and the STATUS age bound are stated (interface
+       document, section 5.3).
+     - Run ``enable_disable`` with the symbol clock at 66.7 ns: 21 failed checks on the
+       previous RTL, none now; equivalence, mutants, coverage and the port comparison rerun.
+   * - F3
+     - No bound on the latency from the last SFFI symbol to the format record; the model
+       allowed 1,500 cycles.
+     - Fixed
+     - At most 40 cycles with ``result_ready`` high (38 measured); the bench fails on a
+       longer latency.
+     - Testbench figure ``format_latency_cycles``; seen to fail with the bound set to 30.
+   * - F4
+     - A full-height line at the die centre of the layout picture was never traced.
+     - Fixed
+     - It is the picture's pin markers of the two supply pins, whose met5 shapes do not
+       touch the die edge, so the marker of each stands at the shape's centre. The picture
+       script leaves the supply pins' markers out.
+     - Pictures of runs 110 and later.
+   * - F5
+     - The clock tree of run 73 kept 31 ps of skew margin at the slow corner and 10 ps of
+       read clock margin at the fast one.
+     - See section 4 of the run record of the clock tree on the new floorplan
+     - Leaves are balanced after the taps, and the read registers stand one buffer before
+       clk1.
+     - ``make clock-report`` (run 110).
+   * - F6
+     - The README's targets table gave about 37,000 cells as the size target.
+     - Fixed
+     - The planned size is 19,500 cells at SEGMENTS = 8, stated in the README and the
+       specification, section 2.
+     - README targets table.
+   * - F7
+     - Two delay cells on trunk nets drove nothing and stayed in the signed-off netlist.
+     - Fixed
+     - The ECO stage removes every clock cell without a load, on trunk nets too, and routes
+       the trunk net again.
+     - ECO stage of run 110.

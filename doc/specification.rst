@@ -349,8 +349,9 @@ at the macro, and the read register loads on that rising edge. The register's cl
 therefore arrive no later than the macro's ``clk1``, at every corner and with the on-chip
 variation of the constraints. The macro's timing view launches ``dout1`` from the falling
 edge only, so static timing shows about half a cycle of hold slack here and cannot see this
-limit. The layout gives each macro's read registers leaves of their own and drives its
-``clk1`` through a buffer from the leaf nearest the pin, and the clock report checks, for
+limit. The layout gives each macro's read registers leaves of their own. A store macro's
+``clk1`` is driven through a buffer from the leaf nearest the pin, and an accumulator macro's
+through a copy of the accumulator's clock gate of its own, and the clock report checks, for
 every read register, that its latest clock arrival is at least the hold uncertainty of the
 constraints (0.05 ns) before the earliest arrival at ``clk1``. The four accumulator macros and
 their read registers are clocked behind the accumulator's clock gate, as their wrapper is in
@@ -496,15 +497,34 @@ tree does not grow from the port across every column.
 The symbol clock enters at the north-east corner. A trunk of placed inverters runs down the
 east channel to the middle corridor and west along it in two legs of about 1 mm, and at each
 channel a drop inverter drives four regional taps, about 0.75 mm up and down the channel. The
-tree builder works below the taps, clock gates are cloned to their registers, and a chain of
-delay cells ahead of each early tap balances the taps. Each SRAM's read registers have
-leaves of their own behind a tap of the macro's own, and its ``clk1`` hangs one buffer behind
-them (section 7). The budget at the slow corner with the 5% late derate is 1.65 ns for the
-trunk (its east-west legs on met3), 0.5 ns for the gates and 1.15 ns for the local tree,
-against the limit of 3.5 ns on insertion and 0.7 ns on skew. The tree's own design figures,
-reported at every corner by the clock report, are a skew margin of at least 0.15 ns, an
-insertion margin of at least 0.2 ns, and a read register clock at least 0.1 ns ahead of
-``clk1`` at the slow corner and 0.05 ns at the fast one.
+tree builder works below the taps, and clock gates are cloned to their registers. Delay cells
+then balance the tree in three steps: ahead of each early tap, to the latest tap; ahead of
+each early leaf, to the ninth decile of the leaves' middle arrivals; and ahead of each SRAM's
+read tap and read leaves. Each SRAM's read registers have leaves of their own and stand
+before its ``clk1`` (section 7): a store macro's ``clk1`` hangs behind a clkbuf_2 on its
+nearest read leaf, and an accumulator macro's behind a clock gate copy of its own, brought
+0.4 ns after its latest read register at the slow corner. The budget at the slow corner with
+the 5% late derate is 1.65 ns for the trunk (its east-west legs on met3), 0.5 ns for the
+gates and 1.15 ns for the local tree, against the limit of 3.5 ns on insertion and 0.7 ns on
+skew.
+
+The tree's own design figures, after routing and the ECO stage, are given in the table
+below with the limit each is held to. The clock report measures them at every corner.
+
+=====================================  ==========  ==========  ==================
+Figure (slow corner unless stated)     Limit       Design      Margin
+=====================================  ==========  ==========  ==================
+Skew, symbol domain                    0.7 ns      0.61 ns     0.09 ns
+Insertion delay, symbol domain         3.5 ns      3.31 ns     0.19 ns
+Read register before ``clk1``, fast    0.05 ns     0.065 ns    0.015 ns
+Read register before ``clk1``, slow    0.05 ns     0.205 ns    0.155 ns
+=====================================  ==========  ==========  ==================
+
+The read order at the fast corner is the tightest figure, because a lead of 0.4 ns at the
+slow corner shrinks to about 0.15 ns at the fast one, and the derates of the constraints
+count on the part of the tree that the register and ``clk1`` do not share. A larger lead
+makes ``clk1`` the latest sink and spends skew margin (run record of the clock tree on the
+new floorplan).
 
 The power grid uses met1 rails, met4 straps of 1.6 um at a pitch of 27.14 um running
 north-south, stopped by the macros, and met5 straps of 1.6 um at a pitch of 27.2 um running
@@ -521,7 +541,7 @@ stops if any strap finds no strap of its own net.
 ------------------
 
 The arrangement was judged at placement and global route before the rest of the flow, in the
-runs recorded as the outline floorplan runs (run table, runs 75 to 90). The correlator column
+runs recorded as the outline floorplan runs (run table, runs 75 to 100). The correlator column
 is fenced, since left to its wiring the placer spread a third of the slices into the store
 read channel and the detector's paths grew by 1.3 ns. Fences for the other units made every
 unit span the full height of its channel and overflowed by tens of thousands of tracks. The

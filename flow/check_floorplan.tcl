@@ -164,17 +164,6 @@ verdict outline [llength $off] \
 # ----------------------------------------------------------------------------
 # Macros: slots and faces
 # ----------------------------------------------------------------------------
-# The face of a placed macro on which a pin lies, by the nearest edge
-proc pin_face {macro pin} {
-    set box [$macro getBBox]
-    set shape [[$macro findITerm $pin] getBBox]
-    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-    set distance [dict create \
-        west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}] \
-        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    return [lindex [lsort -stride 2 -index 1 -real $distance] 0]
-}
 
 # Slot by group and generate index, as the macro placement takes it
 set wrong {}

@@ -346,66 +346,94 @@ set delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
     sky130_fd_sc_hd__clkbuf_2        0.30
+    sky130_fd_sc_hd__clkbuf_1        0.18
 }
-set tolerance 0.08
 set padded 0
-set chains [dict create]
-set banned [dict create]
-set target ""
-for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -placement
-    set middle [dict create]
-    foreach net $tap_nets {
-        lassign [arrival_range [clock_sinks $net]] early late
-        dict set middle $net [expr {($early + $late) / 2.0}]
-    }
-    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $middle]] }
-    set changes 0
-    foreach net $tap_nets {
-        set tap [[$net getFirstOutput] getInst]
-        set missing [expr {$target - [dict get $middle $net]}]
-        set chain [expr {[dict exists $chains $net] ? [dict get $chains $net] : {}}]
 
-        # Overshoot: the first cell of the chain comes out, and its kind is
-        # not tried again on this tap.
-        if {$missing < -$tolerance && [llength $chain]} {
-            set pad [lindex $chain 0]
-            dict lappend banned $net [[$pad getMaster] getName]
-            set feed [[$pad findITerm A] getNet]
-            set output [[$pad findITerm X] getNet]
-            foreach load [$output getITerms] {
-                if {[$load isOutputSignal]} continue
-                $load disconnect
-                $load connect $feed
+# Brings the middle arrival of each entry's sinks to its target with a
+# chain of delay cells ahead of the entry's cell, one cell a round. The
+# largest cell that fits goes to the head of the chain; a cell that
+# overshoots comes out again, and its kind is not tried again on that
+# entry. Entries map a name to {cell sinks target}; sinks is a command
+# that returns the pins to measure. Returns the chains by name.
+proc balance {entries cells tolerance rounds} {
+    set chains [dict create]
+    set banned [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set changes 0
+        dict for {name entry} $entries {
+            lassign $entry anchor sinks target
+            lassign [arrival_range [{*}$sinks]] early late
+            if {$early eq ""} continue
+            set missing [expr {$target - ($early + $late) / 2.0}]
+            set chain [expr {[dict exists $chains $name] ? [dict get $chains $name] : {}}]
+            if {$missing < -$tolerance && [llength $chain]} {
+                set pad [lindex $chain 0]
+                dict lappend banned $name [[$pad getMaster] getName]
+                set feed [[$pad findITerm A] getNet]
+                set output [[$pad findITerm X] getNet]
+                foreach load [$output getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    $load disconnect
+                    $load connect $feed
+                }
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $output
+                dict set chains $name [lrange $chain 1 end]
+                incr changes
+                continue
             }
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output
-            dict set chains $net [lrange $chain 1 end]
+            if {$missing < $tolerance} continue
+            set choice ""
+            foreach {cell delay} $cells {
+                if {[dict exists $banned $name] && $cell in [dict get $banned $name]} continue
+                if {$delay <= $missing + $tolerance} { set choice $cell; break }
+            }
+            if {$choice eq ""} continue
+            set head [expr {[llength $chain] ? [lindex $chain 0] : $anchor}]
+            set input [expr {[is_clock_gate $head] ? [$head findITerm CLK] : [input_of $head]}]
+            set pad [insert_pad $choice $input [$anchor getLocation]]
+            dict set chains $name [linsert $chain 0 $pad]
             incr changes
-            continue
         }
-
-        # Short: the largest cell that fits goes to the head of the chain.
-        if {$missing < $tolerance} continue
-        set choice ""
-        foreach {cell delay} $delay_cells {
-            if {[dict exists $banned $net] && $cell in [dict get $banned $net]} continue
-            if {$delay <= $missing + $tolerance} { set choice $cell; break }
-        }
-        if {$choice eq ""} continue
-        set head [expr {[llength $chain] ? [lindex $chain 0] : $tap}]
-        set pad [insert_pad $choice [input_of $head] [$tap getLocation]]
-        dict set chains $net [linsert $chain 0 $pad]
-        incr changes
+        puts "clock_tree: balance round $round, $changes delay cells added or removed"
+        if {!$changes} break
+        detailed_placement
     }
-    if {!$changes} break
-    detailed_placement
+    return $chains
 }
+
+# The latest of the middle arrivals of several lists of sinks
+proc latest_middle {sink_lists} {
+    set latest ""
+    foreach sinks $sink_lists {
+        lassign [arrival_range $sinks] early late
+        set middle [expr {($early + $late) / 2.0}]
+        if {$latest eq "" || $middle > $latest} { set latest $middle }
+    }
+    return $latest
+}
+
+proc chain_cells {chains} {
+    set cells {}
+    dict for {name chain} $chains { lappend cells {*}$chain }
+    return $cells
+}
+
+# Each earlier tap is brought within 0.08 ns of the latest tap.
+estimate_parasitics -placement
+set entries [dict create]
+set target [latest_middle [lmap net $tap_nets {clock_sinks $net}]]
+foreach net $tap_nets {
+    dict set entries [$net getName] [list [[$net getFirstOutput] getInst] [list clock_sinks $net] $target]
+}
+set chains [balance $entries $delay_cells 0.08 8]
+lappend trunk_cells {*}[chain_cells $chains]
 foreach net $tap_nets {
     lassign [arrival_range [clock_sinks $net]] early late
-    set count [expr {[dict exists $chains $net] ? [llength [dict get $chains $net]] : 0}]
+    set count [expr {[dict exists $chains [$net getName]] ? [llength [dict get $chains [$net getName]]] : 0}]
     puts [format "clock_tree: %-34s arrivals %.3f to %.3f ns, %d delay cells" [$net getName] $early $late $count]
-    if {[dict exists $chains $net]} { lappend trunk_cells {*}[dict get $chains $net] }
 }
 
 # ----------------------------------------------------------------------------
@@ -417,20 +445,24 @@ foreach net $tap_nets {
 # up to five leaves, some under other taps. Each macro's read registers
 # therefore get four leaves of their own, eight registers each in order of
 # x (through copies of their clock gate where they are gated), behind a tap
-# of their own, and clk1 hangs behind a buffer on the first leaf. The tap
-# copies the one of the leaf that held most of them and is fed from the
-# trunk ahead of that tap's delay cells, and stands beside it; hung on the
-# tap's output, the leaves slowed every other branch of that tap by 0.6 ns,
-# and placed beside the registers, the new taps' long branches slowed the
-# trunk by 0.45 ns. A buffer at the middle of the registers feeds the four
-# leaves, which spread by 0.27 ns when fed from afar. Delay cells ahead
-# of the new tap bring the registers' middle arrival to read_early before
-# the taps' target, so that clk1, one buffer delay later, stays inside the
-# skew and insertion limits. A copy of the gate with 16 registers took
-# 0.87 ns at the slow corner.
+# of their own. The tap copies the one of the leaf that held most of them
+# and is fed from the trunk ahead of that tap's delay cells, and stands
+# beside it; hung on the tap's output, the leaves slowed every other
+# branch of that tap by 0.6 ns, and placed beside the registers, the new
+# taps' long branches slowed the trunk by 0.45 ns. A buffer at the middle
+# of the registers feeds the four leaves, which spread by 0.27 ns when fed
+# from afar. A free macro's clk1 hangs behind a clkbuf_2 at the pin on the
+# leaf nearest it, about 0.3 ns at the slow corner and 0.12 ns at the fast
+# one after its registers; with a buf_8 there the fast corner kept only
+# 0.008 ns over the order limit. A gated macro's clk1 gets a fifth gate
+# copy of its own at the pin, fed from the buffer: hung on a register
+# leaf, the wire to the pin put clk1 0.45 to 0.6 ns after the registers
+# and made them the earliest sinks. A copy of the gate with 16 registers
+# took 0.87 ns at the slow corner.
 set read_leaf_cell  sky130_fd_sc_hd__buf_16
-set read_clock_cell sky130_fd_sc_hd__buf_8
-set read_early      0.2
+set read_clock_cell sky130_fd_sc_hd__clkbuf_2
+set read_lead       {free 0.25 gated 0.30}
+set gate_lead       0.40
 set read_leaves     4
 
 proc clock_input {inst} {
@@ -475,6 +507,8 @@ proc read_leaf {name feed gate loads} {
 }
 
 set read_groups {}
+set read_leaves_of [dict create]
+set read_gate_of [dict create]
 foreach macro [sram_instances] {
     set pins [lmap register [dict values [read_registers $macro]] {$register findITerm CLK}]
     set counts [dict create]
@@ -514,73 +548,126 @@ foreach macro [sram_instances] {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
     }
-    set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $read_clock_cell] ${name}_clk1]
-    set net [odb::dbNet_create [block] ${name}_net]
-    $net setSigType CLOCK
-    [$driver findITerm A] connect [[[lindex $nearest 1] getFirstOutput] getNet]
-    [$driver findITerm X] connect $net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    place_at $driver {*}[location $clock_pin]
+    if {$gate eq ""} {
+        set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $read_clock_cell] ${name}_clk1]
+        set net [odb::dbNet_create [block] ${name}_net]
+        $net setSigType CLOCK
+        [$driver findITerm A] connect [[[lindex $nearest 1] getFirstOutput] getNet]
+        [$driver findITerm X] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        place_at $driver {*}[location $clock_pin]
+    } else {
+        set driver [read_leaf ${name}_clk1 $feed $gate [list $clock_pin]]
+        place_at $driver {*}[location $clock_pin]
+        dict set read_gate_of $macro $driver
+    }
     lappend trunk_cells $head $hub {*}$leaves $driver
-    lappend read_groups [list $macro $head $pins {} {}]
+    lappend read_groups [list $macro $head $pins]
+    dict set read_leaves_of $macro $leaves
     puts [format "clock_tree: %s read tap on %s%s" [plain_name $macro] [$trunk getName] \
         [expr {$gate eq "" ? "" : ", leaves copies of [$gate getName]"}]]
 }
 detailed_placement
 
-set read_target [expr {$target - $read_early}]
-for {set round 1} {$round <= 8} {incr round} {
-    estimate_parasitics -placement
-    set changes 0
-    set updated {}
-    foreach group $read_groups {
-        lassign $group macro head pins chain banned
-        lassign [arrival_range $pins] early late
-        set missing [expr {$read_target - ($early + $late) / 2.0}]
-
-        # Overshoot: the last delay cell comes out again, and its kind is not
-        # tried again on this group.
-        if {$missing < -$tolerance && [llength $chain]} {
-            set pad [lindex $chain 0]
-            set feed [[$pad findITerm A] getNet]
-            set output [[$pad findITerm X] getNet]
-            set input [$head findITerm A]
-            $input disconnect
-            $input connect $feed
-            lappend banned [[$pad getMaster] getName]
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output
-            lappend updated [list $macro $head $pins [lrange $chain 1 end] $banned]
-            incr changes
-            continue
-        }
-        if {$missing < $tolerance} {
-            lappend updated $group
-            continue
-        }
-        set choice ""
-        foreach {cell delay} $delay_cells {
-            if {$cell in $banned} continue
-            if {$delay <= $missing + $tolerance} { set choice $cell; break }
-        }
-        if {$choice eq ""} { lappend updated $group; continue }
-        set pad [insert_pad $choice [$head findITerm A] [$head getLocation]]
-        lappend updated [list $macro $head $pins [linsert $chain 0 $pad] $banned]
-        incr changes
+# ----------------------------------------------------------------------------
+# Balance of the leaves
+# ----------------------------------------------------------------------------
+# Below balanced taps the leaves still differ: a leaf behind a clock gate
+# copy or far down its tap's tree comes up to 0.45 ns after a free leaf
+# next to the tap. The leaves' target is the ninth decile of their middle
+# arrivals, so that the late leaves set it and a lone outlier does not;
+# every earlier leaf gets delay cells ahead of its driver. Then each read
+# tap brings its clk1 just after that target, and the read leaves of each
+# macro are brought to the leaf that feeds clk1, so that every read
+# register stands one buffer delay before clk1 and no later.
+proc leaf_registers {leaf} {
+    set loads {}
+    foreach load [[[$leaf getFirstOutput] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential] && ![is_clock_gate [$load getInst]]} { lappend loads $load }
     }
-    set read_groups $updated
-    if {!$changes} break
-    detailed_placement
+    return $loads
+}
+
+set leaf_cells {
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
+    sky130_fd_sc_hd__clkbuf_2        0.30
+    sky130_fd_sc_hd__clkbuf_1        0.18
+}
+set leaf_tolerance 0.06
+set leaves {}
+foreach inst [[block] getInsts] {
+    if {[regexp {^(clock_trunk_|clock_tap_|clock_read_|clock_pad_)} [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {![is_clock_gate $inst] && ![regexp {__(clkbuf|buf|clkinv|inv)_\d+$} [$master getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[llength [leaf_registers $inst]]} { lappend leaves $inst }
 }
 estimate_parasitics -placement
+set middles {}
+foreach leaf $leaves {
+    lassign [arrival_range [leaf_registers $leaf]] early late
+    lappend middles [expr {($early + $late) / 2.0}]
+}
+set middles [lsort -real $middles]
+set leaf_target [lindex $middles [expr {[llength $middles] * 9 / 10}]]
+set entries [dict create]
+foreach leaf $leaves {
+    dict set entries [$leaf getName] [list $leaf [list leaf_registers $leaf] $leaf_target]
+}
+set chains [balance $entries $leaf_cells $leaf_tolerance 6]
+lappend trunk_cells {*}[chain_cells $chains]
+puts [format "clock_tree: %d leaves, target %.3f ns, %d delay cells" [llength $leaves] $leaf_target [llength [chain_cells $chains]]]
+
+# Each read tap brings its registers' middle arrival to read_lead before
+# the leaves' target, and the read leaves of each macro are brought to
+# the latest of them. A gated macro's clk1 copy then gets delay cells
+# until clk1 stands gate_lead after its latest register; with 0.25 and
+# 0.32 ns there the fast corner kept 0.001 ns or less over the order limit
+# after routing, so the gated registers stand a little earlier and their
+# clk1 a delay cell later.
+set entries [dict create]
 foreach group $read_groups {
-    lassign $group macro head pins chain banned
-    lappend trunk_cells {*}$chain
+    lassign $group macro head pins
+    set kind [expr {[dict exists $read_gate_of $macro] ? "gated" : "free"}]
+    dict set entries [plain_name $macro] [list $head [list list {*}$pins] [expr {$leaf_target - [dict get $read_lead $kind]}]]
+}
+set chains [balance $entries $delay_cells $leaf_tolerance 8]
+lappend trunk_cells {*}[chain_cells $chains]
+
+estimate_parasitics -placement
+set entries [dict create]
+dict for {macro group_leaves} $read_leaves_of {
+    set latest [latest_middle [lmap leaf $group_leaves {leaf_registers $leaf}]]
+    foreach leaf $group_leaves {
+        dict set entries [$leaf getName] [list $leaf [list leaf_registers $leaf] $latest]
+    }
+}
+set chains [balance $entries $leaf_cells $leaf_tolerance 6]
+lappend trunk_cells {*}[chain_cells $chains]
+
+proc clock_pin_of {macro} {
+    return [list [$macro findITerm clk1]]
+}
+estimate_parasitics -placement
+set entries [dict create]
+foreach group $read_groups {
+    lassign $group macro head pins
+    if {![dict exists $read_gate_of $macro]} continue
     lassign [arrival_range $pins] early late
-    lassign [arrival_range [list [$macro findITerm clk1]]] clock_arrival
-    puts [format "clock_tree: %s read registers %.3f to %.3f ns, clk1 %.3f ns (target %.3f ns)" \
-        [plain_name $macro] $early $late $clock_arrival $read_target]
+    dict set entries [plain_name $macro] [list [dict get $read_gate_of $macro] [list clock_pin_of $macro] [expr {$late + $gate_lead}]]
+}
+set chains [balance $entries $leaf_cells $leaf_tolerance 6]
+lappend trunk_cells {*}[chain_cells $chains]
+
+estimate_parasitics -placement
+foreach group $read_groups {
+    lassign $group macro head pins
+    lassign [arrival_range $pins] early late
+    lassign [arrival_range [clock_pin_of $macro]] clock_arrival
+    puts [format "clock_tree: %s read registers %.3f to %.3f ns, clk1 %.3f ns" \
+        [plain_name $macro] $early $late $clock_arrival]
 }
 
 # Repair keeps its hands off the trunk, the taps and their chains.

@@ -15,6 +15,8 @@ set_thread_count $::env(THREADS)
 # Settings that only the layout tool in use takes stand with its make
 # include; without them the stages run on the plain commands.
 set clock_tree_options {}
+set antenna_options {}
+set route_options {}
 proc keep_to_layer {layer nets} {}
 set hooks [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 if {[file exists $hooks]} { source $hooks }
@@ -181,6 +183,18 @@ proc sram_instances {} {
         }
     }
     return [lsort -command compare_names $found]
+}
+
+# The face of a placed macro on which a pin lies, by the nearest edge
+proc pin_face {macro pin} {
+    set box [$macro getBBox]
+    set shape [[$macro findITerm $pin] getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set distance [dict create \
+        west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    return [lindex [lsort -stride 2 -index 1 -real $distance] 0]
 }
 
 # Instance name without the escapes that the netlist's brackets get

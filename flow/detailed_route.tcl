@@ -21,7 +21,8 @@ detailed_route \
     -bottom_routing_layer met1 \
     -top_routing_layer    met4 \
     -output_drc           $drc_report \
-    -verbose              1
+    -verbose              1 \
+    {*}$route_options
 
 # ----------------------------------------------------------------------------
 # Checks

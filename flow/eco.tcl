@@ -37,15 +37,16 @@ set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
 # ----------------------------------------------------------------------------
 # SRAM clk1 buffers
 # ----------------------------------------------------------------------------
-# Each clk1 buffer stands at its macro pin, so the read leaf that feeds it
-# drives the wire to the pin. Where that leaf is a copy of a clock gate,
-# sign-off read 0.18 ns of slew at the typical corner on the leaf's eight
-# registers, against its 0.15 ns. The buffer moves beside such a leaf and
-# drives the wire itself.
+# Each clk1 buffer of a free macro stands at its pin, so the read leaf
+# that feeds it drives the wire to the pin. Where that leaf is a copy of
+# a clock gate, sign-off read 0.18 ns of slew at the typical corner on
+# the leaf's eight registers, against its 0.15 ns; such a buffer moves
+# beside its leaf and drives the wire itself. A gated macro's clk1 has a
+# gate copy of its own at the pin and stays.
 set moved 0
 set clock_moves {}
 foreach inst [[block] getInsts] {
-    if {![string match clock_read_*_clk1 [$inst getName]]} continue
+    if {![string match clock_read_*_clk1 [$inst getName]] || [$inst findITerm A] eq "NULL"} continue
     set leaf [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
     if {![string match *__sdlclkp_* [[$leaf getMaster] getName]]} continue
     lappend clock_moves $inst [$leaf getLocation]
@@ -55,30 +56,28 @@ puts "eco: $moved clk1 buffers to stand beside their leaves"
 if {$moved} { set needed 1 }
 
 # ----------------------------------------------------------------------------
-# Clock cells that drive nothing
+# Cells that drive nothing
 # ----------------------------------------------------------------------------
 # The read leaves take every register from some leaves of the tree
-# builder and from some copies of the accumulator's clock gate. Those
-# cells, and any cell above them left without a load, come out, delay
-# cells on trunk nets included; a trunk net that loses a pin is routed
-# again.
-proc idle_clock_cells {} {
+# builder and from some copies of the accumulator's clock gate, and
+# repair can leave a buffer behind. Every buffer, inverter, delay cell or
+# clock gate without a load comes out, and any cell above it left without
+# a load after it, delay cells on trunk nets included; a net that loses a
+# pin is routed again.
+proc idle_cells {} {
     set found {}
     foreach inst [[block] getInsts] {
         if {![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} continue
         set output [$inst getFirstOutput]
         if {$output eq "NULL"} continue
         set net [$output getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} { set input [$inst findITerm A] }
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
         lappend found $inst
     }
     return $found
 }
-set idle [llength [idle_clock_cells]]
-puts "eco: $idle clock cells drive nothing"
+set idle [llength [idle_cells]]
+puts "eco: $idle cells drive nothing"
 if {$idle} { set needed 1 }
 
 # ----------------------------------------------------------------------------
@@ -108,17 +107,19 @@ if {$needed} {
         $inst setPlacementStatus PLACED
     }
     set removed 0
-    while {[llength [set idle [idle_clock_cells]]]} {
+    while {[llength [set idle [idle_cells]]]} {
         foreach inst $idle {
             set net [[$inst getFirstOutput] getNet]
             $inst setDoNotTouch 0
-            $net setDoNotTouch 0
             odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+                odb::dbNet_destroy $net
+            }
             incr removed
         }
     }
-    puts "eco: $removed clock cells removed"
+    puts "eco: $removed cells without a load removed"
     repair_design -case_ports
     repair_timing -setup -hold -hold_margin 0.05
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -131,13 +132,32 @@ if {$needed} {
         incr touched
     }
     global_route -end_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report_dir/eco_drc.rpt -verbose 1
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 {*}$antenna_options
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$route_options
     filler_placement $fill_cells
     global_connect
     puts "eco: $touched nets rerouted"
 } else {
     puts "eco: nothing to repair"
+}
+
+# Every cell must drive a load; the final netlist keeps none that does not.
+set unloaded {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set loaded 1 }
+    }
+    if {$outputs && !$loaded} { lappend unloaded [$inst getName] }
+}
+puts "eco: [llength $unloaded] cells without a load [lrange $unloaded 0 9]"
+if {[llength $unloaded]} {
+    error "eco: cells without a load remain"
 }
 
 save_stage 14_eco

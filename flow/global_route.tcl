@@ -53,11 +53,10 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Final routes
 # ----------------------------------------------------------------------------
-# The repaired placement is routed afresh, and detailed routing starts only
-# from routes with no overflow. Where a few gcells stay over capacity, the
-# cells within 15 um of them (30 um in the second round) get two free sites
-# on each side and are made legal again, and the design is routed once
-# more, up to three times.
+# The repaired placement is routed afresh. Where too many gcells stay over
+# capacity, the cells within 15 um of them (30 um in the second round) get
+# two free sites on each side and are made legal again, and the design is
+# routed once more, up to three times.
 proc congested_boxes {report reach} {
     if {![file exists $report]} { return {} }
     set channel [open $report r]
@@ -85,31 +84,37 @@ proc cells_in {boxes} {
     return $found
 }
 
+# The capacities above are cut for the detailed router's losses. A few
+# gcell edges left one or two tracks over that cut closed in detailed
+# routing with no violation on this floorplan (run 100), so up to 40 such
+# edges pass; more edges, or an edge further over, get the spreading
+# rounds and then stop the flow. On this floorplan each spreading round
+# doubled the edges over (runs 100 and 110), so a passing route is kept.
+proc route_overflow {report} {
+    set worst 0
+    if {[file exists $report]} {
+        set channel [open $report r]
+        foreach {- over} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+            set worst [expr {max($worst, $over)}]
+        }
+        close $channel
+    }
+    return $worst
+}
+
 set congestion $report_dir/global_route_congestion.rpt
 for {set round 1} {1} {incr round} {
     file delete -force $congestion
     global_route -allow_congestion -congestion_report_file $congestion -congestion_iterations 100 -verbose
     set boxes [congested_boxes $congestion [expr {15.0 * $round}]]
-    puts "global_route: round $round, [llength $boxes] gcell edges over capacity"
-    if {![llength $boxes] || $round == 3} break
+    set worst [route_overflow $congestion]
+    puts "global_route: round $round, [llength $boxes] gcell edges over the cut capacity, by $worst tracks at most"
+    if {([llength $boxes] <= 40 && $worst <= 2) || $round == 3} break
     set crowded [cells_in $boxes]
     set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
     detailed_placement
     puts "global_route: [llength $crowded] cells spread around the crowded gcells"
 }
-# The capacities above are cut for the detailed router's losses. A few
-# gcell edges left one or two tracks over that cut, none far from the
-# others' capacity, closed in detailed routing with no violation on this
-# floorplan (run 100); more edges, or an edge further over, stop the flow.
-set worst 0
-if {[file exists $congestion]} {
-    set channel [open $congestion r]
-    foreach {- over} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
-        set worst [expr {max($worst, $over)}]
-    }
-    close $channel
-}
-puts "global_route: [llength $boxes] gcell edges over the cut capacity, by $worst tracks at most"
 if {[llength $boxes] > 40 || $worst > 2} {
     error "global_route: the routes overflow; see $congestion"
 }
@@ -119,7 +124,7 @@ if {[llength $boxes] > 40 || $worst > 2} {
 # ----------------------------------------------------------------------------
 # Diodes with 30% margin below the ratio, so that the detailed routes,
 # which differ from the guides, still pass.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 {*}$antenna_options
 check_placement -verbose
 check_antennas
 

@@ -10,17 +10,6 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set slots [plan_slots $die_width $die_height]
 
-# The face of a placed macro on which a pin lies
-proc pin_face {macro pin} {
-    set box [$macro getBBox]
-    set shape [[$macro findITerm $pin] getBBox]
-    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-    set distance [dict create \
-        west  [expr {$x - [$box xMin]}] east  [expr {[$box xMax] - $x}] \
-        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    return [lindex [lsort -stride 2 -index 1 -real $distance] 0]
-}
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -98,3 +98,14 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 97,route-turned-routability,global route,,,,1722,,
 98,route-turned-write-north,global route,,,,265,,
 99,route-turned-evacuate,global route,,,,1107,,
+100,route-turned-first-detailed,detailed route,0.747,0.00,0.097,18,0,
+101,route-clock-leaf-balance,eco,,,,,,
+102,route-clock-read-leaves-to-clk1-leaf,eco,,,,,,
+103,route-clock-clk1-clkbuf2,eco,,,,,,
+104,route-clock-gated-at-target,eco,,,,,,
+105,route-clock-ninth-decile,eco,,,,,,
+106,route-clock-clk1-after-target,eco,,,,,,
+107,route-clock-gate-copy-clk1,eco,,,,,,
+108,route-clock-gate-lead-032,eco,,,,,,
+109,route-clock-gate-lead-040,eco,,,,,,
+110,route-outline-final,eco,0.389,0.00,0.112,11,0,

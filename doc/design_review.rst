@@ -318,7 +318,7 @@ net stay, so that the trunk keeps its routes.
 The outline was fixed from 45% utilization at RTL freeze, with a goal of 3,350,000 um2 on
 the die area. A reader who had the requirements, the plan, the locked limits, the SRAM
 abstract and the first floorplan's figures and run records reviewed that correction. The
-table lists the faults shown and the outcome on the floorplan of runs 75 to 110.
+table lists the faults shown and the outcome on the floorplan of runs 75 to 112.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ table lists the faults shown and the outcome on the floorplan of runs 75 to 110.
        remain for about 320 crossing nets.
      - The strips north and south of the turned macros are hard-blocked corridors. They
        come to 43.7, 81.2 and 37.6 um, 162.5 um in all (specification, section 9.2).
-     - ``make check-floorplan``, item ``corridors``; global route of run 110.
+     - ``make check-floorplan``, item ``corridors``; global route of run 112.
    * - O2
      - High
      - Two R0 columns of three with two turned macros leave about 270 um of height for four
@@ -358,14 +358,14 @@ table lists the faults shown and the outcome on the floorplan of runs 75 to 110.
      - Over each turned macro 30 met5 straps run north-south, each ending on the nearest
        east-west strap of its own net beyond the macro edge; met5 is kept off the macros
        otherwise. 240 straps, 480 vias, none left out.
-     - CI supply check (``make ci``); sign-off grid, LVS and IR drop (run 111).
+     - CI supply check (``make ci``); sign-off grid, LVS and IR drop (run 113).
    * - O5
      - Low
      - 2,166 x 1,547 um is 3,350,802 um2, over the goal, and rounding to whole rows makes it
        worse.
      - The outline is snapped down to whole sites and rows: 2,155.56 x 1,539.52 um,
        3,318,528 um2.
-     - Sign-off goal ``die_area_um2`` (run 111).
+     - Sign-off goal ``die_area_um2`` (run 113).
 
 
 8 Review of the turned arrangement
@@ -401,7 +401,7 @@ The table lists the faults shown by arithmetic and their outcome.
        eight macros' current through the middle corridor: 2.94% of drop before any cell.
      - The block's supply pins are the whole east-west met5 straps, which the chip top
        joins along their length; sign-off reads the drop with 12 mW on each macro.
-     - Sign-off ``ir`` (run 111).
+     - Sign-off ``ir`` (run 113).
    * - T3
      - Medium
      - The north-south strap rule holds only if the nearest straps beyond a row's two
@@ -422,26 +422,26 @@ The table lists the faults shown by arithmetic and their outcome.
        west accumulator column and the read address bits on the write data faces.
      - The placement report counts every net with pins on both sides of each macro column
        against its corridors' tracks.
-     - Placement report of run 110.
+     - Placement report of run 112.
    * - T6
      - Low
      - A via on a turned met4 data pin inside the macro misses the spacing to the macro's
        met3 obstruction by 0.005 um, so each data pin needs a short stub outside the face.
      - The router reached every pin: detailed routing ended with no violation.
-     - Detailed routing of runs 100 and 110.
+     - Detailed routing of runs 100 and 112.
    * - T7
      - Low
      - met4 runs north-south, so the east-west legs of the trunk take met3, and the trunk
        needs 1.63 ns against its 1.6 ns budget.
      - The budget is split as 1.65, 0.5 and 1.15 ns (specification, section 9.4).
-     - ``make clock-report`` (run 110).
+     - ``make clock-report`` (run 112).
    * - T8
      - Low
      - The read register must lead clk1 by at least 0.05 ns, but nothing bounds the lead,
        which comes off the read path.
      - The read registers stand one buffer delay before clk1, and the clock report gives
        the lead at every corner.
-     - ``make clock-report`` (run 110).
+     - ``make clock-report`` (run 112).
 
 
 9 Review of the first full pass
@@ -491,14 +491,17 @@ findings and their outcome.
      - It is the picture's pin markers of the two supply pins, whose met5 shapes do not
        touch the die edge, so the marker of each stands at the shape's centre. The picture
        script leaves the supply pins' markers out.
-     - Pictures of runs 110 and later.
+     - Pictures of runs 112 and later.
    * - F5
      - The clock tree of run 73 kept 31 ps of skew margin at the slow corner and 10 ps of
        read clock margin at the fast one.
-     - See section 4 of the run record of the clock tree on the new floorplan
-     - Leaves are balanced after the taps, and the read registers stand one buffer before
-       clk1.
-     - ``make clock-report`` (run 110).
+     - Improved
+     - Leaves are balanced below the taps, each read leaf takes eight registers in order
+       along its face, and an accumulator macro's clk1 has a clock gate copy of its own.
+       After routing the margins are 0.17 ns of skew, 0.23 ns of insertion and 25 ps on the
+       read order at the fast corner, stated as the tree's design figures (specification,
+       section 9.4); the read order stays the thinnest.
+     - ``make clock-report`` (run 112); run record of runs 101 to 113.
    * - F6
      - The README's targets table gave about 37,000 cells as the size target.
      - Fixed
@@ -510,4 +513,4 @@ findings and their outcome.
      - Fixed
      - The ECO stage removes every clock cell without a load, on trunk nets too, and routes
        the trunk net again.
-     - ECO stage of run 110.
+     - ECO stage of run 112.

@@ -74,9 +74,13 @@ the software sequence is:
 6 Power
 =======
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, with pins on met5 running east-west.
-The macros' own rings are joined to the block's met4 straps. The chip top connects its met5
-grid to the block's met5 pins. The static IR-drop limit of 3% per rail is the block's own
+The block has one supply pair, ``vccd1`` and ``vssd1``, with pins on its east-west met5
+straps. The macros stand turned a quarter, so their met4 ring sides run east-west; met5
+runs north-south over each macro, in 1.6 um straps 13.6 um apart, each joined to the ring
+side of its own net and ending on the nearest east-west strap of that net beyond the macro.
+The block's east-west met5 therefore crosses the macro columns only in the corridors above,
+between and below the macros, and the chip top joins its grid to the block's met5 pins
+there and over the channels. The static IR-drop limit of 3% per rail is the block's own
 share and counts 12 mW for each of the eight SRAMs.
 
 7 Test
@@ -94,6 +98,7 @@ The sky130 SRAM has a typical-only timing view, so every figure that rests on it
 estimate. Sign-off derates the macros by 10%, and the read paths are held to a margin in the
 layout. The view also launches ``dout1`` from the falling edge only, so no timer sees that
 each read register must be clocked no later than its macro's ``clk1``. The block's clock tree
-puts ``clk1`` one buffer behind the read registers, and the project's clock report checks the
-lag at every corner; a change to the tree inside the block must keep that order. The reference and payload scrambler sequences and the SFFI code construction are
+puts each ``clk1`` after its read registers, behind a buffer on a read leaf or behind a clock
+gate copy of its own, and the project's clock report checks the lag at every corner; a change
+to the tree inside the block must keep that order. The reference and payload scrambler sequences and the SFFI code construction are
 open items of the specification (section 10), kept in one package.

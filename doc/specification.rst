@@ -514,10 +514,10 @@ below with the limit each is held to. The clock report measures them at every co
 =====================================  ==========  ==========  ==================
 Figure (slow corner unless stated)     Limit       Design      Margin
 =====================================  ==========  ==========  ==================
-Skew, symbol domain                    0.7 ns      0.61 ns     0.09 ns
-Insertion delay, symbol domain         3.5 ns      3.31 ns     0.19 ns
-Read register before ``clk1``, fast    0.05 ns     0.065 ns    0.015 ns
-Read register before ``clk1``, slow    0.05 ns     0.205 ns    0.155 ns
+Skew, symbol domain                    0.7 ns      0.53 ns     0.17 ns
+Insertion delay, symbol domain         3.5 ns      3.27 ns     0.23 ns
+Read register before ``clk1``, fast    0.05 ns     0.075 ns    0.025 ns
+Read register before ``clk1``, slow    0.05 ns     0.20 ns     0.15 ns
 =====================================  ==========  ==========  ==================
 
 The read order at the fast corner is the tightest figure, because a lead of 0.4 ns at the

@@ -443,11 +443,11 @@ foreach net $tap_nets {
 # the macro ends it, so the register's clock must not come after the
 # macro's clk1. The tree builder spreads a macro's 32 read registers over
 # up to five leaves, some under other taps. Each macro's read registers
-# therefore get four leaves of their own, eight registers each in order of
-# x (through copies of their clock gate where they are gated), behind a tap
-# of their own. The tap copies the one of the leaf that held most of them
-# and is fed from the trunk ahead of that tap's delay cells, and stands
-# beside it; hung on the tap's output, the leaves slowed every other
+# therefore get four leaves of their own, eight registers each in order
+# along the face (through copies of their clock gate where they are gated),
+# behind a tap of their own. The tap copies the one of the leaf that held
+# most of them and is fed from the trunk ahead of that tap's delay cells,
+# and stands beside it; hung on the tap's output, the leaves slowed every other
 # branch of that tap by 0.6 ns, and placed beside the registers, the new
 # taps' long branches slowed the trunk by 0.45 ns. A buffer at the middle
 # of the registers feeds the four leaves, which spread by 0.27 ns when fed
@@ -516,7 +516,13 @@ foreach macro [sram_instances] {
     set majority [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
     lassign [tap_above [[block] findNet $majority]] trunk tap gate
 
-    set keyed [lsort -real -index 0 [lmap pin $pins {list [lindex [location $pin] 0] $pin}]]
+    # Registers in order along the read face, which runs north-south on a
+    # turned macro; ordered by x there, each leaf's eight registers spread
+    # over the face's height, and the gate copies drove them with 0.23 ns
+    # of slew at the typical corner against 0.15 ns.
+    set box [$macro getBBox]
+    set along [expr {[$box dy] > [$box dx] ? 1 : 0}]
+    set keyed [lsort -real -index 0 [lmap pin $pins {list [lindex [location $pin] $along] $pin}]]
     set pins [lmap item $keyed {lindex $item 1}]
     set name clock_read_[llength $read_groups]
     set head [odb::dbInst_create [block] [$tap getMaster] ${name}_tap]

@@ -1,5 +1,5 @@
 ==============================================
-Runs 101 to 110: clock tree on the new floorplan
+Runs 101 to 113: clock tree on the new floorplan
 ==============================================
 
 1. Starting point
@@ -63,19 +63,33 @@ about 40% of it at the fast one, and the rest of it makes ``clk1`` later.
 Run 110 is run 109 on the main build, with every stage to the GDS and the
 global route stage keeping its first route that passes (11 gcell edges one
 track over the cut capacity, where each spreading round had doubled them).
-After the ECO stage:
+The whole sign-off run on it (run 111, commit 9a86584) failed one check:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 191 s
+            fail slew/func/tt_025C_1v80: 236.66 ps (at most 150),
+            u_energy_accumulator.g_ram[1].u_ram.read_data[31]$_DFFE_PP_/CLK;
+            104 of 6003 pins over
+
+The 104 pins were the accumulator read registers, eight on each copy of
+the clock gate. The read leaves took their registers in order of x, which
+on a turned macro runs across the face, so each copy drove eight registers
+spread over the face's 683 um. Taken in order along the face (run 112), no
+register clock pin of the symbol domain is over 0.15 ns at the typical
+corner, and every margin grew. After the ECO stage of run 112:
 
 ========  ======  =========  ======================
 Corner    Skew    Insertion  Read register lag
 ========  ======  =========  ======================
-slow      0.610   3.305      -0.205
-typical   0.318   1.797      -0.104
-fast      0.229   1.224      -0.065
+slow      0.528   3.265      -0.202
+typical   0.303   1.792      -0.112
+fast      0.227   1.222      -0.075
 ========  ======  =========  ======================
 
-The skew margin grew from 26 ps to 0.09 ns and the insertion margin is
-0.19 ns; the read order at the fast corner keeps 15 ps, against 5 ps in
-run 100.
+The skew margin grew from 26 ps (run 100) to 0.17 ns, the insertion margin
+is 0.235 ns, and the read order at the fast corner keeps 25 ps, against
+5 ps in run 100. Run 113 is the whole sign-off run on run 112.
 
 4. Not checked
 ==============

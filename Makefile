@@ -143,6 +143,9 @@ $(FLOW)/clock_report.inputs: $(FLOW)/14_eco.inputs FORCE
 $(HANDOFF)/work/handoff.inputs: $(FLOW)/14_eco.inputs FORCE
 	$(call stamp,flow/handoff_abstract.tcl flow/handoff_timing.tcl flow/handoff_arrivals.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS))
 
+$(HANDOFF)/work/ihp_report.inputs: FORCE
+	$(call stamp,flow/handoff_ihp_report.tcl tools/synth_ihp.tcl $(IHP_SDC) $(IHP_LIBS),$(DESIGN_TOP) $(IHP_ROOT))
+
 # ----------------------------------------------------------------------------
 # Stage targets
 # ----------------------------------------------------------------------------
@@ -210,19 +213,26 @@ $(FLOW)/final.png: $(FLOW)/final.def
 
 # Views for the chip top, from the routed database: the final GDS and
 # netlist, the abstract, each corner's parasitics and Liberty view, and the
-# constraints of both modes with nothing left to source. Each view must
-# exist and name the top.
+# constraints of both modes with nothing left to source. Beside them the
+# IHP reference netlist and its synthesis report. Each view must exist and
+# name the top.
+IHP_HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_TOP),_ihp.v _ihp_synthesis.rpt)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_TOP),.gds .lef .v _func.sdc _shift.sdc \
-    $(foreach corner,$(CORNER_NAMES),_$(corner).lib _$(corner).spef))
+    $(foreach corner,$(CORNER_NAMES),_$(corner).lib _$(corner).spef)) $(IHP_HANDOFF_VIEWS)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	@for view in $(HANDOFF_VIEWS); do \
+check_views = for view in $(1); do \
 	    if [ ! -s $$view ] || ! grep -aq $(DESIGN_TOP) $$view; then \
 	        echo "handoff: $$view is missing, empty or does not name $(DESIGN_TOP)"; exit 1; \
 	    fi; \
 	    printf "handoff: %10d bytes  %s\n" $$(stat -c %s $$view) $$view; \
 	done
+
+.PHONY: handoff handoff-ihp handoff-ihp-fails
+handoff: $(HANDOFF_VIEWS)
+	@$(call check_views,$(HANDOFF_VIEWS))
+
+handoff-ihp: $(IHP_HANDOFF_VIEWS)
+	@$(call check_views,$(IHP_HANDOFF_VIEWS))
 
 $(HANDOFF)/$(DESIGN_TOP).gds: $(FLOW)/final.gds
 	@mkdir -p $(HANDOFF) && cp $< $@
@@ -238,6 +248,42 @@ $(HANDOFF)/work/views_func.sdc: $(HANDOFF)/work/handoff.inputs
 
 $(HANDOFF)/$(DESIGN_TOP)_%.sdc: $(HANDOFF)/work/arrivals_%.tcl
 	@tclsh flow/handoff_sdc.tcl constraints/$(DESIGN_TOP)_$*.sdc $@ -arrivals $<
+
+# ----------------------------------------------------------------------------
+# IHP reference views
+# ----------------------------------------------------------------------------
+# The reference netlist as synthesized, and its cells, area, flops, clock
+# gates and SRAMs by the Liberty views that the synthesis reads, at their
+# corner. The report fails on a netlist without the top or its cells, and
+# on a library other than those of the synthesis.
+IHP_NETLIST := $(SYNTH_IHP)/$(DESIGN_TOP).v
+IHP_LIBS    := $(IHP_ROOT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(IHP_ROOT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+$(HANDOFF)/$(DESIGN_TOP)_ihp.v: $(IHP_NETLIST)
+	@mkdir -p $(HANDOFF)
+	@{ echo "// IHP SG13G2 reference netlist, written by tools/synth_ihp.tcl"; cat $<; } > $@.tmp
+	@mv $@.tmp $@
+
+$(HANDOFF)/$(DESIGN_TOP)_ihp_synthesis.rpt: $(HANDOFF)/$(DESIGN_TOP)_ihp.v $(HANDOFF)/work/ihp_report.inputs
+	@tclsh flow/handoff_ihp_report.tcl -top $(DESIGN_TOP) -netlist $< $(addprefix -liberty ,$(IHP_LIBS)) \
+	    -synthesis_script tools/synth_ihp.tcl -constraints $(IHP_SDC) -output $@
+
+# The IHP views must fail on an empty netlist, built in a folder of their own.
+IHP_BAD := $(HANDOFF)/work/ihp_empty
+
+handoff-ihp-fails:
+	@echo "handoff: IHP views of an empty netlist, expected to fail"
+	@rm -rf $(IHP_BAD) && mkdir -p $(IHP_BAD) && : > $(IHP_BAD)/$(DESIGN_TOP).v
+	@if $(MAKE) --no-print-directory handoff-ihp IHP_NETLIST=$(IHP_BAD)/$(DESIGN_TOP).v \
+	    HANDOFF=$(IHP_BAD)/handoff > $(IHP_BAD)/make.log 2>&1; then \
+	    echo "handoff: the IHP views passed an empty netlist"; exit 1; \
+	fi
+	@grep -h "^handoff_ihp_report:" $(IHP_BAD)/make.log
+	@if ( $(call check_views,$(IHP_BAD)/handoff/$(DESIGN_TOP)_ihp.v) ); then \
+	    echo "handoff: the view check passed an empty netlist"; exit 1; \
+	fi
+	@echo "handoff: IHP views failed as expected"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -13,21 +13,53 @@ the specification (fidenza_acq Specification).
 2 Hand-off views
 ================
 
-``make handoff`` builds the views below from a clean checkout. None of them is committed.
+``make handoff`` builds the views below from a clean checkout and checks that each one
+exists, is not empty and names the block. None of them is committed. The sky130 views come
+from the routed database of the ECO stage, the last stage of the layout, which the flow times
+at the slow and fast corners in both modes. The IHP views come from the IHP SG13G2 reference
+synthesis, which is not laid out.
 
-==================  ====================================================================
-View                Content
-==================  ====================================================================
-GDS                 Layout with the kit's cells and SRAMs merged, pins on their label layers
-LEF                 Abstract with pins, obstructions on met1 to met4 and supply pins on met5
-Liberty             Timing views of the block at the slow, typical and fast corners
-Netlist             Final Verilog netlist with scan flops and chains
-SPEF                Extracted parasitics at each corner
-SDC                 Functional and shift-mode constraints of the block
-==================  ====================================================================
+The table below gives each view with the corner and mode at which it is written.
+
+====================  ============================================  ==========================================
+View                  Content                                       Corner and mode
+====================  ============================================  ==========================================
+GDS                   Layout with the kit's cells and SRAMs         No corner or mode, written from the
+                      merged, pins on their label layers            routed database of the ECO stage
+LEF                   Abstract with pins, obstructions on met1 to   No corner or mode, written from the
+                      met4 and supply pins on met5                  routed database of the ECO stage
+Netlist               Final Verilog netlist with scan flops and     No corner or mode, written from the
+                      chains, without fill cells                    routed database of the ECO stage
+Liberty               Timing views of the block at the slow,        One view per corner (ss 1.60 V 100 C,
+                      typical and fast corners                      tt 1.80 V 25 C, ff 1.95 V -40 C), each
+                                                                    in a session of its own, functional mode
+SPEF                  Extracted parasitics at each corner           One file per corner, with the kit's
+                                                                    maximum, nominal and minimum
+                                                                    interconnect rules in that order
+SDC                   Functional and shift-mode constraints of      One file per mode, for every corner
+                      the block
+IHP netlist           Reference netlist on IHP SG13G2 cells and     Slow corner, 1.08 V 125 C, with the slow
+                      eight RM_IHPSG13_2P_512x32_c2_bm_bist         Liberty views of the cells and the SRAM,
+                      macros, flat, without scan chains             functional mode
+IHP synthesis report  Cell count and area by cell type, totals,     The corner and Liberty views of the IHP
+                      flops, clock gate cells and SRAM macros of    netlist
+                      the IHP netlist
+====================  ============================================  ==========================================
 
 The timing views are written in one session per corner, from the SDC without the driving
 cells of the block's own ports, so that the fast view keeps the fast clock-to-output delay.
+Each session times the functional constraints on the parasitics of its own corner. The sky130
+SRAM has a typical view only, at 1.80 V and 25 C, which serves every corner, so the SRAM
+timing in all three Liberty views is an estimate.
+
+The SDC views keep the driving cells. Port budgets count from the mean clock arrival at the
+registers, and each SDC view names, for every clock, the register clock pin that lies nearest
+that mean at all three corners of the routed block, so that the file reads alone.
+
+The IHP netlist is the synthesized netlist under one added comment line, and its scan
+outputs are tied low. It is synthesized against the functional constraints at the periods of
+the sky130 block. The IHP report takes each cell's area from the same Liberty views as the
+synthesis.
 
 3 Clocks
 ========
@@ -88,10 +120,41 @@ share and counts 12 mW for each of the eight SRAMs.
 
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` selects scan shift and opens
 every clock gate. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 6 are
-clocked by ``sym_clk`` and chain 7 by ``apb_pclk``. Chain lengths are given by the flow's
-chain report of the signed-off layout.
+clocked by ``sym_clk`` and chain 7 by ``apb_pclk``. Their lengths are given in section 8.
 
-8 Caveats
+8 Measured figures
+==================
+
+The figures below were measured on the routed block of run 112 and in the whole sign-off
+run on it (run 113). The table gives each figure with the run that made it.
+
+==========================================  ============================================  ======
+Figure                                      Value                                         Run
+==========================================  ============================================  ======
+Symbol clock insertion delay, ss / tt / ff  3.265 / 1.792 / 1.222 ns, latest register or  112
+                                            SRAM clock pin, with the 5% late derate
+Symbol clock skew, ss / tt / ff             0.528 / 0.303 / 0.227 ns, SRAM clock pins     112
+                                            included
+Scan chain lengths, chains 0 to 7           838, 837, 838, 837, 838, 837, 838 and 140     112
+                                            flops
+APB to symbol clock ratio                   Any ratio, with ``sym_clk`` up to 75 MHz and  Design
+                                            ``apb_pclk`` up to 50 MHz (interface
+                                            document, section 5.3)
+Power of the workload run                   153.0 mW (estimate: typical SRAM view, 12 mW  113
+                                            for each SRAM)
+Static IR drop, vccd1 / vssd1               0.13% / 0.68% of 1.8 V (estimates), which     113
+                                            leaves the chip top 2.87% and 2.32%
+Signal pin layers                           met2 on the north and south edges, met3 on    112
+                                            the east and west edges
+Abstract obstructions                       met1 to met4 over the whole die; met5 over    112
+                                            the north-south straps above the macros
+==========================================  ============================================  ======
+
+The frame synchronizer, which shares ``sym_clk``, is balanced to the block's insertion delay
+at each corner. The IR-drop figures are the block's own drop with its supply fed at its met5
+pins; the chip top's drop adds to them against the 3% limit.
+
+9 Caveats
 =========
 
 The sky130 SRAM has a typical-only timing view, so every figure that rests on it is an

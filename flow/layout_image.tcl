@@ -10,8 +10,7 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_LEF)
 read_def $::env(IMAGE_DEF)
 
-# Display controls need a window, so the supply wires are taken out of this
-# session's copy instead, to show the cells.
+# The supply wires are taken out of this session's copy, to show the cells.
 if {!$::env(IMAGE_POWER)} {
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial]} continue

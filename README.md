@@ -9,46 +9,47 @@ sends the results on a 64-bit valid/ready stream. It is configured over APB3. Th
 holds the sky130 build (sky130_fd_sc_hd, eight 512x32 SRAMs, 75 MHz at ss, 1.60 V, 100 C) and
 the IHP SG13G2 reference synthesis from the same RTL.
 
-![Routed layout, 2,267.3 x 1,618.4 um](doc/images/fidenza_acq_layout.png)
+![Routed layout, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 73.
+The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 112.
+Eight SRAM macros stand turned a quarter in two rows of four, with the correlator column at
+the west edge and the routing corridors between and beside the macro rows.
 
 ## Status
 
-The whole run of the installed `signoff` command on the layout of run 73, from a clean
-checkout of commit a0b2ecd (run 74), ends in `SIGNOFF PASS fidenza_acq: 29 passed`, and the
-own checks (clock skew, insertion and SRAM read-clock order, port comparison, flop count, scan
-shift, reset X check, floorplan check) pass on the same layout and netlists, each also seen to
-fail on its planted bad input. Nothing stands in `signoff/pending`. The block is flat, so its
-flat timing is the sign-off timing. `make signoff` runs the own checks and the whole sign-off
-run after a build from a clean checkout; run 74 ran the sign-off command alone, after the own
-checks had been run one by one.
+The whole run of the installed `signoff` command on the layout of run 112, on a checkout of
+commit 2e90a33 (run 113), ends in `SIGNOFF PASS fidenza_acq: 29 passed`, and the own checks
+(clock skew, insertion and SRAM read-clock order, port comparison, flop count, scan shift on
+the placed and routed netlists, reset X check, floorplan check, equivalence of the placed
+netlist) pass on the same layout and netlists, each also seen to fail on its planted bad
+input. Nothing stands in `signoff/pending`. The block is flat, so its flat timing is the
+sign-off timing. `make signoff` runs the own checks and the whole sign-off run after a build
+from a clean checkout; run 113 ran the sign-off command alone, after the own checks had been
+run one by one.
 
-**RTL freeze** is declared at commit cb744a5, the last change to `rtl/`. At freeze the netlist
-has 19,605 cells and 6,006 flops after synthesis (242,000 um2 of standard cells) and
-332,610 um2 of standard cells at the floorplan with scan flops and taps. The size that gives
-45% utilization by the plan's measure needs about 740,000 um2 of free core, and the macro
-arrangement needs 2,267.3 um of width, so the arrangement sets the outline at
-2,267.3 x 1,618.4 um (1.40:1, 3.669 mm2). Later RTL changes need a reason from a report, a
-review or a failing test. Two such changes followed, each from a case of the second review of
-the plan that failed on the design (design review, section 5): the strobe hold-off is four
-hypotheses, and a disable discards a window in capture. With them synthesis gives 19,505 cells
-and 6,001 flops, and the outline is unchanged.
+**Sizes.** The requirements estimated about 37,000 cells. Synthesis at SEGMENTS = 8, the top
+of its range, gives 19,586 cells and 6,003 flops (the flop count at the plan's estimate),
+because the logic maps into fewer cells than estimated; the planned size is 19,500 cells, and
+nothing was padded or cut to reach a size. The outline is computed from the netlist at 45%
+utilization and 1.40:1: 2,155.56 x 1,539.52 um (3.319 mm2, against the goal of 3.35 mm2), at
+44.8% utilization on the placed netlist.
 
-Open items, none of which fails a check:
+Open items and weaknesses:
 
 - The reference and payload scrambler sequences and the SFFI code construction of
   EN 302 307-2, Annex E, stand in from a stated construction (specification, section 10,
   items O1 and O2).
-- The configuration copy after an enable at once followed by a disable rests on the clock
-  ratio, with 13 ns of margin (item O3).
-- The clock skew of the symbol domain has 31 ps left against 0.7 ns at the slow corner,
-  because the SRAM read registers are clocked early on purpose, and the read clock order has
-  10 ps left against its 0.05 ns limit at the fast corner (design review, S4). Two delay
-  cells on trunk nets drive nothing and stay, so that the trunk keeps its routes.
-- Three mutants survive, each shown to change no output in zero-delay simulation (an early
-  internal copy of the timing fraction, the configuration copy enable while idle, and the
-  SRAM write clock inverted).
+- The clock tree's margins after routing are 0.17 ns of skew and 0.23 ns of insertion at the
+  slow corner, and 25 ps on the order of each SRAM read register before its clk1 at the fast
+  corner, which a larger lead would take from the skew (specification, section 9.4).
+- The global routes end with a few gcell edges one track over the capacity cut for the
+  detailed router; detailed routing closes them with no violation.
+- Four mutants survive. Three change no output in zero-delay simulation (an early internal
+  copy of the timing fraction, the configuration copy enable held at 1, the SRAM write clock
+  inverted). The fourth, the first stage of the synchronizer behind STATUS[2] on the falling
+  edge, moves STATUS[2] by half an APB cycle within the stated bounds; a check of the
+  synchronizers' latency inside the design caught it, but sign-off forbids a testbench that
+  reaches inside the design, and no port-level check was written.
 - Power, IR drop and every SRAM path rest on the SRAM's typical-only view and are estimates;
   DRC and LVS take the kit's SRAM as a black box; density rules were not checked.
 
@@ -59,21 +60,23 @@ Each figure names the run that made it (run table in `runs/runs.csv`, sign-off f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +0.656 ns | sign-off, run 74 |
-| Hold at ff, 1.95 V, -40 C | 0 ns | +0.092 ns | sign-off, run 74 |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 74 |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.669 ns (ss), 0.361 (tt), 0.234 (ff) | `make clock-report`, run 73 |
-| Insertion delay, symbol domain | 3.5 ns | 3.317 ns (ss), 1.798 (tt), 1.190 (ff) | `make clock-report`, run 73 |
-| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.169 ns (ss), -0.093 (tt), -0.060 (ff) | `make clock-report`, run 73 |
-| Static IR drop per rail, 12 mW per SRAM | 3% | 0.080% (estimate) | sign-off ir, run 74 |
-| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 74 |
-| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 74 |
-| Starting utilization | 45% | 31.2% at placement; the macro arrangement sets the outline | `make check-floorplan`, run 57 |
-| Cells | about 37,000 | 19,497 by sign-off's count (19,505 in the synthesis report) at SEGMENTS = 8 | run 74 |
-| Ports: same output sequences on IHP and sky130 | identical | 585,573 cycles over all twelve runs, identical | `make port-compare PORT_RUNS=all`, run 57 netlists |
-| Ports: flop counts | equal apart from listed remaps | 6,001 each, 62 listed remaps | `make flop-count`, run 57 netlists |
+| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +1.464 ns | sign-off, run 113 |
+| Hold at ff, 1.95 V, -40 C | 0 ns | +0.040 ns | sign-off, run 113 |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 113 |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.528 ns (ss), 0.303 (tt), 0.227 (ff) | `make clock-report`, run 112 |
+| Insertion delay, symbol domain | 3.5 ns | 3.265 ns (ss), 1.792 (tt), 1.222 (ff) | `make clock-report`, run 112 |
+| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.202 ns (ss), -0.112 (tt), -0.075 (ff) | `make clock-report`, run 112 |
+| Static IR drop per rail, 12 mW per SRAM | 3% | 0.68% (vssd1), 0.13% (vccd1), estimates | sign-off ir, run 113 |
+| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 113 |
+| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 113 |
+| Format record after the last SFFI symbol | 40 cycles | 38 cycles | testbench, run 113 |
+| Starting utilization | 45% | 44.8% at placement | `make check-floorplan`, run 112 |
+| Die area (goal) | 3,350,000 um2 | 3,318,528 um2 | sign-off goals, run 113 |
+| Cells | 19,500 planned (about 37,000 estimated) | 19,578 by sign-off's count at SEGMENTS = 8 | run 113 |
+| Ports: same output sequences on IHP and sky130 | identical | 586,011 cycles over all twelve runs, identical | `make port-compare PORT_RUNS=all`, run 112 netlists |
+| Ports: flop counts | equal apart from listed remaps | 6,003 each, 64 listed remaps | `make flop-count`, run 112 netlists |
 
-The power of the workload run is 152.3 mW (sign-off, run 74).
+The power of the workload run is 153.0 mW (sign-off, run 113).
 
 ## Building and testing
 
@@ -99,6 +102,6 @@ are read from `$PDK_ROOT`.
 | `flow/` | One layout script per stage, floorplan figures, checks |
 | `checks/` | Port comparison of the two netlists, flop count, scan shift |
 | `signoff/` | Locked limits, sign-off configuration and the pending list |
-| `doc/` | Specification, interface, integration notes, design review |
+| `doc/` | Specification, interface, integration notes, port table, design review |
 | `runs/` | Run table and run records |
 | `tools/` | Tool calls, synthesis scripts and tool notes |

@@ -142,12 +142,7 @@ verdict utilization [expr {abs($utilization - $plan(utilization)) > 0.01}] \
 # ----------------------------------------------------------------------------
 # The outline that the plan computes from the placed netlist; taps stay
 # out of the area, since the plan adds their share.
-set netlist_area 0.0
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {tap|fill|decap} [$master getName]]} continue
-    set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
+set netlist_area [netlist_area]
 lassign [plan_outline $netlist_area] plan_width plan_height
 set aspect [expr {$die_width / $die_height}]
 set width_error [expr {$die_width / $plan_width - 1}]

@@ -212,33 +212,29 @@ proc plan_slots {width height} {
     return $slots
 }
 
-# Hard blockages: each macro column over the core's full height, halos
-# included, so that the corridors above, between and below the macros
-# hold no cell.
-proc plan_corridors {width height} {
+# Columns of one kind as a dict: name to {x0 0 x1 height}
+proc plan_columns {width height kind} {
     global plan
     set layout [plan_layout $width $height]
-    lassign $plan(core_margin) bottom top left right
-    set boxes {}
-    foreach {name kind size} $plan(columns) {
-        if {$kind ne "macros"} continue
+    set boxes [dict create]
+    foreach {name column_kind size} $plan(columns) {
+        if {$column_kind ne $kind} continue
         lassign [dict get $layout column_$name] x0 x1
-        lappend boxes [list $x0 0.0 $x1 $height]
+        dict set boxes $name [list $x0 0.0 $x1 $height]
     }
     return $boxes
 }
 
+# Hard blockages: each macro column over the core's full height, halos
+# included, so that the corridors above, between and below the macros
+# hold no cell.
+proc plan_corridors {width height} {
+    return [dict values [plan_columns $width $height macros]]
+}
+
 # Placeable columns as a dict: name to {x0 y0 x1 y1}
 proc plan_channels {width height} {
-    global plan
-    set layout [plan_layout $width $height]
-    set channels [dict create]
-    foreach {name kind size} $plan(columns) {
-        if {$kind ne "channel"} continue
-        lassign [dict get $layout column_$name] x0 x1
-        dict set channels $name [list $x0 0.0 $x1 $height]
-    }
-    return $channels
+    return [plan_columns $width $height channel]
 }
 
 # The side of the macro that faces each way, by orientation. A quarter

@@ -17,13 +17,7 @@ if {[info exists ::env(FLOORPLAN_DAMAGE)] && $::env(FLOORPLAN_DAMAGE) ne ""} {
 # 2.5% more in each dimension than the outline that the plan computes
 # from the placed netlist, the lower left corner kept
 if {"outline" in $damage} {
-    set netlist_area 0.0
-    foreach inst [[block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {tap|fill|decap} [$master getName]]} continue
-        set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-    lassign [plan_outline $netlist_area] planned_width planned_height
+    lassign [plan_outline [netlist_area]] planned_width planned_height
     [block] setDieArea [odb::Rect 0 0 [dbu [expr {$planned_width * 1.025}]] [dbu [expr {$planned_height * 1.025}]]]
 }
 

@@ -125,28 +125,29 @@ clocked by ``sym_clk`` and chain 7 by ``apb_pclk``. Their lengths are given in s
 8 Measured figures
 ==================
 
-The figures below were measured on the routed block of run 112 and in the whole sign-off
-run on it (run 113). The table gives each figure with the run that made it.
+The figures below were measured in the release run (run 114), from a clean clone of the
+release commit; its layout is identical to that of run 112. The table gives each figure
+with the run that made it.
 
 ==========================================  ============================================  ======
 Figure                                      Value                                         Run
 ==========================================  ============================================  ======
-Symbol clock insertion delay, ss / tt / ff  3.265 / 1.792 / 1.222 ns, latest register or  112
+Symbol clock insertion delay, ss / tt / ff  3.265 / 1.792 / 1.222 ns, latest register or  114
                                             SRAM clock pin, with the 5% late derate
-Symbol clock skew, ss / tt / ff             0.528 / 0.303 / 0.227 ns, SRAM clock pins     112
+Symbol clock skew, ss / tt / ff             0.528 / 0.303 / 0.227 ns, SRAM clock pins     114
                                             included
-Scan chain lengths, chains 0 to 7           838, 837, 838, 837, 838, 837, 838 and 140     112
+Scan chain lengths, chains 0 to 7           838, 837, 838, 837, 838, 837, 838 and 140     114
                                             flops
 APB to symbol clock ratio                   Any ratio, with ``sym_clk`` up to 75 MHz and  Design
                                             ``apb_pclk`` up to 50 MHz (interface
                                             document, section 5.3)
-Power of the workload run                   153.0 mW (estimate: typical SRAM view, 12 mW  113
+Power of the workload run                   153.0 mW (estimate: typical SRAM view, 12 mW  114
                                             for each SRAM)
-Static IR drop, vccd1 / vssd1               0.13% / 0.68% of 1.8 V (estimates), which     113
+Static IR drop, vccd1 / vssd1               0.13% / 0.68% of 1.8 V (estimates), which     114
                                             leaves the chip top 2.87% and 2.32%
-Signal pin layers                           met2 on the north and south edges, met3 on    112
+Signal pin layers                           met2 on the north and south edges, met3 on    114
                                             the east and west edges
-Abstract obstructions                       met1 to met4 over the whole die; met5 over    112
+Abstract obstructions                       met1 to met4 over the whole die; met5 over    114
                                             the north-south straps above the macros
 ==========================================  ============================================  ======
 

@@ -199,7 +199,7 @@ Both scramblers are taken from one Gold sequence ``z(i) = x(i) XOR y(i)`` with
 scrambler is ``r(n) = 2 z(2n + 1) + z(2n)`` and the payload scrambler is
 ``r2(n) = 2 z(541 + 2n) + z(540 + 2n)``. This construction stands in for the scramblers of
 EN 302 307-2, Annex E, whose exact sequences and starting states could not be confirmed from
-a cited source (open item O1 in section 12). All of it sits in one package, so a change
+a cited source (open item O1 in section 10). All of it sits in one package, so a change
 touches no unit.
 
 4 Pipeline and latency
@@ -437,24 +437,24 @@ The core is cut into columns from west to east, listed in the table below. A mac
 holds two macros of one group. Each macro column is a hard placement blockage over the core's
 full height, and its strips above, between and below the macros are the routing corridors.
 
-=================  ===================  =========  ==============================================
-Column             x (um)               Width      Content
-=================  ===================  =========  ==============================================
-Correlator         4.60 to 164.22       159.6 um   Input stage, correlator slices, coarse
+================  ====================  =========  ===========================================
+Column            x (um)                Width      Content
+================  ====================  =========  ===========================================
+Correlator        4.60 to 164.22        159.6 um   Input stage, correlator slices, coarse
                                                    detector, segment store write side (fenced)
-Store west         164.22 to 580.98     416.8 um   Store macros 0 (south) and 1 (north)
-Store read         580.98 to 695.52     114.5 um   Four ``dout1`` faces, 128 read register
+Store west        164.22 to 580.98      416.8 um   Store macros 0 (south) and 1 (north)
+Store read        580.98 to 695.52      114.5 um   Four ``dout1`` faces, 128 read register
                                                    bits, transform, capture control; APB
                                                    registers at the north end
-Store east         695.52 to 1,112.28   416.8 um   Store macros 2 and 3
-Write              1,112.28 to 1,171.62 59.3 um    Write faces of store 2 and 3 and of
+Store east        695.52 to 1,112.28    416.8 um   Store macros 2 and 3
+Write             1,112.28 to 1,171.62  59.3 um    Write faces of store 2 and 3 and of
                                                    accumulator 0 and 1
-Accumulator west   1,171.62 to 1,588.38 416.8 um   Accumulator macros 0 and 1
-Accumulator read   1,588.38 to 1,702.92 114.5 um   Four ``dout1`` faces, 128 read register
+Accumulator west  1,171.62 to 1,588.38  416.8 um   Accumulator macros 0 and 1
+Accumulator read  1,588.38 to 1,702.92  114.5 um   Four ``dout1`` faces, 128 read register
                                                    bits, accumulator, peak search
-Accumulator east   1,702.92 to 2,119.68 416.8 um   Accumulator macros 2 and 3
-East               2,119.68 to 2,150.96 31.3 um    Write faces of accumulator 2 and 3
-=================  ===================  =========  ==============================================
+Accumulator east  1,702.92 to 2,119.68  416.8 um   Accumulator macros 2 and 3
+East              2,119.68 to 2,150.96  31.3 um    Write faces of accumulator 2 and 3
+================  ====================  =========  ===========================================
 
 The widths follow from the wires that each column carries. A read channel takes two
 ``dout1`` faces, 64 read register bits on each, and the unit that reads them. Where the

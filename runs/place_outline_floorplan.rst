@@ -28,12 +28,12 @@ and three spreading rounds.
 
 The table lists each run and what it changed from the one before.
 
-=====  =============================================================  ======  =======
+=====  ==============================================================  ======  ========
 Run    Change                                                          WNS     Overflow
-=====  =============================================================  ======  =======
+=====  ==============================================================  ======  ========
 75     Plan's widths: read channels 122 um, write channels 41 um,      -0.206  5,796
        units fenced where they split over two channels
-76     Read channels 96, write channels 67, macro faces on the          --      34,218
+76     Read channels 96, write channels 67, macro faces on the         --      34,218
        router's 6.9 um grid; the split rule fenced the transform
        and the despreader into the accumulator read channel
 77     Every unit fenced into the channel of the data flow             --      88,302
@@ -45,7 +45,7 @@ Run    Change                                                          WNS     O
 83     Transform and accumulator fenced as well                        +0.188  30,987
 84     Scan enable kept out of the placer's repair, one buffer a       -0.213  199
        column
-85     Run 83's fences again, with run 84                               -0.132  16,633
+85     Run 83's fences again, with run 84                              -0.132  16,633
 86     Read 90, write 67, east 60                                      -0.271  1,325
 87     Read 115, write 42, east 42                                     +0.103  601
 88     Read 104, write 68, east 42                                     +0.107  455
@@ -57,12 +57,12 @@ Run    Change                                                          WNS     O
 93     Two free sites beside every cell instead of one                 --      277
 94     Middle corridor half of the spare height instead of 40%         --      20
 95     Soft blockages also 150 um from the edge corridors              --      132
-96     Despreader and result stream fenced into the east channel        --      295
+96     Despreader and result stream fenced into the east channel       --      295
 97     Routability-driven global placement                             --      1,722
 98     Soft blockages 120 or 250 um from the north corridor            --      265
 99     Cells moved out of each crowded gcell between rounds            --      1,107
 100    Run 94, routed in detail                                        +0.747  18 edges
-=====  =============================================================  ======  =======
+=====  ==============================================================  ======  ========
 
 3. Causes
 =========

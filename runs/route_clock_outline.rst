@@ -1,6 +1,6 @@
-==============================================
+================================================
 Runs 101 to 113: clock tree on the new floorplan
-==============================================
+================================================
 
 1. Starting point
 =================

@@ -112,3 +112,5 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 111,signoff-outline-first,signoff,0.444,0.00,0.048,0,0,334530
 112,route-read-leaves-along-face,eco,1.335,0.00,0.112,16,0,
 113,signoff-outline-pass,signoff,1.464,0.00,0.040,0,0,340870
+114,release-make-signoff,signoff,1.464,0.00,0.040,16,0,340870
+115,release-signoff-release,signoff,1.464,0.00,0.040,16,0,340870

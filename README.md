@@ -11,21 +11,21 @@ the IHP SG13G2 reference synthesis from the same RTL.
 
 ![Routed layout, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 112.
+The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 112,
+the layout of release 1.0.
 Eight SRAM macros stand turned a quarter in two rows of four, with the correlator column at
 the west edge and the routing corridors between and beside the macro rows.
 
 ## Status
 
-The whole run of the installed `signoff` command on the layout of run 112, on a checkout of
-commit 2e90a33 (run 113), ends in `SIGNOFF PASS fidenza_acq: 29 passed`, and the own checks
-(clock skew, insertion and SRAM read-clock order, port comparison, flop count, scan shift on
-the placed and routed netlists, reset X check, floorplan check, equivalence of the placed
-netlist) pass on the same layout and netlists, each also seen to fail on its planted bad
-input. Nothing stands in `signoff/pending`. The block is flat, so its flat timing is the
-sign-off timing. `make signoff` runs the own checks and the whole sign-off run after a build
-from a clean checkout; run 113 ran the sign-off command alone, after the own checks had been
-run one by one.
+`make signoff` from a clean clone of commit 1d33bc3, the release commit (run 114), built
+every stage to the GDS, ran the own checks (clock skew, insertion and SRAM read-clock order,
+port comparison of all runs, flop count, scan shift on the placed and routed netlists, reset X
+check), each also seen to fail on its planted bad input, and ended in `SIGNOFF PASS
+fidenza_acq: 29 passed`; the release run of the command (run 115) passed as well. The floorplan
+check and the equivalence of the placed netlist passed on the same build. Nothing stands in
+`signoff/pending`. The block is flat, so its flat timing is the sign-off timing. The layout is
+identical to that of run 112, whose sign-off run (run 113) gave the same figures.
 
 **Sizes.** The requirements estimated about 37,000 cells. Synthesis at SEGMENTS = 8, the top
 of its range, gives 19,586 cells and 6,003 flops (the flop count at the plan's estimate),
@@ -60,23 +60,43 @@ Each figure names the run that made it (run table in `runs/runs.csv`, sign-off f
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +1.464 ns | sign-off, run 113 |
-| Hold at ff, 1.95 V, -40 C | 0 ns | +0.040 ns | sign-off, run 113 |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 113 |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.528 ns (ss), 0.303 (tt), 0.227 (ff) | `make clock-report`, run 112 |
-| Insertion delay, symbol domain | 3.5 ns | 3.265 ns (ss), 1.792 (tt), 1.222 (ff) | `make clock-report`, run 112 |
-| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.202 ns (ss), -0.112 (tt), -0.075 (ff) | `make clock-report`, run 112 |
-| Static IR drop per rail, 12 mW per SRAM | 3% | 0.68% (vssd1), 0.13% (vccd1), estimates | sign-off ir, run 113 |
-| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 113 |
-| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 113 |
-| Format record after the last SFFI symbol | 40 cycles | 38 cycles | testbench, run 113 |
-| Starting utilization | 45% | 44.8% at placement | `make check-floorplan`, run 112 |
-| Die area (goal) | 3,350,000 um2 | 3,318,528 um2 | sign-off goals, run 113 |
-| Cells | 19,500 planned (about 37,000 estimated) | 19,578 by sign-off's count at SEGMENTS = 8 | run 113 |
-| Ports: same output sequences on IHP and sky130 | identical | 586,011 cycles over all twelve runs, identical | `make port-compare PORT_RUNS=all`, run 112 netlists |
-| Ports: flop counts | equal apart from listed remaps | 6,003 each, 64 listed remaps | `make flop-count`, run 112 netlists |
+| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +1.464 ns | sign-off, run 114 |
+| Hold at ff, 1.95 V, -40 C | 0 ns | +0.040 ns | sign-off, run 114 |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 114 |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.528 ns (ss), 0.303 (tt), 0.227 (ff) | `make clock-report`, run 114 |
+| Insertion delay, symbol domain | 3.5 ns | 3.265 ns (ss), 1.792 (tt), 1.222 (ff) | `make clock-report`, run 114 |
+| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.202 ns (ss), -0.112 (tt), -0.075 (ff) | `make clock-report`, run 114 |
+| Static IR drop per rail, 12 mW per SRAM | 3% | 0.68% (vssd1), 0.13% (vccd1), estimates | sign-off ir, run 114 |
+| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 114 |
+| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 114 |
+| Format record after the last SFFI symbol | 40 cycles | 38 cycles | testbench, run 114 |
+| Starting utilization | 45% | 44.8% at placement | `make check-floorplan`, run 114 |
+| Die area (goal) | 3,350,000 um2 | 3,318,528 um2 | sign-off goals, run 114 |
+| Cells | 19,500 planned (about 37,000 estimated) | 19,578 by sign-off's count at SEGMENTS = 8 | run 114 |
+| Ports: same output sequences on IHP and sky130 | identical | 586,011 cycles over all twelve runs, identical | `make port-compare PORT_RUNS=all`, run 114 |
+| Ports: flop counts | equal apart from listed remaps | 6,003 each, 64 listed remaps | `make flop-count`, run 114 |
 
-The power of the workload run is 153.0 mW (sign-off, run 113).
+The power of the workload run is 153.0 mW (sign-off, run 114).
+
+## Release 1.0
+
+Release 1.0 is commit 1d33bc3 (tag v1.0). From a clean clone of it, `make signoff` built
+every stage to the GDS, ran the own checks and ended in `SIGNOFF PASS fidenza_acq: 29
+passed` (run 114), with a layout identical to that of run 112; `signoff run
+signoff/fidenza_acq.toml --release` then ended in RELEASE_VERDICT (run 115). The floorplan
+check and the equivalence of the placed netlist passed on the same build.
+
+Closed in this release: the outline at 45% utilization (3,318,528 um2 against the goal of
+3,350,000 um2), the four-phase configuration handshake, the bound on the format record
+latency, the clock tree's margins, a final netlist with no cell without a load, and the
+hand-off views with the IHP reference netlist and its report, the port table and the
+integration figures. Open: the items and weaknesses listed under Status.
+
+To rebuild it:
+
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout v1.0
+    make signoff     # about 30 minutes on 8 threads
+    make handoff
 
 ## Building and testing
 
@@ -87,7 +107,7 @@ are read from `$PDK_ROOT`.
 
     make ci          # the test command: function checks, flow through placement, equivalence
     make final       # every stage to the routed GDS
-    make handoff     # GDS, LEF, Liberty and SPEF per corner, netlist and SDC
+    make handoff     # GDS, LEF, Liberty and SPEF per corner, netlist, SDC, IHP netlist and report
     make signoff     # every stage, the own checks and the whole sign-off run
 
 `build/` holds everything that is built.

@@ -354,9 +354,11 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
 	$(MAKE) sim-xcheck sim-xcheck-fault
 
-# The project's own checks of the routed block and both netlists
+# The project's own checks of the routed block and both netlists, with
+# the floorplan check and the equivalence of the placed netlist
 own-checks: final
 	$(MAKE) clock-report clock-report-fails
+	$(MAKE) check-floorplan check-floorplan-fails equivalence
 	$(MAKE) port-compare PORT_RUNS=all
 	$(MAKE) port-compare-fails flop-count flop-count-fails
 	$(MAKE) scan-shift scan-shift-routed scan-shift-fails

@@ -466,7 +466,10 @@ faces from the corridors; the east channel carries two such faces. The correlato
 takes what is left and holds its units at 60%. Each macro's west face lies 1.38 um short of a
 6.9 um router cell edge, so that every data pin (1.06 um deep) stands inside a cell whose
 tracks are mostly free. The despreader, the result stream and the peak search are placed by
-their wiring; the despreader settles in the accumulator read channel.
+their wiring. In the layout of release 1.0 the despreader settles in the accumulator read
+channel, and the accumulator spreads from its read channel into the write channel, beside the
+write faces of accumulator macros 0 and 1, and into the store read channel, beside the
+transform that feeds it.
 
 The corridors are 43.7 um (south), 81.2 um (middle) and 37.6 um (north), 162.5 um in all.
 The middle corridor takes half of the height that the rows leave, because it serves the read

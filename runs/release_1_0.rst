@@ -13,7 +13,8 @@ with the release bars, under which nothing may be open (run 115). The
 floorplan check and the equivalence of the placed netlist were run on the
 same build afterwards, since ``make signoff`` does not call them.
 
-The layout came out identical to that of run 112: the same global route
+The layout came out identical to that of run 112: the final DEF and the
+final netlist have the same SHA-256 sums as run 112's, with the same global route
 (16 gcell edges one track over the cut capacity), the same ECO figures
 (+1.335 ns setup, +0.112 ns hold before sign-off) and the same clock
 report at every corner. The record check compared the 19 figures with

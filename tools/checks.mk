@@ -127,9 +127,11 @@ scan-shift-routed: $(FLOW)/final.gds
 	@set -o pipefail; $(call SCAN_CHECK,$(FLOW)/final.v,$(PORTS)/scan_routed/shift.log) | tee $(PORTS)/scan_routed/check.log
 
 # The same netlist with one chain cut by tests/cases/scan_damage.txt
-scan-shift-fails: $(FLOW)/9_place.odb
+SCAN_FAILS_STAGE ?= 9_place
+
+scan-shift-fails: $(FLOW)/$(SCAN_FAILS_STAGE).odb
 	@mkdir -p $(PORTS)/scan_damaged
-	@tclsh checks/netlist_damage.tcl $(FLOW)/9_place.v tests/cases/scan_damage.txt $(PORTS)/scan_damaged/place.v
+	@tclsh checks/netlist_damage.tcl $(FLOW)/$(SCAN_FAILS_STAGE).v tests/cases/scan_damage.txt $(PORTS)/scan_damaged/place.v
 	@$(call SCAN_SHIFT,$(PORTS)/scan_damaged/place.v,$(PORTS)/scan_damaged/shift.log)
 	@if $(call SCAN_CHECK,$(PORTS)/scan_damaged/place.v,$(PORTS)/scan_damaged/shift.log) \
 	        > $(PORTS)/scan_damaged/check.log; then \

@@ -298,23 +298,28 @@ ci-flow: $(FLOW)/8_scan_stitch.odb $(FLOW)/9_place.odb
 ci-checks: $(FLOW)/8_scan_stitch.odb
 	$(call layout_check,ci_checks,8_scan_stitch)
 
-check-floorplan: $(FLOW)/9_place.odb
-	$(call layout_check,check_floorplan,9_place)
+# The stage each own check reads; the ECO names its own.
+FLOORPLAN_STAGE   ?= 9_place
+EQUIVALENCE_STAGE ?= 8_scan_stitch
+CLOCK_STAGE       ?= 14_eco
+
+check-floorplan: $(FLOW)/$(FLOORPLAN_STAGE).odb
+	$(call layout_check,check_floorplan,$(FLOORPLAN_STAGE))
 
 # Each check must fail on a bad input: the floorplan check on a damaged
 # layout (5% larger outline, macro in a wrong quarter turn, misplaced port, a
 # read register far from its pin), the constraint check on an SDC with a
 # query that matches nothing and an output without a budget.
-check-floorplan-fails: $(FLOW)/9_place.odb
-	$(call layout_check_fails,check_floorplan,9_place,CHECK_DAMAGE=tests/cases/floorplan_damage.tcl)
+check-floorplan-fails: $(FLOW)/$(FLOORPLAN_STAGE).odb
+	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),CHECK_DAMAGE=tests/cases/floorplan_damage.tcl)
 
 ci-checks-fail: $(FLOW)/8_scan_stitch.odb
 	$(call layout_check_fails,ci_checks,8_scan_stitch,FUNC_SDC=tests/cases/unmatched_constraints.sdc)
 
 # The netlist of global placement, scan flops and chains included, is
 # proved equal to the RTL with scan shift off.
-equivalence: $(FLOW)/8_scan_stitch.odb
-	$(call equivalence,8_scan_stitch)
+equivalence: $(FLOW)/$(EQUIVALENCE_STAGE).odb
+	$(call equivalence,$(EQUIVALENCE_STAGE))
 
 signoff-early: $(FLOW)/9_place.odb
 	$(SIGNOFF_EARLY) $(FLOW)/9_place.def
@@ -324,18 +329,117 @@ signoff-early: $(FLOW)/9_place.odb
 # lag of each SRAM read register behind its macro's clk1. The check must
 # fail on a clock tree that delays one SRAM clock pin by 1 ns, and on one
 # that delays one read register by 0.5 ns.
-clock-report: $(FLOW)/14_eco.odb
-	$(call layout_check,clock_report,14_eco)
+clock-report: $(FLOW)/$(CLOCK_STAGE).odb
+	$(call layout_check,clock_report,$(CLOCK_STAGE))
 
-clock-report-fails: $(FLOW)/14_eco.odb
-	$(call layout_check_fails,clock_report,14_eco,CHECK_DAMAGE=tests/cases/clock_sram_late.tcl)
-	$(call layout_check_fails,clock_report,14_eco,CHECK_DAMAGE=tests/cases/clock_read_register_late.tcl)
-	@grep -q "^check read_clock_.*FAIL" $(FLOW)/clock_report_14_eco_bad.log || \
+clock-report-fails: $(FLOW)/$(CLOCK_STAGE).odb
+	$(call layout_check_fails,clock_report,$(CLOCK_STAGE),CHECK_DAMAGE=tests/cases/clock_sram_late.tcl)
+	$(call layout_check_fails,clock_report,$(CLOCK_STAGE),CHECK_DAMAGE=tests/cases/clock_read_register_late.tcl)
+	@grep -q "^check read_clock_.*FAIL" $(FLOW)/clock_report_$(CLOCK_STAGE)_bad.log || \
 	    { echo "check: a late read register failed no read clock item"; exit 1; }
 
 # Slack and electrical checks of sign-off on the final DEF, between layouts
 signoff-quick: $(FLOW)/final.def
 	$(SIGNOFF_QUICK)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: functional ECO on the release 1.0 database
+# ----------------------------------------------------------------------------
+# The release's sources and scripts stay as they are. The ECO's RTL and
+# testbench are the release's with eco/eco1.patch applied to a copy; the
+# patched design is synthesized for both kits and carried into the routed
+# release database by one scripted stage.
+ECO_DIR       := $(BUILD)/eco1
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCH     := eco/eco1.patch
+ECO_JSON      := $(ECO_DIR)/design.json
+ECO_SYNTH     := $(ECO_DIR)/synth
+ECO_SYNTH_IHP := $(ECO_DIR)/synth_ihp
+ECO_FLOW      := $(ECO_DIR)/flow
+ECO_CONFIG    := signoff/$(DESIGN_TOP)_eco1.toml
+ECO_SOURCES   := $(RTL_FILES) $(IHP_RTL_FILES) $(shell python3 -c 'import json, sys; \
+                     b = json.load(open(sys.argv[1]))["bench"]; print(" ".join(b["files"]))' $(DESIGN_JSON)) \
+                 tb/port_trace_tb.sv tb/reset_xcheck_tb.sv tb/scan_shift_tb.sv
+
+$(ECO_SRC)/patch.inputs: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH),)
+
+# Patched copy of rtl/ and tb/, and a design description that names it
+$(ECO_JSON): $(ECO_SRC)/patch.inputs
+	@echo "eco: applying $(ECO_PATCH)"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
+	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); src = sys.argv[2]; \
+	    d["files"] = [src + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+	    d["model"] = src + "/" + d["model"]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_SRC) $@
+
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP)
+
+.PHONY: eco1-source eco1-synth eco1-final eco1-checks eco1-handoff eco1-signoff
+eco1-source: $(ECO_JSON)
+
+eco1-synth: $(ECO_JSON) $(VIEWS)/done
+	@$(ECO_MAKE) synth synth-ihp
+
+# The ECO stage reads the release's routed database and both synthesized
+# netlists of the patched RTL.
+$(ECO_FLOW)/15_eco1.inputs: $(FLOW)/14_eco.inputs eco1-synth FORCE
+	$(call stamp,flow/eco1.tcl flow/eco1_plan.tcl $(FLOW_COMMON) $(FLOW)/14_eco.inputs $(ECO_SYNTH)/synth.inputs,$(ROUTE_SETTINGS))
+
+$(ECO_FLOW)/15_eco1.odb: FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/15_eco1.odb: export FLOW_DIR := $(ECO_FLOW)
+$(ECO_FLOW)/15_eco1.odb: export RELEASE_FLOW_DIR := $(FLOW)
+$(ECO_FLOW)/15_eco1.odb: export RELEASE_NETLIST := $(SYNTH)/$(DESIGN_TOP).v
+$(ECO_FLOW)/15_eco1.odb: export ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
+$(ECO_FLOW)/15_eco1.odb: $(ECO_FLOW)/15_eco1.inputs | $(FLOW)/14_eco.odb
+	@mkdir -p $(ECO_FLOW)/reports
+	@tclsh flow/sram_views.tcl $(ECO_FLOW)/views
+	$(call layout_stage,eco1,15_eco1)
+
+$(ECO_FLOW)/final.inputs: $(ECO_FLOW)/15_eco1.inputs FORCE
+	$(call stamp,flow/eco1_views.tcl flow/merge_gds.py flow/layout_image.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS) $(CELL_GDS) $(SRAM_GDS))
+
+$(ECO_FLOW)/final.def: FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/final.def: export FLOW_DIR := $(ECO_FLOW)
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/final.inputs | $(ECO_FLOW)/15_eco1.odb
+	$(call layout_stage,eco1_views,final_views)
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def
+	@echo "gds: $@"
+	@cd $(ECO_FLOW) && klayout -zz -r $(CURDIR)/flow/merge_gds.py \
+	    -rd technology_file=views/fidenza_acq.lyt -rd design_def=final.def \
+	    -rd cell_layouts="$(CELL_GDS) $(SRAM_GDS)" -rd output_gds=final.gds > merge_gds.log 2>&1 \
+	    || { tail -20 merge_gds.log; exit 1; }
+	@tail -1 $(ECO_FLOW)/merge_gds.log
+
+$(ECO_FLOW)/final.png: $(ECO_FLOW)/final.def
+	@IMAGE_DEF=$(ECO_FLOW)/final.def IMAGE_FILE=$@ IMAGE_POWER=false IMAGE_RESOLUTION=2.85 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(ECO_FLOW)/final_image.log 2>&1
+	@echo "image: $@"
+
+eco1-final: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.png
+
+# The own checks on the ECO layout and on both patched netlists. Each
+# named database already stands, so the checks' own rules are told not
+# to remake it.
+ECO_CHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP) \
+                FLOW=$(ECO_FLOW) PORTS=$(ECO_DIR)/ports SIM=$(ECO_DIR)/sim EQ_DIR=$(realpath $(BUILD))/eco1/eq \
+                -o $(ECO_FLOW)/15_eco1.odb -o $(ECO_FLOW)/final.gds -o $(ECO_FLOW)/final.def \
+                -o $(ECO_SYNTH)/$(DESIGN_TOP).v -o $(ECO_SYNTH_IHP)/$(DESIGN_TOP).v
+
+eco1-checks: eco1-final
+	$(ECO_CHECK) clock-report clock-report-fails CLOCK_STAGE=15_eco1
+	$(ECO_CHECK) check-floorplan check-floorplan-fails FLOORPLAN_STAGE=15_eco1
+	$(ECO_CHECK) equivalence EQUIVALENCE_STAGE=15_eco1
+	$(ECO_CHECK) port-compare PORT_RUNS=all
+	$(ECO_CHECK) port-compare-fails flop-count flop-count-fails
+	$(ECO_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco1
+	$(ECO_CHECK) sim-xcheck sim-xcheck-fault
+
+eco1-signoff: eco1-checks
+	signoff run $(ECO_CONFIG)
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -1,8 +1,8 @@
 # ============================================================================
-# fidenza_acq.toml  Sign-off configuration of the sky130 build
+# fidenza_acq.toml  Sign-off configuration of release 1.0
 # ============================================================================
 
-include = "signoff/fidenza_acq.limits.toml"
+include = ["signoff/fidenza_acq.limits.toml", "signoff/fidenza_acq_common.toml"]
 name    = "fidenza_acq"
 design  = "design.json"
 
@@ -10,184 +10,3 @@ design  = "design.json"
 synth = "build/synth/fidenza_acq.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/fidenza_acq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fidenza_acq_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Drivers, loads and the budgets the limits leave to the implementation
-# ----------------------------------------------------------------------------
-
-[[timing.port]]
-name   = "sym_clk"
-driver = "sky130_fd_sc_hd__clkbuf_8"
-
-[[timing.port]]
-name   = "apb_pclk"
-driver = "sky130_fd_sc_hd__clkbuf_8"
-
-[[timing.port]]
-name     = "sample_*"
-input_ns = [0.0, 5.3]
-driver   = "sky130_fd_sc_hd__buf_2"
-
-[[timing.port]]
-name     = "result_ready"
-input_ns = [0.0, 6.0]
-driver   = "sky130_fd_sc_hd__buf_2"
-
-[[timing.port]]
-name      = "result_*"
-output_ns = [0.0, 6.0]
-load_ff   = 10
-
-[[timing.port]]
-name      = "detect_strobe"
-output_ns = [0.0, 6.0]
-load_ff   = 10
-
-[[timing.port]]
-name   = "apb_presetn"
-driver = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name      = "apb_p*"
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver    = "sky130_fd_sc_hd__buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name   = "sym_rst_n"
-driver = "sky130_fd_sc_hd__buf_4"
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 5.333]
-output_ns = [0.0, 5.333]
-driver    = "sky130_fd_sc_hd__buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-driver    = "sky130_fd_sc_hd__buf_4"
-load_ff   = 20
-
-[[timing.port]]
-name   = "test_mode"
-driver = "sky130_fd_sc_hd__buf_4"
-
-# ----------------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------------
-
-# The layout uses a run-time copy of the kit's LEF with antenna gate areas
-# on the inputs, made by flow/sram_views.tcl.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[timing.macro_pin]]
-name   = ["*u_macro/addr0[*]", "*u_macro/addr1[*]", "*u_macro/wmask0[*]"]
-reason = "The SRAM's typical view limits its address and mask pins to 0.04 ns, which no sky130hd cell meets at the slow corner. They are held to the SDC's design-wide limit, and the layout holds them to 0.25 ns."
-
-# ----------------------------------------------------------------------------
-# Logic added in the layout
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement. The RTL ties scan_out low."
-
-[[allow]]
-what   = "unread_input"
-names  = ["sample_i[0]", "sample_q[0]"]
-reason = "The 4-bit requantization never reads bit 0 of a sample, even at gain 3. The port keeps the resampler's 8-bit interface."
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
-          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
-          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "No register field lies above bit 19 (SUPERFRAME is the widest). The bus keeps the 32 bits of the APB3 interface."
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-
-# ----------------------------------------------------------------------------
-# Coverage
-# ----------------------------------------------------------------------------
-
-[[coverage.exclude]]
-module = "fidenza_pkg"
-reason = "The simulator records no hit inside a package function: a package function with a case, called every cycle with every input, showed no count in a separate trial. The twiddle, derotation and scaling tables are checked through the transform, despreader and accumulator outputs, which the testbench compares bit for bit with the model."
-
-[[coverage.exclude]]
-module = "apb_registers"
-text   = ["default: ;"]
-reason = "The register bank is clocked only for an accepted write to one of the six writable addresses, which the other arms cover, so the default arm is never reached."
-
-[[coverage.exclude]]
-module = "capture_control"
-text   = ["default: begin"]
-reason = "The phase register is loaded only with named states, so no input leads to an unused state code."
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_registers.request", "u_apb_registers.load_acknowledge",
-          "u_apb_registers.configured",
-          "u_apb_registers.status_toggle", "u_apb_registers.status_acknowledge"]
-reason = "Request and acknowledge of the four-phase configuration handshake, the configured flag, and the toggle and acknowledge of the status handshake, each a level through a two-flop synchronizer."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_registers.threshold", "u_apb_registers.pretrigger",
-          "u_apb_registers.superframe_length", "u_apb_registers.accumulation",
-          "u_apb_registers.gain"]
-to     = ["u_apb_registers.config_threshold", "u_apb_registers.config_pretrigger",
-          "u_apb_registers.config_superframe_length", "u_apb_registers.config_accumulation_count",
-          "u_apb_registers.config_gain"]
-reason = "Configuration held static while the request is high; the symbol side copies it while the synchronized request is high and its own acknowledge is still low, and raises the acknowledge with the copy."
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_registers.status_hold"]
-to     = ["u_apb_registers.status_copy"]
-reason = "Status word held by the symbol side until the APB side has copied it on a change of the synchronized status toggle."
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["sym_rst_n"]
-to     = ["u_sym_reset.u_stage0", "u_sym_reset.u_stage1"]
-reason = "Asynchronous symbol-domain reset, asserted at once and released through the reset synchronizer."
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["apb_presetn"]
-to     = ["u_apb_reset.u_stage0", "u_apb_reset.u_stage1"]
-reason = "Asynchronous APB-domain reset, asserted at once and released through the reset synchronizer."

@@ -144,15 +144,15 @@ define handoff_session
 	    echo "handoff: $(3) took $$(( $$(date +%s) - start )) s"
 endef
 
-$(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF)/work/handoff.inputs | $(FLOW)/14_eco.odb
+$(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF)/work/handoff.inputs | $(FLOW)/$(HANDOFF_STAGE).odb
 	$(call handoff_session,handoff_abstract,,abstract)
 
 # Each corner's parasitics and Liberty view come from a session of its own.
-$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF)/work/handoff.inputs $(HANDOFF)/work/views_func.sdc | $(FLOW)/14_eco.odb
+$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef: $(HANDOFF)/work/handoff.inputs $(HANDOFF)/work/views_func.sdc | $(FLOW)/$(HANDOFF_STAGE).odb
 	$(call handoff_session,handoff_timing,HANDOFF_CORNER=$*,timing_$*)
 
 # The reference pins of each mode's port budgets, on the wires of every corner
 HANDOFF_SPEF := $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
 
-$(addprefix $(HANDOFF)/work/arrivals_,func.tcl shift.tcl): $(HANDOFF)/work/arrivals_%.tcl: $(HANDOFF)/work/handoff.inputs $(HANDOFF_SPEF) | $(FLOW)/14_eco.odb
+$(addprefix $(HANDOFF)/work/arrivals_,func.tcl shift.tcl): $(HANDOFF)/work/arrivals_%.tcl: $(HANDOFF)/work/handoff.inputs $(HANDOFF_SPEF) | $(FLOW)/$(HANDOFF_STAGE).odb
 	$(call handoff_session,handoff_arrivals,HANDOFF_MODE=$*,arrivals_$*)

@@ -140,7 +140,11 @@ $(FLOW)/final.inputs: $(FLOW)/14_eco.inputs FORCE
 $(FLOW)/clock_report.inputs: $(FLOW)/14_eco.inputs FORCE
 	$(call stamp,flow/clock_report.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS))
 
-$(HANDOFF)/work/handoff.inputs: $(FLOW)/14_eco.inputs FORCE
+# The stage whose database the hand-off views come from
+HANDOFF_STAGE ?= 14_eco
+export HANDOFF_STAGE
+
+$(HANDOFF)/work/handoff.inputs: $(FLOW)/$(HANDOFF_STAGE).inputs FORCE
 	$(call stamp,flow/handoff_abstract.tcl flow/handoff_timing.tcl flow/handoff_arrivals.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS))
 
 $(HANDOFF)/work/ihp_report.inputs: FORCE
@@ -227,9 +231,20 @@ check_views = for view in $(1); do \
 	    printf "handoff: %10d bytes  %s\n" $$(stat -c %s $$view) $$view; \
 	done
 
-.PHONY: handoff handoff-ihp handoff-ihp-fails
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff handoff-1.0 handoff-views handoff-ihp handoff-ihp-fails
+handoff-views: $(HANDOFF_VIEWS)
 	@$(call check_views,$(HANDOFF_VIEWS))
+
+# Release 1.1's views come from the ECO database and the patched IHP
+# netlist, release 1.0's from its own database.
+handoff: eco1-final eco1-synth
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff FLOW=$(ECO_FLOW) \
+	    SYNTH_IHP=$(ECO_SYNTH_IHP) HANDOFF_STAGE=15_eco1 -o $(ECO_FLOW)/15_eco1.inputs \
+	    -o $(ECO_FLOW)/15_eco1.odb -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.gds \
+	    -o $(ECO_SYNTH_IHP)/$(DESIGN_TOP).v
+
+handoff-1.0: final synth-ihp
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_1_0
 
 handoff-ihp: $(IHP_HANDOFF_VIEWS)
 	@$(call check_views,$(IHP_HANDOFF_VIEWS))
@@ -377,7 +392,7 @@ $(ECO_JSON): $(ECO_SRC)/patch.inputs
 
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP)
 
-.PHONY: eco1-source eco1-synth eco1-final eco1-checks eco1-handoff eco1-signoff
+.PHONY: eco1-source eco1-synth eco1-final eco1-checks eco1-signoff
 eco1-source: $(ECO_JSON)
 
 eco1-synth: $(ECO_JSON) $(VIEWS)/done

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 read_libraries
-read_db $flow_dir/14_eco.odb
+read_db $flow_dir/$::env(HANDOFF_STAGE).odb
 
 set abstract_lef $handoff_dir/work/occupied.lef
 write_abstract_lef -bloat_occupied_layers $abstract_lef

@@ -10,7 +10,7 @@ set mode $::env(HANDOFF_MODE)
 # chosen for a clock lies near its mean arrival at all three.
 set corners {slow typical fast}
 read_libraries $corners
-read_db $flow_dir/14_eco.odb
+read_db $flow_dir/$::env(HANDOFF_STAGE).odb
 foreach corner $corners {
     set corner_name [string map {sky130_fd_sc_hd__ {} .lib {}} [file tail $corner_lib($corner)]]
     read_spef -corner $corner $handoff_dir/${design_top}_$corner_name.spef

@@ -20,7 +20,7 @@ if {$corner eq ""} { error "handoff_timing: no library for corner $corner_name" 
 # corner's clock-to-output delays.
 read_liberty $corner_lib($corner)
 read_liberty $sram_lib
-read_db $flow_dir/14_eco.odb
+read_db $flow_dir/$::env(HANDOFF_STAGE).odb
 
 # The functional constraints without driving cells, on the built tree
 set ::clock_tree_built 1

@@ -1,0 +1,102 @@
+diff -ruN a/rtl/apb_registers.sv b/rtl/apb_registers.sv
+--- a/rtl/apb_registers.sv
++++ b/rtl/apb_registers.sv
+@@ -21,6 +21,7 @@
+     // Symbol domain
+     input  logic        sym_clk,
+     input  logic        sym_reset_n,
++    input  logic        apb_reset_sym_n,
+     output logic        engine_run,
+     output logic [15:0] config_threshold,
+     output logic [7:0]  config_pretrigger,
+@@ -50,9 +51,9 @@
+     // The load is a four-phase handshake. The request changes only while it
+     // equals the acknowledge, so it stays high until the acknowledge has
+     // risen and rises again only after it has fallen, whatever the clock
+-    // ratio. The symbol side copies the RWL registers as it raises the
+-    // acknowledge, and they cannot be written while the request is high, so
+-    // they cross as held data.
++    // ratio. The symbol side copies the RWL registers one cycle before it
++    // raises the acknowledge, and they cannot be written while the request
++    // is high, so they cross as held data.
+     //
+     // The acknowledge differs from configured only after a reset of the
+     // symbol domain, which sets it. A request that is high then is
+@@ -303,6 +304,23 @@
+     assign load       = request_sync & ~load_acknowledge;
+     assign engine_run = configured & request_sync;
+ 
++    // Copy, then commit
++    // A reset of the APB domain alone can cut a load: the RWL registers
++    // return to their reset values while the synchronized request is
++    // still high. The copy is therefore committed one cycle later, and only
++    // if no APB-domain reset has begun since; the reset clears the copy
++    // flag at once and holds it until two symbol cycles after its release.
++    // A cut copy is never committed, so the engine stays idle on it.
++    logic copied;
++
++    always_ff @(posedge sym_clk or negedge apb_reset_sym_n) begin
++        if (!apb_reset_sym_n) begin
++            copied <= 1'b0;
++        end else begin
++            copied <= load & ~copied;
++        end
++    end
++
+     always_ff @(posedge sym_clk or negedge sym_reset_n) begin
+         if (!sym_reset_n) begin
+             load_acknowledge          <= 1'b1;
+@@ -313,14 +331,15 @@
+             config_accumulation_count <= 5'(RESET_ACCUMULATION) + 5'd1;
+             config_gain               <= 2'd0;
+         end else begin
+-            if (load) begin
+-                load_acknowledge          <= 1'b1;
+-                configured                <= 1'b1;
++            if (load & ~copied) begin
+                 config_threshold          <= threshold;
+                 config_pretrigger         <= pretrigger;
+                 config_superframe_length  <= superframe_length;
+                 config_accumulation_count <= 5'(accumulation) + 5'd1;
+                 config_gain               <= gain;
++            end else if (load) begin
++                load_acknowledge          <= 1'b1;
++                configured                <= 1'b1;
+             end else if (~request_sync & engine_idle) begin
+                 load_acknowledge <= 1'b0;
+                 configured       <= 1'b0;
+diff -ruN a/rtl/fidenza_acq.sv b/rtl/fidenza_acq.sv
+--- a/rtl/fidenza_acq.sv
++++ b/rtl/fidenza_acq.sv
+@@ -45,6 +45,7 @@
+ 
+     logic sym_reset_n;
+     logic apb_reset_n;
++    logic apb_reset_sym_n;
+ 
+     reset_synchronizer u_sym_reset (
+         .clk         (sym_clk),
+@@ -60,6 +61,15 @@
+         .reset_out_n (apb_reset_n)
+     );
+ 
++    // APB-domain reset seen in the symbol domain: it cancels a configuration
++    // copy that the reset may have cut.
++    reset_synchronizer u_apb_reset_sym (
++        .clk         (sym_clk),
++        .reset_in_n  (apb_presetn),
++        .test_mode   (test_mode),
++        .reset_out_n (apb_reset_sym_n)
++    );
++
+     // Scan chains are stitched in the layout
+     assign scan_out = 8'd0;
+ 
+@@ -382,6 +392,7 @@
+         .scan_en                   (scan_en),
+         .sym_clk                   (sym_clk),
+         .sym_reset_n               (sym_reset_n),
++        .apb_reset_sym_n           (apb_reset_sym_n),
+         .engine_run                (engine_run),
+         .config_threshold          (config_threshold),
+         .config_pretrigger         (config_pretrigger),

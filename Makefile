@@ -391,6 +391,7 @@ $(ECO_JSON): $(ECO_SRC)/patch.inputs
 	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_SRC) $@
 
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP)
+ECO_SIM  = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SIM=$(ECO_DIR)/sim
 
 .PHONY: eco1-source eco1-synth eco1-final eco1-checks eco1-signoff
 eco1-source: $(ECO_JSON)
@@ -451,7 +452,7 @@ eco1-checks: eco1-final
 	$(ECO_CHECK) port-compare PORT_RUNS=all
 	$(ECO_CHECK) port-compare-fails flop-count flop-count-fails
 	$(ECO_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco1
-	$(ECO_CHECK) sim-xcheck sim-xcheck-fault
+	$(ECO_SIM) sim-xcheck sim-xcheck-fault
 
 eco1-signoff: eco1-checks
 	signoff run $(ECO_CONFIG)
@@ -468,10 +469,13 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 .PHONY: ci signoff own-checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	$(MAKE) eco1-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco1_function
 	$(MAKE) ci-flow ci-checks-fail check-floorplan-fails
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
 	$(MAKE) sim-xcheck sim-xcheck-fault
+	$(ECO_SIM) sim-xcheck sim-xcheck-fault
 
 # The project's own checks of the routed block and both netlists, with
 # the floorplan check and the equivalence of the placed netlist
@@ -483,9 +487,12 @@ own-checks: final
 	$(MAKE) scan-shift scan-shift-routed scan-shift-fails
 	$(MAKE) sim-xcheck sim-xcheck-fault
 
-# Every stage to GDS, the own checks, then the whole sign-off run
+# Release 1.0: every stage to GDS, the own checks and the whole sign-off
+# run; then release 1.1: the ECO on that database, its own checks and its
+# sign-off run.
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) eco1-signoff
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH) $(SYNTH_IHP)

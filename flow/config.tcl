@@ -16,7 +16,7 @@ set plan(site_width)     0.46
 set plan(row_height)     2.72
 set plan(core_margin)    {5.44 5.44 4.6 4.6}
 
-# Placement halo in front of the data faces (six sites), so that the read
+# No placement halo in front of the data faces, so that the read
 # registers can stand within a few um of dout1.
 set plan(halo_x)         0.0
 

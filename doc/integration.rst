@@ -115,6 +115,62 @@ between and below the macros, and the chip top joins its grid to the block's met
 there and over the channels. The static IR-drop limit of 3% per rail is the block's own
 share and counts 12 mW for each of the eight SRAMs.
 
+The sign-off run of release 1.0 (run 114) feeds each rail at its met5 pin shapes and adds
+the 12 mW to each SRAM's own power, which gives 16.2 mW for a store macro and 12.9 mW for
+an accumulator macro. The worst nodes of both rails are SRAM macros, and no standard-cell
+node drops more than 0.3 mV. The table below gives the worst node of each rail.
+
+======  =======================  ========================  ========  ==================================
+Rail    Worst node               Location                  Drop      Straps that carry its current
+======  =======================  ========================  ========  ==================================
+vssd1   Store macros 1 and 3     North row, store west     12.2 mV   The 15 vssd1 met5 straps over each
+        (``g_ram[1]`` and        and store east columns,   (0.68%)   macro (x = 191.42 to 572.22 um
+        ``g_ram[3]`` of          centres at (372.5,                  over macro 1), from the ring side
+        u_segment_store)         1155.0) and (903.8,                 at y = 1494.3 um south to the
+                                 1155.0) um                          middle corridor's strap at
+                                                                     y = 807.04 um
+vccd1   Store macros 0 and 2     South row, store west     2.4 mV    The 15 vccd1 met5 straps over each
+        (``g_ram[0]`` and        and store east columns,   (0.13%)   macro (x = 177.82 to 558.62 um
+        ``g_ram[2]`` of          centres at (372.5,                  over macro 0), from the ring side
+        u_segment_store)         390.7) and (903.8,                  at y = 726.6 um north to the
+                                 390.7) um                           middle corridor's strap at
+                                                                     y = 739.04 um
+======  =======================  ========================  ========  ==================================
+
+The five-fold difference lies in the drop solver's model of the vssd1 straps over the north
+row, not in the grid. Every strap over a macro meets its own ring side 5 to 14 um from the
+corridor strap on which it ends, but the solver joins the middle corridor's vssd1 strap only
+to the far end of each strap over the north row (y = 1492 um), so all 9.0 mA of a store
+macro run at least the full 684 um of its 15 straps, 12.2 ohm each, instead of 8 um. The
+vccd1 straps end at their north ends and the south row's vssd1 straps end 5 um from their
+ring via, and the solver links both as drawn, at 1.8 to 2.5 mV. With a 5 um stub added below
+the middle corridor's strap, which changes nothing physically, the same analysis reads
+2.6 mV (0.14%) on vssd1.
+
+The corridor straps of the two nets alternate every 13.6 um. The north corridor holds two
+vccd1 straps and one vssd1 strap, the south corridor two vssd1 straps and one vccd1 strap,
+and the middle corridor three of each, so in both rows the vccd1 straps over the macros end
+to the north and the vssd1 straps to the south. Each strap ends on the nearest strap of its
+own net, so one net ends to the south in each row whatever the assignment. Swapping or
+interleaving the corridor straps would therefore not lower the physical drop, which is about
+0.14% on each rail, and by the figures below it would move the solver's figure to vccd1. The
+table below gives the analysis of run 114's database and of copies of it changed as stated,
+each rail analysed alone.
+
+=====================================================================  ============  ============
+Change to the database of run 114                                      vssd1         vccd1
+=====================================================================  ============  ============
+None (sign-off)                                                        12.19 mV      2.39 mV
+vssd1 straps over the north row extended 5 um below the middle         2.59 mV
+corridor's strap
+vssd1 straps over the north row ending to the north, on the north      3.02 mV
+corridor's vssd1 strap at y = 1514.24 um
+vccd1 straps over the north row ending to the south, on the middle                   12.18 mV
+corridor's vccd1 strap at y = 793.44 um
+=====================================================================  ============  ============
+
+The grid stays as it is, since both figures of section 8 lie far under the 3% limit.
+
 7 Test
 ======
 

@@ -393,7 +393,7 @@ $(ECO_JSON): $(ECO_SRC)/patch.inputs
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP)
 ECO_SIM  = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SIM=$(ECO_DIR)/sim
 
-.PHONY: eco1-source eco1-synth eco1-final eco1-checks eco1-signoff
+.PHONY: eco1-source eco1-synth eco1-final eco1-check eco1-check-fails eco1-checks eco1-signoff
 eco1-source: $(ECO_JSON)
 
 eco1-synth: $(ECO_JSON) $(VIEWS)/done
@@ -445,7 +445,20 @@ ECO_CHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYN
                 -o $(ECO_FLOW)/15_eco1.odb -o $(ECO_FLOW)/final.gds -o $(ECO_FLOW)/final.def \
                 -o $(ECO_SYNTH)/$(DESIGN_TOP).v -o $(ECO_SYNTH_IHP)/$(DESIGN_TOP).v
 
+# The ECO stage against the release's final DEF: no start cell moved and
+# no register removed, spares in every placeable column with their pins
+# tied, and every added register on a chain. It must fail on a layout
+# with a moved start cell and a column without spares.
+export ECO_START_DEF := $(BUILD)/flow/final.def
+
+eco1-check: $(ECO_FLOW)/15_eco1.odb
+	$(call layout_check,eco1_check,15_eco1)
+
+eco1-check-fails: $(ECO_FLOW)/15_eco1.odb
+	$(call layout_check_fails,eco1_check,15_eco1,CHECK_DAMAGE=tests/cases/eco1_damage.tcl)
+
 eco1-checks: eco1-final
+	$(ECO_CHECK) eco1-check eco1-check-fails
 	$(ECO_CHECK) clock-report clock-report-fails CLOCK_STAGE=15_eco1
 	$(ECO_CHECK) check-floorplan check-floorplan-fails FLOORPLAN_STAGE=15_eco1
 	$(ECO_CHECK) equivalence EQUIVALENCE_STAGE=15_eco1

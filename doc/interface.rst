@@ -194,8 +194,9 @@ The configuration is loaded by a four-phase handshake between the request (STATU
 acknowledge from the symbol side. The request changes only while it equals the acknowledge.
 It rises when CONTROL.enable is 1 and the acknowledge is low, and it falls when
 CONTROL.enable is 0 and the acknowledge is high. When the symbol side sees the request high
-with its acknowledge low, it copies every RWL register, raises its acknowledge and starts the
-engine. When it sees the request low, the engine discards the window it is capturing,
+with its acknowledge low, it copies every RWL register, and three symbol cycles later it
+raises its acknowledge and starts the engine, unless it has seen the APB domain in reset in
+between (section 5.2). When it sees the request low, the engine discards the window it is capturing,
 finishes the window it is processing and goes idle within a bounded number of symbol cycles
 that depends neither on ``sample_valid`` nor on ``result_ready`` (fidenza_acq Specification,
 section 5.6), and the symbol side then lowers its acknowledge. STATUS[2] rises and falls with
@@ -212,8 +213,9 @@ next change, so no write is lost and the last one wins:
 - A value written back before the request has changed leaves the handshake as it was.
 
 The RWL registers cannot be written while the request is high, and the symbol side copies
-them as it raises the acknowledge, so the copy never sees a register change. This holds
-at every ratio of the two clocks.
+them three cycles before it raises the acknowledge, so the copy never sees a write. This holds
+at every ratio of the two clocks. Only a reset of the APB domain can change them under the
+copy, and section 5.2 gives the outcome.
 
 5.2 Single-domain resets
 ------------------------
@@ -251,7 +253,7 @@ the two periods ``T_APB`` and ``T_SYM``.
 ========================================  =====================================================
 Delay                                     Bound
 ========================================  =====================================================
-Enable write to STATUS[2] high            ``4 T_APB + 4 T_SYM`` after the access cycle, with
+Enable write to STATUS[2] high            ``4 T_APB + 7 T_SYM`` after the access cycle, with
                                           the acknowledge low beforehand
 Disable write to engine stopped           ``T_APB + 3 T_SYM`` after the access cycle, with the
                                           acknowledge high beforehand

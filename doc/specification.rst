@@ -386,8 +386,8 @@ and released through ``reset_synchronizer``, which ``test_mode`` bypasses.
 Configuration crosses from the APB domain as static values under a four-phase handshake.
 The load request rises only while the acknowledge from the symbol side is low and falls only
 once it is high, and the values cannot be written while the request is high. The symbol side
-copies the values in the first cycle in which it sees the request, and commits the copy in
-the next cycle by raising the acknowledge, which starts the engine. A load or disable
+copies the values in the first cycle in which it sees the request, and commits the copy three
+cycles later by raising the acknowledge, which starts the engine. A load or disable
 therefore completes at every ratio of the two clocks, and no write changes a value under the
 copy. Status returns by a toggle handshake with held data.
 
@@ -399,11 +399,17 @@ could be committed with the reset values, or in silicon with a mix of old and re
 caught while they changed, and the engine started on it until the fall of the request
 arrived. Release 1.1 brings ``apb_presetn`` into the symbol domain through a reset
 synchronizer of its own (``u_apb_reset_sym``), asserted at once and released two symbol
-cycles after the port rises. While it is asserted, the symbol side's copy flag is held clear,
-so a copy taken in or after the cycle in which the reset began is never committed. The engine
-then stays idle, STATUS[2] stays low, and the next load copies every value again. A copy
-committed before the reset is a whole one, and the engine stops on it as for any disable. The
-configuration in use is therefore always one that software wrote whole. The handshakes, their delays as a function of both clock periods,
+cycles after the port rises, so that a pulse of any width lasts at least two symbol cycles
+there. Its output then passes a two-flop synchronizer as a level (``u_apb_running_sync``), so
+no register of the symbol side sees the reset's assertion except through a synchronizer. The
+copy is committed three cycles after it is taken, and only if the synchronized level showed
+the APB domain out of reset in every cycle from the copy to the commit. A reset that began
+before the copy edge, and so may have changed a value under the copy, is seen within three
+cycles, so such a copy is never committed. The engine then stays idle, STATUS[2] stays low,
+and the next load copies every value again. A copy committed before the reset is a whole one,
+and the engine stops on it as for any disable. The configuration in use is therefore always
+one that software wrote whole. A copy that the reset cuts can leave a mix of values in the
+configuration registers, but only while the engine is idle and the copy uncommitted. The handshakes, their delays as a function of both clock periods,
 the age of STATUS, disable and single-domain resets are specified in the interface document
 (fidenza_acq Interface, sections 4.3 and 5).
 
@@ -686,8 +692,8 @@ A.11 apb_registers
 
 Holds the APB registers, the four-phase load handshake and the status crossing of the
 interface document. A load copies the configuration in its first symbol cycle and commits it
-in the next unless the synchronized APB-domain reset ``apb_reset_sym_n`` has been low since
-(section 8). Its symbol-side outputs are ``engine_run`` and the configuration copies
+three cycles later, unless the APB-domain reset, synchronized from ``apb_reset_sym_n``, has
+been seen since (section 8). Its symbol-side outputs are ``engine_run`` and the configuration copies
 ``config_threshold``, ``config_pretrigger`` (clamped to 2 to 253), ``config_superframe_length``
 (at least 3,072), ``config_accumulation_count`` (1 to 16) and ``config_gain``, all static while
 ``engine_run`` is high.

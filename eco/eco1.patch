@@ -1,4 +1,4 @@
-diff -ruN a/rtl/apb_registers.sv b/rtl/apb_registers.sv
+diff -ruN a/rtl/apb_registers.sv v2/rtl/apb_registers.sv
 --- a/rtl/apb_registers.sv
 +++ b/rtl/apb_registers.sv
 @@ -21,6 +21,7 @@
@@ -16,56 +16,74 @@ diff -ruN a/rtl/apb_registers.sv b/rtl/apb_registers.sv
 -    // ratio. The symbol side copies the RWL registers as it raises the
 -    // acknowledge, and they cannot be written while the request is high, so
 -    // they cross as held data.
-+    // ratio. The symbol side copies the RWL registers one cycle before it
++    // ratio. The symbol side copies the RWL registers three cycles before it
 +    // raises the acknowledge, and they cannot be written while the request
 +    // is high, so they cross as held data.
      //
      // The acknowledge differs from configured only after a reset of the
      // symbol domain, which sets it. A request that is high then is
-@@ -303,6 +304,23 @@
+@@ -303,6 +304,41 @@
      assign load       = request_sync & ~load_acknowledge;
      assign engine_run = configured & request_sync;
  
 +    // Copy, then commit
-+    // A reset of the APB domain alone can cut a load: the RWL registers
-+    // return to their reset values while the synchronized request is
-+    // still high. The copy is therefore committed one cycle later, and only
-+    // if no APB-domain reset has begun since; the reset clears the copy
-+    // flag at once and holds it until two symbol cycles after its release.
-+    // A cut copy is never committed, so the engine stays idle on it.
-+    logic copied;
++    // A reset of the APB domain alone returns the RWL registers to their
++    // reset values while the synchronized request may still be high, so a
++    // copy can catch them as they change. The copy is therefore committed
++    // three cycles later, and only if the APB domain was seen out of reset
++    // in every cycle from the copy on. Its reset reaches this side held for
++    // two cycles after its release and passes a synchronizer as a level, so
++    // that every reset which began before the copy is seen by the commit.
++    logic       apb_running;
++    logic [1:0] load_age;
++    logic       copy;
++    logic       commit;
 +
-+    always_ff @(posedge sym_clk or negedge apb_reset_sym_n) begin
-+        if (!apb_reset_sym_n) begin
-+            copied <= 1'b0;
-+        end else begin
-+            copied <= load & ~copied;
++    synchronizer #(
++        .RESET_VALUE (1'b0)
++    ) u_apb_running_sync (
++        .clk      (sym_clk),
++        .reset_n  (sym_reset_n),
++        .data_in  (apb_reset_sym_n),
++        .data_out (apb_running)
++    );
++
++    assign copy   = load & apb_running & (load_age == 2'd0);
++    assign commit = load & apb_running & (load_age == 2'd3);
++
++    always_ff @(posedge sym_clk or negedge sym_reset_n) begin
++        if (!sym_reset_n) begin
++            load_age <= 2'd0;
++        end else if (~load | ~apb_running) begin
++            load_age <= 2'd0;
++        end else if (load_age != 2'd3) begin
++            load_age <= load_age + 2'd1;
 +        end
 +    end
 +
      always_ff @(posedge sym_clk or negedge sym_reset_n) begin
          if (!sym_reset_n) begin
              load_acknowledge          <= 1'b1;
-@@ -313,14 +331,15 @@
+@@ -313,14 +349,15 @@
              config_accumulation_count <= 5'(RESET_ACCUMULATION) + 5'd1;
              config_gain               <= 2'd0;
          end else begin
 -            if (load) begin
 -                load_acknowledge          <= 1'b1;
 -                configured                <= 1'b1;
-+            if (load & ~copied) begin
++            if (copy) begin
                  config_threshold          <= threshold;
                  config_pretrigger         <= pretrigger;
                  config_superframe_length  <= superframe_length;
                  config_accumulation_count <= 5'(accumulation) + 5'd1;
                  config_gain               <= gain;
-+            end else if (load) begin
++            end else if (commit) begin
 +                load_acknowledge          <= 1'b1;
 +                configured                <= 1'b1;
              end else if (~request_sync & engine_idle) begin
                  load_acknowledge <= 1'b0;
                  configured       <= 1'b0;
-diff -ruN a/rtl/fidenza_acq.sv b/rtl/fidenza_acq.sv
+diff -ruN a/rtl/fidenza_acq.sv v2/rtl/fidenza_acq.sv
 --- a/rtl/fidenza_acq.sv
 +++ b/rtl/fidenza_acq.sv
 @@ -45,6 +45,7 @@
@@ -80,8 +98,8 @@ diff -ruN a/rtl/fidenza_acq.sv b/rtl/fidenza_acq.sv
          .reset_out_n (apb_reset_n)
      );
  
-+    // APB-domain reset seen in the symbol domain: it cancels a configuration
-+    // copy that the reset may have cut.
++    // APB-domain reset seen in the symbol domain, held for two symbol cycles
++    // after its release, however short the pulse
 +    reset_synchronizer u_apb_reset_sym (
 +        .clk         (sym_clk),
 +        .reset_in_n  (apb_presetn),

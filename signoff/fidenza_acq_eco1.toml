@@ -16,14 +16,21 @@ gds   = "build/eco1/flow/final.gds"
 # ----------------------------------------------------------------------------
 
 # The configuration copy stays qualified by the synchronized request, as in
-# the shared list; the APB-domain reset that can cut it now also enters the
-# symbol domain, where it cancels a copy before it is committed.
+# the shared list. The APB-domain reset that can cut it now also enters the
+# symbol domain, stretched by a reset synchronizer and then synchronized as
+# a level, and a copy is committed only if that level stayed high.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["apb_presetn"]
 to     = ["u_apb_reset_sym.u_stage0", "u_apb_reset_sym.u_stage1"]
-reason = "Asynchronous APB-domain reset into the symbol domain, asserted at once and released through its own reset synchronizer; it clears the symbol side's copy flag so that a configuration copy cut by the reset is never committed."
+reason = "Asynchronous APB-domain reset into the symbol domain, asserted at once and released through its own reset synchronizer, so that a pulse of any width lasts two symbol cycles there."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_presetn"]
+to     = ["u_apb_registers.u_apb_running_sync.g_reset.u_stage0"]
+reason = "The stretched APB-domain reset passes a two-flop synchronizer as a level; the configuration copy is committed only if this level stayed high for the three cycles from the copy, so a copy cut by the reset is never committed."
 
 # ----------------------------------------------------------------------------
 # Frozen release 1.0 layout

@@ -393,7 +393,7 @@ $(ECO_JSON): $(ECO_SRC)/patch.inputs
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP)
 ECO_SIM  = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SIM=$(ECO_DIR)/sim
 
-.PHONY: eco1-source eco1-synth eco1-final eco1-check eco1-check-fails eco1-checks eco1-signoff
+.PHONY: eco1-source eco1-synth eco1-plan eco1-final eco1-check eco1-check-fails eco1-checks eco1-signoff
 eco1-source: $(ECO_JSON)
 
 eco1-synth: $(ECO_JSON) $(VIEWS)/done
@@ -402,7 +402,7 @@ eco1-synth: $(ECO_JSON) $(VIEWS)/done
 # The ECO stage reads the release's routed database and both synthesized
 # netlists of the patched RTL.
 $(ECO_FLOW)/15_eco1.inputs: $(FLOW)/14_eco.inputs eco1-synth FORCE
-	$(call stamp,flow/eco1.tcl flow/eco1_plan.tcl $(FLOW_COMMON) $(FLOW)/14_eco.inputs $(ECO_SYNTH)/synth.inputs,$(ROUTE_SETTINGS))
+	$(call stamp,flow/eco1_stage.tcl flow/eco1_netlist.tcl flow/eco1_edit.tcl $(FLOW_COMMON) $(FLOW)/14_eco.inputs $(ECO_SYNTH)/synth.inputs,$(ROUTE_SETTINGS))
 
 $(ECO_FLOW)/15_eco1.odb: FLOW := $(ECO_FLOW)
 $(ECO_FLOW)/15_eco1.odb: export FLOW_DIR := $(ECO_FLOW)
@@ -412,7 +412,20 @@ $(ECO_FLOW)/15_eco1.odb: export ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
 $(ECO_FLOW)/15_eco1.odb: $(ECO_FLOW)/15_eco1.inputs | $(FLOW)/14_eco.odb
 	@mkdir -p $(ECO_FLOW)/reports
 	@tclsh flow/sram_views.tcl $(ECO_FLOW)/views
-	$(call layout_stage,eco1,15_eco1)
+	$(call layout_stage,eco1_stage,15_eco1)
+
+# The plan alone: changed registers, cells to add and remove, spares and
+# nets that change pins, on the release database without saving it
+eco1-plan: FLOW := $(ECO_FLOW)
+eco1-plan: export FLOW_DIR := $(ECO_FLOW)
+eco1-plan: export RELEASE_FLOW_DIR := $(FLOW)
+eco1-plan: export RELEASE_NETLIST := $(SYNTH)/$(DESIGN_TOP).v
+eco1-plan: export ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
+eco1-plan: export ECO_PLAN_ONLY := 1
+eco1-plan: eco1-synth | $(FLOW)/14_eco.odb
+	@mkdir -p $(ECO_FLOW)/reports
+	$(call layout_stage,eco1_stage,eco1_plan)
+	@tail -5 $(ECO_FLOW)/reports/eco1_plan.rpt
 
 $(ECO_FLOW)/final.inputs: $(ECO_FLOW)/15_eco1.inputs FORCE
 	$(call stamp,flow/eco1_views.tcl flow/merge_gds.py flow/layout_image.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS) $(CELL_GDS) $(SRAM_GDS))

@@ -21,6 +21,10 @@ proc verdict {name fails detail} {
     }
 }
 
+proc supply_pin {iterm} {
+    return [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND}}]
+}
+
 proc is_fill {master_name} {
     return [regexp {__(fill|decap|tapvpwrvgnd)_} $master_name]
 }
@@ -108,7 +112,7 @@ foreach inst [[block] getInsts] {
         if {[[$inst getMaster] isSequential]} { dict incr spare_flops_in $column }
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isSupply]} continue
+        if {[supply_pin $iterm]} continue
         set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
             if {$net ne "NULL"} { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }

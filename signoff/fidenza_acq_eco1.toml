@@ -39,3 +39,30 @@ reason = "The stretched APB-domain reset passes a two-flop synchronizer as a lev
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ----------------------------------------------------------------------------
+# ECO goals, from the plan estimated before the first ECO run
+# ----------------------------------------------------------------------------
+# The plan (make eco1-plan) carries 80 cells of new logic for 53 changed and
+# 6 new registers, reuses 107 nets of the release, removes 92 cells of the
+# old cones, adds 240 spare cells and changes the pins of 258 nets with 106
+# new ones. Each new cell takes the place of one or two fill cells, which
+# come back around it under new names, and repair may add a few buffers and
+# antenna diodes. The router changed the wiring of 2.7 nets for every net
+# ripped up in release 1.0's own repair stage (313 for 114).
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_removed"
+max = 780
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -372,6 +372,7 @@ ECO_SYNTH     := $(ECO_DIR)/synth
 ECO_SYNTH_IHP := $(ECO_DIR)/synth_ihp
 ECO_FLOW      := $(ECO_DIR)/flow
 ECO_CONFIG    := signoff/$(DESIGN_TOP)_eco1.toml
+RELEASE_FLOW  := $(BUILD)/flow
 ECO_SOURCES   := $(RTL_FILES) $(IHP_RTL_FILES) $(shell python3 -c 'import json, sys; \
                      b = json.load(open(sys.argv[1]))["bench"]; print(" ".join(b["files"]))' $(DESIGN_JSON)) \
                  tb/port_trace_tb.sv tb/reset_xcheck_tb.sv tb/scan_shift_tb.sv
@@ -406,7 +407,7 @@ $(ECO_FLOW)/15_eco1.inputs: $(FLOW)/14_eco.inputs eco1-synth FORCE
 
 $(ECO_FLOW)/15_eco1.odb: FLOW := $(ECO_FLOW)
 $(ECO_FLOW)/15_eco1.odb: export FLOW_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/15_eco1.odb: export RELEASE_FLOW_DIR := $(FLOW)
+$(ECO_FLOW)/15_eco1.odb: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
 $(ECO_FLOW)/15_eco1.odb: export RELEASE_NETLIST := $(SYNTH)/$(DESIGN_TOP).v
 $(ECO_FLOW)/15_eco1.odb: export ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
 $(ECO_FLOW)/15_eco1.odb: $(ECO_FLOW)/15_eco1.inputs | $(FLOW)/14_eco.odb
@@ -418,7 +419,7 @@ $(ECO_FLOW)/15_eco1.odb: $(ECO_FLOW)/15_eco1.inputs | $(FLOW)/14_eco.odb
 # nets that change pins, on the release database without saving it
 eco1-plan: FLOW := $(ECO_FLOW)
 eco1-plan: export FLOW_DIR := $(ECO_FLOW)
-eco1-plan: export RELEASE_FLOW_DIR := $(FLOW)
+eco1-plan: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
 eco1-plan: export RELEASE_NETLIST := $(SYNTH)/$(DESIGN_TOP).v
 eco1-plan: export ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
 eco1-plan: export ECO_PLAN_ONLY := 1
@@ -432,7 +433,8 @@ $(ECO_FLOW)/final.inputs: $(ECO_FLOW)/15_eco1.inputs FORCE
 
 $(ECO_FLOW)/final.def: FLOW := $(ECO_FLOW)
 $(ECO_FLOW)/final.def: export FLOW_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/final.def: $(ECO_FLOW)/final.inputs | $(ECO_FLOW)/15_eco1.odb
+$(ECO_FLOW)/final.def: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/final.inputs | $(ECO_FLOW)/15_eco1.odb $(FLOW)/final.def
 	$(call layout_stage,eco1_views,final_views)
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def

@@ -174,7 +174,7 @@ proc fill_runs {} {
         lassign [$inst getLocation] x y
         lappend fills [list $y $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
     }
-    set fills [lsort -integer -index 1 [lsort -integer -index 0 $fills]]
+    set fills [lsort -integer -index 0 [lsort -integer -index 1 $fills]]
     set run {}
     foreach fill $fills {
         lassign $fill y x0 x1 inst
@@ -203,14 +203,20 @@ proc place_in_fill {inst x y {pad 0}} {
         set row_distance [expr {abs($row_y - $y)}]
         if {$row_distance >= $best_distance} continue
         foreach run $runs_by_row($row_y) {
-            lassign $run ry x0 x1
+            lassign $run ry x0 x1 fills
             if {$x1 - $x0 < $width} continue
-            set left [expr {max($x0, min($x1 - $width, $x - $width / 2))}]
-            set left [expr {$x0 + (($left - $x0) / $site) * $site}]
-            set distance [expr {$row_distance + abs($left + $width / 2 - $x)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best [list $row_y $run $left]
+
+            # The cell starts where a fill cell starts, so that only the
+            # fill at its far end is cut
+            set lefts [list $x0]
+            foreach fill $fills { lappend lefts [lindex [$fill getLocation] 0] }
+            foreach left $lefts {
+                if {$left + $width > $x1} continue
+                set distance [expr {$row_distance + abs($left + $width / 2 - $x)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $row_y $run $left]
+                }
             }
         }
     }
@@ -247,7 +253,22 @@ proc place_in_fill {inst x y {pad 0}} {
     $inst setOrient $orient
     $inst setLocation $cell_left $row_y
     $inst setPlacementStatus PLACED
+    set ::placed_span($inst) [list $row_y $cell_left $cell_right $orient]
     return [microns $best_distance]
+}
+
+# Gives back the sites of a placed new cell before it moves: they are
+# filled again at the end.
+proc release_span {inst} {
+    global refill
+    lassign $::placed_span($inst) y x x1 orient
+    set spans {}
+    foreach span $::cut_spans($y) {
+        if {$span ne [list $x $x1]} { lappend spans $span }
+    }
+    set ::cut_spans($y) $spans
+    lappend refill [list $y $x $x1 $orient]
+    unset ::placed_span($inst)
 }
 
 proc kept_in {fills x0 x1} {
@@ -266,46 +287,64 @@ proc refill_gaps {} {
     foreach size {8 4 2 1} {
         lappend masters [[ord::get_db] findMaster sky130_fd_sc_hd__fill_$size]
     }
-    set added 0
+
+    # Removed stretches of each row, joined where they touch or overlap
+    array set stretches {}
     foreach stretch $refill {
         lassign $stretch y x0 x1 orient
+        lappend stretches($y) [list $x0 $x1 $orient]
+    }
+    set added 0
+    foreach y [array names stretches] {
+        set joined {}
+        foreach stretch [lsort -integer -index 0 $stretches($y)] {
+            lassign $stretch x0 x1 orient
+            if {[llength $joined] && $x0 <= [lindex $joined end 1]} {
+                lset joined end 1 [expr {max($x1, [lindex $joined end 1])}]
+            } else {
+                lappend joined [list $x0 $x1 $orient]
+            }
+        }
         set spans [expr {[info exists ::cut_spans($y)] ? $::cut_spans($y) : {}}]
-        set x $x0
-        while {$x < $x1} {
-            set covered ""
-            foreach span $spans {
-                lassign $span s0 s1
-                if {$x >= $s0 && $x < $s1} { set covered $s1 }
+        foreach stretch $joined {
+            lassign $stretch x0 x1 orient
+            set x $x0
+            while {$x < $x1} {
+                set covered ""
+                foreach span $spans {
+                    lassign $span s0 s1
+                    if {$x >= $s0 && $x < $s1} { set covered $s1 }
+                }
+                if {$covered ne ""} { set x $covered; continue }
+                set limit $x1
+                foreach span $spans {
+                    lassign $span s0 s1
+                    if {$s0 > $x && $s0 < $limit} { set limit $s0 }
+                }
+                foreach master $masters {
+                    if {$x + [$master getWidth] <= $limit} break
+                }
+                set fill [odb::dbInst_create [block] $master [eco_name fill]]
+                $fill setOrient $orient
+                $fill setLocation $x $y
+                $fill setPlacementStatus PLACED
+                incr added
+                set x [expr {$x + [$master getWidth]}]
             }
-            if {$covered ne ""} { set x $covered; continue }
-            set limit $x1
-            foreach span $spans {
-                lassign $span s0 s1
-                if {$s0 > $x && $s0 < $limit} { set limit $s0 }
-            }
-            foreach master $masters {
-                if {$x + [$master getWidth] <= $limit} break
-            }
-            set fill [odb::dbInst_create [block] $master [eco_name fill]]
-            $fill setOrient $orient
-            $fill setLocation $x $y
-            $fill setPlacementStatus PLACED
-            incr added
-            set x [expr {$x + [$master getWidth]}]
         }
     }
     return $added
 }
 
 # Mean location of the placed cells on a cell's nets, leaving out nets of
-# more than 20 pins (clock, reset and scan enable trees)
-proc connection_centre {inst} {
+# more than 20 pins (clock, reset and scan enable trees) unless told
+proc connection_centre {inst {limit 20}} {
     set sum_x 0
     set sum_y 0
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [supply_pin $iterm] || [llength [$net getITerms]] > 20} continue
+        if {$net eq "NULL" || [supply_pin $iterm] || [llength [$net getITerms]] > $limit} continue
         foreach other [$net getITerms] {
             set cell [$other getInst]
             if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE" || [$cell getPlacementStatus] eq "UNPLACED"} continue

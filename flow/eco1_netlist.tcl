@@ -131,10 +131,12 @@ proc cone_leaf {prefix net} {
     return ""
 }
 
-# Value of a net over 1,024 random patterns, as one integer. Each leaf gets
+# Value of a net over 2,048 random patterns, as one integer. Each leaf gets
 # patterns of its own name, so a leaf has the same patterns in both
-# netlists, and each gate computes its Liberty function bit by bit.
-set pattern_mask [expr {(1 << 1024) - 1}]
+# netlists, and each gate computes its Liberty function bit by bit. A
+# quarter of the patterns hold a leaf mostly low and a quarter mostly high,
+# so that wide decodes such as an address compare are reached too.
+set pattern_mask [expr {(1 << 2048) - 1}]
 
 proc leaf_patterns {name} {
     global pattern_mask
@@ -145,9 +147,19 @@ proc leaf_patterns {name} {
     }
     set state [expr {$hash | 1}]
     set value 0
-    for {set word 0} {$word < 16} {incr word} {
-        set state [expr {(6364136223846793005 * $state + 1442695040888963407) & 0xFFFFFFFFFFFFFFFF}]
-        set value [expr {($value << 64) | $state}]
+    for {set word 0} {$word < 32} {incr word} {
+        set draws {}
+        for {set draw 0} {$draw < 3} {incr draw} {
+            set state [expr {(6364136223846793005 * $state + 1442695040888963407) & 0xFFFFFFFFFFFFFFFF}]
+            lappend draws [expr {$state ^ ($state >> 29)}]
+        }
+        lassign $draws first second third
+        switch [expr {$word % 4}] {
+            1 { set bits [expr {$first & $second & $third}] }
+            2 { set bits [expr {$first | $second | $third}] }
+            default { set bits $first }
+        }
+        set value [expr {($value << 64) | $bits}]
     }
     return [expr {$value & $pattern_mask}]
 }

@@ -21,38 +21,16 @@ set thread_count $::env(THREADS)
 # ----------------------------------------------------------------------------
 # Both netlists are read; a register changes where one of its inputs other
 # than the clock takes other values over random patterns than in the
-# release's netlist. The proof of the final netlist shows the rest equal.
+# release's netlist. Patterns can miss a difference, so the proof of the
+# final netlist against the new one is what shows the rest equal. The new
+# logic is copied whole from the registers back, since equal patterns do
+# not prove two nets equal.
 read_netlist old $::env(RELEASE_NETLIST)
 read_netlist new $::env(ECO_NETLIST)
 set changed [changed_registers {*}]
 
 set start_names [dict create]
-foreach inst [[block] getInsts] { dict set start_names [$inst getName] 1 }
-
-# Nets of the release netlist by value, where the database still holds
-# them under their name; a cone stops at a function the database has.
-set reusable [dict create]
-foreach net [array names old_driver] {
-    if {[string match port:* $old_driver($net)]} continue
-    set db_net [[block] findNet [db_name $net]]
-    if {$db_net eq "NULL"} continue
-    set value [net_value old $net]
-    if {$value == 0 || $value == $pattern_mask} continue
-    dict set reusable $value $db_net
-}
-set reused 0
-rename mapped_net mapped_cone_net
-proc mapped_net {net} {
-    global mapped reusable reused
-    if {[info exists mapped($net)]} { return $mapped($net) }
-    set value [net_value new $net]
-    if {[dict exists $reusable $value]} {
-        incr reused
-        set mapped($net) [dict get $reusable $value]
-        return $mapped($net)
-    }
-    return [mapped_cone_net $net]
-}
+foreach inst [[block] getInsts] { dict set start_names [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]] }
 
 # ----------------------------------------------------------------------------
 # Plan
@@ -160,7 +138,7 @@ foreach net [lsort -unique $cut_nets] {
         if {[$iterm isOutputSignal]} { incr swept [sweep [$iterm getInst]] }
     }
 }
-puts "eco1: [llength $added_cells] cells added for the new logic, $reused nets of the release reused, $swept cells removed"
+puts "eco1: [llength $added_cells] cells added for the new logic, $swept cells removed"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -283,3 +261,164 @@ puts $plan_report "new nets                    $new_nets"
 close $plan_report
 puts "eco1: plan: [llength $added_cells] logic cells and [expr {[llength $spares] / 3}] spares added, [llength $removed_cells] cells removed, $pin_changes nets change pins, $new_nets new nets"
 if {$plan_only} { exit }
+
+# ----------------------------------------------------------------------------
+# Placement in free sites
+# ----------------------------------------------------------------------------
+# Start cells stay where they are. New logic goes next to the cells it
+# connects to; a cell that connects only to other new cells waits for them.
+fill_runs
+set pending $added_cells
+set placed 0
+set farthest 0.0
+while {[llength $pending]} {
+    set waiting {}
+    foreach inst $pending {
+        set centre [connection_centre $inst]
+        if {$centre eq ""} { lappend waiting $inst; continue }
+        set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? 1 : 0}]
+        set farthest [expr {max($farthest, [place_in_fill $inst {*}$centre $pad])}]
+        incr placed
+    }
+    # A cell on large nets alone, such as a synchronizer's first stage,
+    # goes by those nets
+    if {[llength $waiting] == [llength $pending]} {
+        set inst [lindex $waiting 0]
+        set centre [connection_centre $inst 100000]
+        if {$centre eq ""} { error "eco1: [$inst getName] connects to no placed cell" }
+        place_in_fill $inst {*}$centre
+        incr placed
+        set waiting [lrange $waiting 1 end]
+    }
+    set pending $waiting
+}
+foreach {inst x y} $spares {
+    set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? 1 : 0}]
+    place_in_fill $inst $x $y $pad
+}
+global_connect
+puts "eco1: $placed cells placed, the farthest [format %.1f $farthest] um from its connections"
+
+# ----------------------------------------------------------------------------
+# Design rules of the new nets
+# ----------------------------------------------------------------------------
+# Repair sees only the new logic: every start cell and every net whose
+# pins did not change is held. Buffers that it adds, and new cells that
+# it makes larger, go into free sites like the rest.
+set held_nets {}
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {![dict exists $start_pins $name]} continue
+    set list {}
+    foreach iterm [$net getITerms] { lappend list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    if {[dict get $start_pins $name] ne [lsort $list]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+set held_cells {}
+set statuses {}
+foreach inst [[block] getInsts] {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+    if {![dict exists $start_names [$inst getName]]} continue
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set sizes [dict create]
+foreach inst $added_cells { dict set sizes $inst [[$inst getMaster] getName] }
+
+estimate_parasitics -placement
+repair_design
+
+set repaired {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_names $name] || [string match spare_* $name]} continue
+    if {[string match *__fill_* [[$inst getMaster] getName]]} continue
+    if {[dict exists $sizes $inst] && [dict get $sizes $inst] eq [[$inst getMaster] getName]} continue
+    lappend repaired $inst
+}
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach {inst status} $statuses { $inst setPlacementStatus $status }
+foreach inst $repaired {
+    lassign [$inst getLocation] x y
+    if {[dict exists $sizes $inst]} {
+        release_span $inst
+    } else {
+        lappend added_cells $inst
+    }
+    place_in_fill $inst $x $y
+}
+puts "eco1: repair placed [llength $repaired] new or larger cells"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_added [refill_gaps]
+global_connect
+puts "eco1: $fill_added fill cells placed again, [llength $removed_fill] removed"
+
+# No start cell may have moved
+set moved {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_names $name]} continue
+    if {[dict get $start_names $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $name }
+}
+if {[llength $moved]} { error "eco1: [llength $moved] start cells moved: [lrange $moved 0 4]" }
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------------
+# Every net whose pins changed loses its wires and is routed again from the
+# incremental global routes; all other wires stay.
+set touched 0
+foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set list {}
+    foreach iterm [$net getITerms] { lappend list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [lsort $list]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr touched
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report_dir/eco1_drc.rpt -verbose 1 {*}$route_options
+
+with_output_to_variable text { check_antennas }
+if {![regexp {Found (\d+) net violations} $text -> antennas]} { error "eco1: no antenna count in the report" }
+puts "eco1: $touched nets rerouted, $antennas antenna nets"
+if {$antennas} {
+    error "eco1: $antennas nets break the antenna rules"
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+save_stage 15_eco1
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8} \
+    $flow_dir/15_eco1.v
+
+# Scan chains of the release, with the registers each one gained
+set channel [open $::env(RELEASE_FLOW_DIR)/scan_chains.txt r]
+set chains [split [string trimright [read $channel]] "\n"]
+close $channel
+set channel [open $flow_dir/scan_chains.txt w]
+foreach line $chains {
+    if {[regexp {^chain (\d+) (\S+)\s+(\d+) flops, (.*)$} $line -> chain clock count rest]} {
+        if {[dict exists $added_to_chain $chain]} { incr count [dict get $added_to_chain $chain] }
+        set line [format "chain %d %-10s %d flops, %s" $chain $clock $count $rest]
+    }
+    puts $channel $line
+}
+close $channel
+
+extract_scenes 15_eco1
+puts "eco1: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold on the extracted wires"

@@ -403,7 +403,7 @@ eco1-synth: $(ECO_JSON) $(VIEWS)/done
 # The ECO stage reads the release's routed database and both synthesized
 # netlists of the patched RTL.
 $(ECO_FLOW)/15_eco1.inputs: $(FLOW)/14_eco.inputs eco1-synth FORCE
-	$(call stamp,flow/eco1_stage.tcl flow/eco1_netlist.tcl flow/eco1_edit.tcl $(FLOW_COMMON) $(FLOW)/14_eco.inputs $(ECO_SYNTH)/synth.inputs,$(ROUTE_SETTINGS))
+	$(call stamp,flow/eco1_stage.tcl flow/eco1_netlist.tcl flow/eco1_edit.tcl $(FLOW_COMMON) $(RELEASE_FLOW)/14_eco.inputs $(ECO_SYNTH)/synth.inputs,$(ROUTE_SETTINGS))
 
 $(ECO_FLOW)/15_eco1.odb: FLOW := $(ECO_FLOW)
 $(ECO_FLOW)/15_eco1.odb: export FLOW_DIR := $(ECO_FLOW)

@@ -139,6 +139,9 @@ foreach net [lsort -unique $cut_nets] {
     }
 }
 puts "eco1: [llength $added_cells] cells added for the new logic, $swept cells removed"
+set channel [open $report_dir/eco1_removed.txt w]
+puts $channel [join [lsort $removed_cells] "\n"]
+close $channel
 
 # ----------------------------------------------------------------------------
 # Scan chains

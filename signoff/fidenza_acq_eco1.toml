@@ -17,20 +17,14 @@ gds   = "build/eco1/flow/final.gds"
 
 # The configuration copy stays qualified by the synchronized request, as in
 # the shared list. The APB-domain reset that can cut it now also enters the
-# symbol domain, stretched by a reset synchronizer and then synchronized as
-# a level, and a copy is committed only if that level stayed high.
+# symbol domain, stretched by a reset synchronizer; its synchronizer after
+# that lies within the symbol domain, so no crossing entry names it.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["apb_presetn"]
 to     = ["u_apb_reset_sym.u_stage0", "u_apb_reset_sym.u_stage1"]
-reason = "Asynchronous APB-domain reset into the symbol domain, asserted at once and released through its own reset synchronizer, so that a pulse of any width lasts two symbol cycles there."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["apb_presetn"]
-to     = ["u_apb_registers.u_apb_running_sync.g_reset.u_stage0"]
-reason = "The stretched APB-domain reset passes a two-flop synchronizer as a level; the configuration copy is committed only if this level stayed high for the three cycles from the copy, so a copy cut by the reset is never committed."
+reason = "Asynchronous APB-domain reset into the symbol domain, asserted at once and released through its own reset synchronizer, so that a pulse of any width lasts two symbol cycles there. Its output passes u_apb_registers.u_apb_running_sync as a level, and the configuration copy is committed only if that level stayed high for the three cycles from the copy, so a copy cut by the reset is never committed. The reset-domain crossing itself is tested in the bench (run reset_apb)."
 
 # ----------------------------------------------------------------------------
 # Frozen release 1.0 layout
@@ -39,6 +33,32 @@ reason = "The stretched APB-domain reset passes a two-flop synchronizer as a lev
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["spare_*", "u_apb_reset_sym.*", "u_apb_registers.load_age*", "u_apb_registers.u_apb_running_sync.*",
+            "load_slew6576", "load_slew6903", "rebuffer136", "rebuffer1616",
+            "rebuffer1617", "rebuffer1621", "rebuffer1622", "rebuffer1623",
+            "rebuffer1625", "rebuffer1626", "rebuffer2124", "rebuffer2125",
+            "rebuffer2126", "rebuffer2129", "rebuffer2130", "rebuffer2131",
+            "rebuffer2741", "rebuffer4795", "rebuffer4796", "rebuffer4811",
+            "rebuffer4812", "rebuffer5081", "rebuffer5082", "rebuffer5238",
+            "rebuffer5240", "rebuffer5242", "rebuffer5243", "rebuffer7126",
+            "rebuffer7127", "rebuffer7191", "u_apb_registers._0611_", "u_apb_registers._0612_",
+            "u_apb_registers._0613_", "u_apb_registers._0614_", "u_apb_registers._0615_", "u_apb_registers._0616_",
+            "u_apb_registers._0617_", "u_apb_registers._0618_", "u_apb_registers._0619_", "u_apb_registers._0620_",
+            "u_apb_registers._0621_", "u_apb_registers._0622_", "u_apb_registers._0623_", "u_apb_registers._0624_",
+            "u_apb_registers._0625_", "u_apb_registers._0626_", "u_apb_registers._0627_", "u_apb_registers._0628_",
+            "u_apb_registers._0629_", "u_apb_registers._0632_", "u_apb_registers._0633_", "u_apb_registers._0637_",
+            "u_apb_registers._0638_", "u_apb_registers._0639_", "u_apb_registers._0640_", "u_apb_registers._0641_",
+            "u_apb_registers._0642_", "u_apb_registers._0643_", "u_apb_registers._0644_", "u_apb_registers._0645_",
+            "u_apb_registers._0646_", "u_apb_registers._0647_", "u_apb_registers._0648_", "u_apb_registers._0649_",
+            "u_apb_registers._0650_", "u_apb_registers._0651_", "u_apb_registers._0655_", "u_apb_registers._0656_",
+            "u_apb_registers._0680_", "u_apb_registers._0681_", "u_apb_registers._0682_", "u_apb_registers._0683_",
+            "u_apb_registers._0684_", "u_apb_registers._0685_", "u_apb_registers._0686_", "u_apb_registers._0687_",
+            "u_apb_registers._0688_", "u_apb_registers._0689_", "u_apb_registers._0690_", "u_apb_registers._0691_",
+            "u_apb_registers._0692_", "u_apb_registers._0693_", "u_apb_registers._0694_", "u_apb_registers._0695_",
+            "u_apb_registers._0696_", "u_apb_registers._0697_", "u_apb_registers._0698_", "u_apb_registers._0699_",
+            "u_apb_registers._0700_", "u_apb_registers._0701_", "u_apb_registers._0702_", "u_apb_registers._0703_",
+            "u_apb_registers._0704_", "u_apb_registers._0705_"]
+reason = "The six registers that the fix adds (the APB-domain reset synchronizer into the symbol domain, the synchronizer of its level and the two-bit load age) and the 32 spare flops join the clock tree's sinks, the spare flops with their clock pins tied. The 94 removed cells are the old cones of the 53 configuration, acknowledge and configured registers whose next state the fix changes, with the repair buffers on those cones, as the ECO stage lists them in its report."
 
 # ----------------------------------------------------------------------------
 # ECO goals, from the plan estimated before the first ECO run

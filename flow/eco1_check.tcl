@@ -29,11 +29,33 @@ proc is_fill {master_name} {
     return [regexp {__(fill|decap|tapvpwrvgnd)_} $master_name]
 }
 
+# Whether a net is driven from a port, through buffers and inverters
+proc driven_from {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_\d+$} [[$driver getMaster] getName]]} { return 0 }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} { return 0 }
+        set net $input
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Start cells
 # ----------------------------------------------------------------------------
 # Components of the start DEF by name: master, origin and orientation
 set start_def $::env(ECO_START_DEF)
+set def_orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
 set start [dict create]
 set channel [open $start_def r]
 set in_components 0
@@ -43,7 +65,7 @@ while {[gets $channel line] >= 0} {
     if {!$in_components} continue
     if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line \
             -> name master status x y orient]} {
-        dict set start $name [list $master $x $y $orient]
+        dict set start $name [list $master $x $y [dict get $def_orients $orient]]
     }
 }
 close $channel
@@ -55,11 +77,9 @@ set moved {}
 set removed_logic 0
 set removed_fill 0
 set removed_registers {}
-set start_logic 0
 dict for {name record} $start {
     lassign $record master x y orient
     set fill [is_fill $master]
-    if {!$fill && ![string match *sram* $master]} { incr start_logic }
     set inst [[block] findInst $name]
     if {$inst eq "NULL"} {
         if {$fill} {
@@ -71,7 +91,7 @@ dict for {name record} $start {
         if {$cell ne "NULL" && [$cell isSequential]} { lappend removed_registers $name }
         continue
     }
-    lassign [$inst getOrigin] now_x now_y
+    lassign [$inst getLocation] now_x now_y
     if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
         lappend moved $name
     }
@@ -135,15 +155,15 @@ set empty {}
 dict for {name count} $spares_in {
     if {$count < 8 || [dict get $spare_flops_in $name] < 1} { lappend empty $name }
 }
-set wanted [expr {int(0.01 * $start_logic)}]
+# The specification's planned size is 19,500 cells
+set wanted 195
 verdict spare_cells [expr {$spares < $wanted || [llength $empty] > 0}] \
-    "$spares spare cells against $wanted (1% of $start_logic), by column: $spares_in, flops: $spare_flops_in, short: $empty"
+    "$spares spare cells against $wanted (1% of the 19,500 planned cells), by column: $spares_in, flops: $spare_flops_in, short: $empty"
 verdict spare_pins [llength $loose] "[llength $loose] spare pins not tied or outputs not open [lrange $loose 0 4]"
 
 # ----------------------------------------------------------------------------
 # Added registers on the scan chains
 # ----------------------------------------------------------------------------
-set scan_enable [[[block] findBTerm scan_en] getNet]
 set unscanned {}
 set added_registers 0
 foreach inst [[block] getInsts] {
@@ -153,7 +173,8 @@ foreach inst [[block] getInsts] {
     incr added_registers
     set enable [$inst findITerm SCE]
     set data [$inst findITerm SCD]
-    if {$enable eq "NULL" || $data eq "NULL" || [$enable getNet] ne $scan_enable || [$data getNet] eq "NULL"} {
+    if {$enable eq "NULL" || $data eq "NULL" || [$enable getNet] eq "NULL" || [$data getNet] eq "NULL"
+            || ![driven_from [$enable getNet] scan_en]} {
         lappend unscanned [$inst getName]
         continue
     }

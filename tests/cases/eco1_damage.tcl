@@ -11,7 +11,10 @@ lassign [dict get $columns correlator] x0 y0 x1 y1
 foreach inst [[block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
         lassign [$inst getLocation] x y
-        if {[microns $x] >= $x0 && [microns $x] < $x1} { odb::dbInst_destroy $inst }
+        if {[microns $x] >= $x0 && [microns $x] < $x1} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+        }
     }
 }
 

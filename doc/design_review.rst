@@ -514,3 +514,51 @@ findings and their outcome.
      - The ECO stage removes every clock cell without a load, on trunk nets too, and routes
        the trunk net again.
      - ECO stage of run 112.
+
+10 Review of the release 1.1 change
+===================================
+
+The change of release 1.1 (specification, section 8) was reviewed by a reader who had no part
+in it and had the requirements, the plan, the interface document and the patch of its first
+version. That version cleared a copy flag asynchronously with the synchronized APB-domain
+reset and committed one cycle after the copy. The table lists the findings and their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - High
+     - ``apb_presetn`` falls 0.41 to 0.62 ns before the commit edge at 75 MHz. The copy
+       flag, cleared at once, reaches ``load_acknowledge`` in time but not ``configured``,
+       so ``configured`` rises alone, the configuration takes the reset values at the next
+       edge while the engine runs, and the engine samples a run on them two edges later.
+       The asynchronous clear fed the commit logic without a synchronizer.
+     - Fixed
+     - The stretched reset passes a two-flop synchronizer as a level, and the copy is
+       committed three cycles after it is taken, only if that level stayed high. No
+       register of the symbol side sees the reset's assertion unsynchronized.
+     - Run ``reset_apb`` (cuts at every symbol edge of a load at two ratios and two phases);
+       the second review below.
+   * - E2
+     - Low
+     - The interface still gave ``4 T_APB + 4 T_SYM`` for an enable write to STATUS[2]
+       high, and described the copy and the commit as one step.
+     - Fixed
+     - Interface document, sections 5.1 to 5.3: ``4 T_APB + 7 T_SYM`` for the revised
+       change.
+     - Run ``enable_disable`` (least and greatest latency of STATUS[2] over phases).
+   * - E3
+     - Medium
+     - The change fails run ``full_scale``: the model's window for a change of
+       ``engine_state`` trailed the design by about 11 cycles, and the later commit moved
+       one STATUS read into that gap.
+     - Fixed
+     - The testbench takes the model's cycle times afresh at every falling edge of the
+       symbol clock.
+     - Run ``full_scale`` on releases 1.0 and 1.1.

@@ -24,10 +24,17 @@ proc pending_row {name} {
     return ""
 }
 
+# Utilization and region density are targets of the placed netlist. A
+# routed stage also holds the clock tree and the repair and hold buffers,
+# so there the two figures are printed and not judged.
+set placed_stage [expr {$stage in {8_scan_stitch 9_place}}]
+
 proc verdict {name fails detail} {
-    global failures
+    global failures placed_stage
     set detail [string trimright $detail]
-    if {!$fails} {
+    if {!$placed_stage && $name in {utilization region_density}} {
+        puts "check $name: NOT JUDGED after placement $detail"
+    } elseif {!$fails} {
         puts "check $name: PASS $detail"
     } elseif {[set row [pending_row $name]] ne ""} {
         puts "check $name: FAIL $detail (pending: $row)"
@@ -340,27 +347,39 @@ foreach {clock chains} $plan(chains) {
 }
 set expected [lsort -stride 2 -integer -index 0 $expected]
 set scan_flops 0
+# Spare flops of an ECO stand outside the chains until a change uses them
 foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL"} { incr scan_flops }
 }
-# Repair may have put buffers into a chain: the trace follows a net
-# through buffers to the next scan data pin or to the scan_out port.
+# Repair may have put buffers, delay cells or inverter pairs into a chain:
+# the trace follows a net through them to the next scan data pin or to the
+# scan_out port.
 proc chain_step {net} {
-    set frontier [list $net]
+    set frontier [list [list $net 0]]
     for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
         set next {}
-        foreach net $frontier {
+        foreach entry $frontier {
+            lassign $entry net inverted
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+                if {!$inverted && [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
             }
             foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+                if {!$inverted && [[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
             }
             foreach iterm [$net getITerms] {
                 set cell [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf)_} [[$cell getMaster] getName]]} continue
-                set output [[$cell findITerm X] getNet]
-                if {$output ne "NULL"} { lappend next $output }
+                if {![$iterm isInputSignal]} continue
+                set master [[$cell getMaster] getName]
+                if {[regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} $master]} {
+                    set flip $inverted
+                } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
+                    set flip [expr {!$inverted}]
+                } else {
+                    continue
+                }
+                set output [[$cell getFirstOutput] getNet]
+                if {$output ne "NULL"} { lappend next [list $output $flip] }
             }
         }
         set frontier $next

@@ -428,6 +428,9 @@ eco1-plan: eco1-synth | $(FLOW)/14_eco.odb
 	$(call layout_stage,eco1_stage,eco1_plan)
 	@tail -5 $(ECO_FLOW)/reports/eco1_plan.rpt
 
+# The checks below run make again with FLOW set to the ECO's folder, where
+# these views already stand and the release's rules name the same files.
+ifneq ($(FLOW),$(ECO_FLOW))
 $(ECO_FLOW)/final.inputs: $(ECO_FLOW)/15_eco1.inputs FORCE
 	$(call stamp,flow/eco1_views.tcl flow/merge_gds.py flow/layout_image.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS) $(CELL_GDS) $(SRAM_GDS))
 
@@ -449,6 +452,7 @@ $(ECO_FLOW)/final.png: $(ECO_FLOW)/final.def
 	@IMAGE_DEF=$(ECO_FLOW)/final.def IMAGE_FILE=$@ IMAGE_POWER=false IMAGE_RESOLUTION=2.85 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(ECO_FLOW)/final_image.log 2>&1
 	@echo "image: $@"
+endif
 
 eco1-final: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.png
 

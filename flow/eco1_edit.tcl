@@ -128,7 +128,7 @@ proc unloaded {inst} {
 
 # Removes a combinational cell that drives nothing, and every cell above it
 # that this leaves without a load; registers, macros, clock gates and
-# spares stay.
+# spares stay. The sites it leaves are filled again at the end.
 proc sweep {inst} {
     set master [$inst getMaster]
     if {[$master isSequential] || [$master isBlock] || [string match *sdlclkp* [$master getName]]
@@ -147,6 +147,8 @@ proc sweep {inst} {
         }
     }
     lappend ::removed_cells [$inst getName]
+    lassign [$inst getLocation] x y
+    lappend ::refill [list $y $x [expr {$x + [$master getWidth]}] [$inst getOrient]]
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     set count 1
@@ -259,6 +261,17 @@ proc place_in_fill {inst x y {pad 0}} {
 
 # Gives back the sites of a placed new cell before it moves: they are
 # filled again at the end.
+# Gives back the sites of new cells that repair has removed
+proc release_removed {} {
+    set count 0
+    foreach inst [array names ::placed_span] {
+        if {![catch {$inst getName}]} continue
+        release_span $inst
+        incr count
+    }
+    return $count
+}
+
 proc release_span {inst} {
     global refill
     lassign $::placed_span($inst) y x x1 orient
@@ -357,3 +370,27 @@ proc connection_centre {inst {limit 20}} {
     if {!$count} { return "" }
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+
+# Stretches of a row that no cell covers, between two cells: each breaks
+# the nwell's spacing rule unless a fill cell stands there.
+proc row_gaps {} {
+    array set cells {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        lappend cells($y) [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+    }
+    set gaps {}
+    foreach y [array names cells] {
+        set previous ""
+        foreach cell [lsort -integer -index 0 $cells($y)] {
+            lassign $cell x0 x1 name
+            if {$previous ne "" && $x0 > [lindex $previous 1] && $x0 - [lindex $previous 1] < [dbu 3.0]} {
+                lappend gaps "[format %.2f [microns [lindex $previous 1]]] [format %.2f [microns $y]] after [lindex $previous 2]"
+            }
+            set previous $cell
+        }
+    }
+    return $gaps
+}
+

@@ -346,7 +346,10 @@ foreach inst [[block] getInsts] {
 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $held_cells { $inst setDoNotTouch 0 }
-foreach {inst status} $statuses { $inst setPlacementStatus $status }
+foreach {inst status} $statuses {
+    if {![catch {$inst getName}]} { $inst setPlacementStatus $status }
+}
+set vacated [release_removed]
 foreach inst $repaired {
     lassign [$inst getLocation] x y
     if {[dict exists $sizes $inst]} {
@@ -356,7 +359,7 @@ foreach inst $repaired {
     }
     place_in_fill $inst $x $y
 }
-puts "eco1: repair placed [llength $repaired] new or larger cells"
+puts "eco1: repair placed [llength $repaired] new or larger cells and removed $vacated"
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -364,6 +367,8 @@ puts "eco1: repair placed [llength $repaired] new or larger cells"
 set fill_added [refill_gaps]
 global_connect
 puts "eco1: $fill_added fill cells placed again, [llength $removed_fill] removed"
+set gaps [row_gaps]
+if {[llength $gaps]} { error "eco1: [llength $gaps] short gaps without fill: [lrange $gaps 0 4]" }
 
 # No start cell may have moved
 set moved {}

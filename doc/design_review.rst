@@ -562,3 +562,62 @@ reset and committed one cycle after the copy. The table lists the findings and t
      - The testbench takes the model's cycle times afresh at every falling edge of the
        symbol clock.
      - Run ``full_scale`` on releases 1.0 and 1.1.
+
+The revised change was reviewed again by another reader, with the same documents and the
+first findings. E1 held at 75 MHz over 97,848 directed cases. The table lists the new
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - High
+     - ``sym_clk`` at 4 MHz, a 10 ns pulse of ``apb_presetn`` between the copy and the
+       commit. The commit sees the reset two edges late and lands after the APB side has
+       left reset and raised a new request, which the symbol side never saw low. The old
+       commit acknowledges the new request, and the engine keeps the old configuration
+       while STATUS reads the new one as loaded.
+     - Fixed
+     - The symbol side raises a settled level once it sees the APB domain out of reset
+       with the request and its acknowledge low. The level is cleared at once by the reset
+       and crosses to the APB side through a synchronizer, and no request rises before it
+       reads high.
+     - Run ``reset_apb`` at the slowest ratio of the testbench; the crossing list names the
+       level.
+   * - F2
+     - Medium
+     - The same late commit at ``sym_clk`` of 33 MHz and below shows STATUS[2] high for a
+       load that software had not made.
+     - Fixed
+     - By the fix of F1.
+     - Run ``reset_apb``.
+   * - F3
+     - Low
+     - The first load after an APB-domain reset takes longer than ``4 T_APB + 7 T_SYM``,
+       because the commit waits for the reset to leave the symbol domain.
+     - Fixed
+     - The interface gives that load its own bound, counted from the end of the reset
+       (section 5.3).
+     - Interface document, section 5.3.
+   * - F4
+     - Low
+     - The interface did not give the outcome of a reset in each phase of a load, and its
+       section 6 claimed that no configuration write can touch a copy in progress, which
+       did not hold in the first cycles after an APB-domain reset.
+     - Fixed
+     - Sections 5.2 and 6 give each phase and its outcome at the ports.
+     - Run ``reset_apb``.
+   * - F5
+     - Low
+     - A glitch of ``apb_presetn`` near the flops' minimum pulse width could clear the
+       configuration registers without reaching the symbol side.
+     - Fixed
+     - The symbol side takes the APB domain's synchronized reset, the one that clears the
+       registers, which lasts at least two APB cycles.
+     - Specification, section 8.

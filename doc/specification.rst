@@ -397,19 +397,26 @@ synchronized request can stay high for two more symbol cycles. In release 1.0 th
 copied the values and raised the acknowledge in the same cycle, so a load cut by the reset
 could be committed with the reset values, or in silicon with a mix of old and reset fields
 caught while they changed, and the engine started on it until the fall of the request
-arrived. Release 1.1 brings ``apb_presetn`` into the symbol domain through a reset
-synchronizer of its own (``u_apb_reset_sym``), asserted at once and released two symbol
-cycles after the port rises, so that a pulse of any width lasts at least two symbol cycles
-there. Its output then passes a two-flop synchronizer as a level (``u_apb_running_sync``), so
-no register of the symbol side sees the reset's assertion except through a synchronizer. The
-copy is committed three cycles after it is taken, and only if the synchronized level showed
-the APB domain out of reset in every cycle from the copy to the commit. A reset that began
-before the copy edge, and so may have changed a value under the copy, is seen within three
-cycles, so such a copy is never committed. The engine then stays idle, STATUS[2] stays low,
-and the next load copies every value again. A copy committed before the reset is a whole one,
-and the engine stops on it as for any disable. The configuration in use is therefore always
-one that software wrote whole. A copy that the reset cuts can leave a mix of values in the
-configuration registers, but only while the engine is idle and the copy uncommitted. The handshakes, their delays as a function of both clock periods,
+arrived. Release 1.1 brings the APB domain's synchronized reset, the one that clears its
+registers, into the symbol domain through a reset synchronizer of its own
+(``u_apb_reset_sym``), asserted at once and released two symbol cycles after it ends. Its
+output then passes a two-flop synchronizer as a level (``u_apb_running_sync``), so no register
+of the symbol side sees the reset's assertion except through a synchronizer. The copy is
+committed three cycles after it is taken, and only if the synchronized level showed the APB
+domain out of reset in every cycle from the copy to the commit. A reset that began before
+the copy edge, and so may have changed a value under the copy, is seen within three cycles,
+so such a copy is never committed. A copy committed before the reset is a whole one, and the
+engine stops on it as for any disable.
+
+A commit can still land just after the reset began, and with a slow symbol clock the APB side
+can leave reset and raise a new request before the symbol side has seen the old one fall. The
+symbol side therefore raises a settled level (``apb_settled``) once it sees the APB domain out
+of reset with the request and its acknowledge low. The reset clears the level at once, it
+crosses to the APB side through a two-flop synchronizer, and the APB side raises no request
+before it reads the level high. A late commit is then undone as a disable before the next
+load begins. The configuration in use is therefore always one that software wrote whole. A
+copy that the reset cuts can leave a mix of values in the configuration registers, but only
+while the engine is idle and the copy uncommitted. The handshakes, their delays as a function of both clock periods,
 the age of STATUS, disable and single-domain resets are specified in the interface document
 (fidenza_acq Interface, sections 4.3 and 5).
 

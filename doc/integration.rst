@@ -13,11 +13,13 @@ the specification (fidenza_acq Specification).
 2 Hand-off views
 ================
 
-``make handoff`` builds the views below from a clean checkout and checks that each one
-exists, is not empty and names the block. None of them is committed. The sky130 views come
-from the routed database of the ECO stage, the last stage of the layout, which the flow times
-at the slow and fast corners in both modes. The IHP views come from the IHP SG13G2 reference
-synthesis, which is not laid out.
+``make handoff`` builds the views of release 1.1 below from a clean checkout and checks that
+each one exists, is not empty and names the block. None of them is committed. The sky130
+views come from the routed database of ECO 1, the stage that carries the change of release
+1.1 into the release 1.0 layout, and the IHP views from the IHP SG13G2 reference synthesis of
+the same RTL, which is not laid out. ``make handoff-1.0`` builds the same views of release
+1.0 from its own last stage. Ports, pins, outline, abstract and clock tree are the same in
+both releases.
 
 The table below gives each view with the corner and mode at which it is written.
 
@@ -177,6 +179,32 @@ The grid stays as it is, since both figures of section 8 lie far under the 3% li
 ``test_mode`` bypasses the reset synchronizers and ``scan_en`` selects scan shift and opens
 every clock gate. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 6 are
 clocked by ``sym_clk`` and chain 7 by ``apb_pclk``. Their lengths are given in section 8.
+
+Release 1.1 adds nine registers, each a scan flop on the chain of its clock: three on chain
+5, four on chain 6 and two on chain 7.
+
+7.1 Spare cells
+---------------
+
+Release 1.1 holds 16 sets of spare cells for a later change in metal only, 240 cells in all,
+spread over the height of every placeable column. The table gives the sets of each column.
+
+==================  ====  ===============================================================
+Column              Sets  Placement
+==================  ====  ===============================================================
+correlator          4     West edge, one set in each quarter of the height
+store_read          3     Read channel of the store macros, thirds of the height
+write_middle        3     Write channel between the macro pairs, thirds of the height
+accumulator_read    3     Read channel of the accumulator macros, thirds of the height
+write_east          3     East write channel, thirds of the height
+==================  ====  ===============================================================
+
+Each set holds a tie cell and 14 cells: two each of ``nand2_2`` and ``nor2_2``, one each of
+``inv_2``, ``and2_2``, ``or2_2``, ``xor2_1``, ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and
+``buf_4``, and the scan flops ``sdfrtp_1`` and ``sdfxtp_1``. Every input is tied to the set's
+tie cell (low, and high on reset pins), every output is open, and the flops' clock pins are
+tied, so the spares are on no clock tree and no scan chain. A spare is named
+``spare_COLUMN_SET_INDEX_CELL``.
 
 8 Measured figures
 ==================

@@ -108,6 +108,7 @@ endef
 # reference and off a copy of the netlist, and scan_en is held at 0, so the
 # functional logic is compared; the synthesis stages guide the search.
 EQ_DIR = $(realpath $(BUILD))/flow/eq
+EQ_JOB ?= tools/eqcheck_place.yaml
 
 define equivalence
 	@echo "equivalence: $(1) against the RTL"
@@ -118,7 +119,7 @@ define equivalence
 	    s = s.replace(",\n    scan_out);", ");", 1).replace(" output [7:0] scan_out;", " wire [7:0] scan_out;", 1); \
 	    open(sys.argv[2], "w").write(s)' $(FLOW)/$(1).v $(EQ_DIR)/in/net.v
 	@cp $(SLOW_LIB) $(EQ_DIR)/in/cells.lib && cp $(SRAM_LIB) $(EQ_DIR)/in/sram.lib
-	@cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages && cp tools/eqcheck_place.yaml $(EQ_DIR)/job.yaml
+	@cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages && cp $(EQ_JOB) $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
 endef

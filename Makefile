@@ -480,7 +480,7 @@ eco1-checks: eco1-final
 	$(ECO_CHECK) eco1-check eco1-check-fails
 	$(ECO_CHECK) clock-report clock-report-fails CLOCK_STAGE=15_eco1
 	$(ECO_CHECK) check-floorplan check-floorplan-fails FLOORPLAN_STAGE=15_eco1
-	$(ECO_CHECK) equivalence EQUIVALENCE_STAGE=15_eco1
+	$(ECO_CHECK) equivalence EQUIVALENCE_STAGE=15_eco1 EQ_JOB=tools/eqcheck_routed.yaml
 	$(ECO_CHECK) port-compare PORT_RUNS=all
 	$(ECO_CHECK) port-compare-fails flop-count flop-count-fails
 	$(ECO_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco1

@@ -230,12 +230,82 @@ after ``sym_rst_n`` rises may be lost, because the reset synchronizer releases t
 to three cycles later. The delay line keeps its contents through the reset but counts as empty,
 so a strobe is possible from the 241st valid sample after the reset.
 
-A reset of the APB domain alone returns every register to its reset value. The request falls
-with it, so the symbol side discards or finishes its window and goes idle as for a disable.
-The APB side takes the acknowledge as high until it has resampled it after the release, so
-no new request rises before the symbol side has ended the old handshake. The first APB
-transfer after the reset ends sees the reset values, with one or two wait states when it
-starts within two APB cycles of the release (section 4.2).
+A reset of the APB domain alone returns every register to its reset value and lowers the
+request at once. The APB domain's own reset, which ends at the second rising edge of
+``apb_pclk`` after ``apb_presetn`` rises, also reaches the symbol side as a level, through a
+reset synchronizer and a second synchronizer. The symbol side sees the request low and the
+level low from the second rising edge of ``sym_clk`` after ``apb_presetn`` falls, or from the
+third while a first flop resolves. The level shows the APB domain out of reset again from the
+fourth rising edge of ``sym_clk`` after the APB domain's reset ends, or from the sixth.
+
+The edges of a load are counted from the rising edge of ``apb_pclk`` that follows the access
+cycle of the enable write, at which the request rises. The symbol side sees the request at
+the second rising edge of ``sym_clk`` after it, copies the RWL registers at the third (the
+copy edge) and commits the load at the sixth (the commit edge), where it raises the
+acknowledge and starts the engine. It commits only if it has seen the request high and the
+APB domain out of reset at every edge from the copy edge to the commit edge. The copy edge
+lies between ``T_APB + 2 T_SYM`` and ``T_APB + 3 T_SYM`` after the access cycle, and a
+synchronizer that resolves late moves it one symbol cycle later.
+
+The table gives the outcome of an APB-domain reset in each phase of a load and of a disable.
+Edges are counted as in simulation without delays.
+
+================================  ============================================  ===============================
+Reset falls                       Engine                                        STATUS[2] after the reset
+================================  ============================================  ===============================
+In the access cycle of the        Stays idle, because the write has no          Reads 0
+enable write                      effect
+After that access cycle and       Stays idle. A copy taken at the copy edge     Reads 0
+before the copy edge              holds reset values, or in silicon a mix,
+                                  and is never committed
+In the first cycle after the      Stays idle. The copy is whole and is not      Reads 0
+copy edge                         committed
+In the second cycle after the     Stays idle. The load is committed at the      Can read 1 for about one symbol
+copy edge                         commit edge, but the request is seen low      cycle once the reset has ended,
+                                  there, so the engine never starts and the     and reads 0 from ``T_SYM + 3
+                                  acknowledge falls at the next edge            T_APB`` after the commit edge
+Later                             Runs on the new configuration from the        Can read 1 once the reset has
+                                  commit edge to the second rising edge of      ended, and reads 0 from
+                                  ``sym_clk`` after the reset falls, then       ``T_SYM + 3 T_APB`` after the
+                                  stops as for a disable                        engine is idle
+During a disable                  Stops at the second rising edge of            Reads 0 from ``T_SYM + 3
+                                  ``sym_clk`` after the request falls, by       T_APB`` after the engine is
+                                  the write or by the reset, whichever          idle
+                                  comes first
+================================  ============================================  ===============================
+
+In silicon a synchronizer that resolves late can move the reset one row down among the rows
+that follow the copy edge. A reset that falls before the copy edge is never committed,
+because the level shows it by the second edge after the copy edge at the latest, one edge
+before the commit edge. The engine therefore runs only on a configuration that software
+wrote whole, the earlier one before the load or the new one after its commit, and never on
+reset values or a mix of the two. While it runs after a commit, a hypothesis raises the
+strobe as usual if its stage-5 cycle lies in the run. A strobe that leaves the detector after
+the run has ended starts no capture and is counted as suppressed.
+
+After the reset the APB side raises no request before it sees the symbol side settled, that
+is out of the handshake that the reset cut, with the request and its acknowledge low. A load
+that the reset cut and the symbol side committed late is therefore undone as a disable
+before the next request rises, and never acknowledges a new one. The settled level is
+cleared by the reset at once, set at the first rising edge of ``sym_clk`` after the level
+above shows the APB domain out of reset with the request and the acknowledge low, and seen
+by the APB side two of its edges later. An enable written earlier is held until then, and
+the next load copies every RWL register whole.
+
+A copy that is not committed stays in the symbol side's copy of the configuration. The
+engine does not run on it, but samples are requantized with its gain until the next load,
+which matters only for hypotheses of that load whose delay line still holds those samples.
+
+The first APB transfer after the reset ends sees the reset values: CONTROL.enable, STATUS[1],
+STATUS[2] and STATUS bits 3 to 31 read 0. It sees one or two wait states when it starts
+within two APB cycles of the release (section 4.2). The STATUS[2] synchronizer restarts with
+the release, so after a committed load STATUS[2] can read 0 and then 1 before it falls as
+the table gives, and after a load committed in the second cycle after the copy edge it can
+read 1 although the engine never started. An RWL write is accepted as soon as STATUS[1] and
+STATUS[2] read 0, and no copy is taken after the release before the next request. The first
+status transfer after the release can carry the word that the symbol side held when the
+reset fell, which may be up to ``3 T_APB + 3 T_SYM`` older than the reset. The age bound of
+section 4.3 holds again from the second status transfer on.
 
 No port accepts a transfer while the logic behind it is in reset: ``result_valid`` and
 ``detect_strobe`` are low while the symbol domain is in reset, and ``apb_pready`` is low while
@@ -254,15 +324,47 @@ the two periods ``T_APB`` and ``T_SYM``.
 Delay                                     Bound
 ========================================  =====================================================
 Enable write to STATUS[2] high            ``4 T_APB + 7 T_SYM`` after the access cycle, with
-                                          the acknowledge low beforehand
+                                          the acknowledge low beforehand, or ``11 T_APB +
+                                          14 T_SYM`` after ``apb_presetn`` rises if that is
+                                          later
 Disable write to engine stopped           ``T_APB + 3 T_SYM`` after the access cycle, with the
                                           acknowledge high beforehand
+APB-domain reset to engine stopped        ``3 T_SYM`` after ``apb_presetn`` falls
 Engine idle to STATUS[2] low              ``T_SYM + 3 T_APB``
 Age of STATUS bits 3 to 31                ``8 T_APB + 4 T_SYM`` (section 4.3)
 ========================================  =====================================================
 
 The engine goes idle within the processing of one window or the format decision after it
-stops (fidenza_acq Specification, section 5.6).
+stops (fidenza_acq Specification, section 5.6). The second term of the first bound applies
+to an enable written within a few cycles of the end of an APB-domain reset, which waits for
+the settled level of section 5.2.
+
+The latency of STATUS[2] after an enable write is counted in APB cycles, from the access
+cycle of the write to the access cycle of the first STATUS read that returns STATUS[2] high.
+The request rises one APB cycle after the write's access cycle, the symbol side commits at
+the commit edge, 5 to 6 symbol cycles after the request, and the STATUS[2] synchronizer takes
+the commit at the first APB edge after it and shows it after the next. A read registers its
+data at the end of its setup cycle. With ``r = T_SYM / T_APB`` the latency ``N`` in
+simulation without delays lies within
+
+    5 + floor(5 r)  <=  N  <=  4 + ceil(6 r)
+
+and depends only on the phase of the two clocks. A synchronizer that resolves late adds one
+cycle of its clock, so in silicon ``N`` can reach ``5 + ceil(7 r)`` but is never below the
+least. The table gives ``N`` at both ends of the clock ratio, as the testbench run
+``enable_disable`` measures it over 9 and 13 phases of the symbol clock against the APB
+clock, from 0.5 ns after a symbol edge to 0.5 ns before the next.
+
+====================================  ===========  ==============  ========================
+Clocks                                Least ``N``  Greatest ``N``  Greatest ``N``, silicon
+====================================  ===========  ==============  ========================
+APB 50 MHz, symbol 75 MHz             8            8               10
+APB 50 MHz, symbol 15 MHz             21           24              29
+====================================  ===========  ==============  ========================
+
+An enable written on the first transfer after an APB-domain reset waits for the settled
+level. The testbench run ``reset_apb`` measures ``N`` of 10 at 75 MHz, and of 37 and 35 at
+15 MHz at two phases, against 8, 24 and 22 that the request alone gives.
 
 6 Ordering on shared resources
 ==============================
@@ -283,7 +385,9 @@ Estimate and format record               Never in one cycle; the format record c
 Record with the buffer full              Dropped and counted; queued records keep their order
 Configuration write while enabled        Refused with PSLVERR; the running copy is not touched
 Configuration write in a handshake       Refused with PSLVERR while STATUS[1] or STATUS[2] is
-                                         high, so a copy in progress is not touched
+                                         high, so a copy in progress is not touched. After an
+                                         APB-domain reset a write is accepted at once, and the
+                                         copy that the reset cut is never committed
 Enable while a disable is pending        Held until the acknowledge falls, then loaded
 Disable while a load is pending          Held until the acknowledge rises, then the engine
                                          stops as for any disable

@@ -373,14 +373,17 @@ ECO_SYNTH_IHP := $(ECO_DIR)/synth_ihp
 ECO_FLOW      := $(ECO_DIR)/flow
 ECO_CONFIG    := signoff/$(DESIGN_TOP)_eco1.toml
 RELEASE_FLOW  := $(BUILD)/flow
-ECO_SOURCES   := $(RTL_FILES) $(IHP_RTL_FILES) $(shell python3 -c 'import json, sys; \
-                     b = json.load(open(sys.argv[1]))["bench"]; print(" ".join(b["files"]))' $(DESIGN_JSON)) \
-                 tb/port_trace_tb.sv tb/reset_xcheck_tb.sv tb/scan_shift_tb.sv
+RELEASE_JSON  := design.json
+ECO_SOURCES   := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+                     print(" ".join(d["files"] + d["bench"]["files"]))' $(RELEASE_JSON)) \
+                 $(wildcard rtl/ihp/*.sv) tb/port_trace_tb.sv tb/reset_xcheck_tb.sv tb/scan_shift_tb.sv
 
 $(ECO_SRC)/patch.inputs: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH),)
 
-# Patched copy of rtl/ and tb/, and a design description that names it
+# Patched copy of rtl/ and tb/, and a design description that names it,
+# made from the release's own description also when make runs again with
+# DESIGN_JSON set to the ECO's
 $(ECO_JSON): $(ECO_SRC)/patch.inputs
 	@echo "eco: applying $(ECO_PATCH)"
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
@@ -389,7 +392,7 @@ $(ECO_JSON): $(ECO_SRC)/patch.inputs
 	    d["files"] = [src + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
 	    d["model"] = src + "/" + d["model"]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_SRC) $@
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(ECO_SRC) $@
 
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP)
 ECO_SIM  = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SIM=$(ECO_DIR)/sim

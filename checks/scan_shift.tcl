@@ -63,8 +63,10 @@ close $channel
 # ----------------------------------------------------------------------------
 set cells [read_liberty_cells $liberty]
 lassign [read_netlist $netlist $cells] instances tied
+# Spare flops of an ECO are scan cells with every input tied, on no chain
 set scan_flops 0
 dict for {name instance} $instances {
+    if {[string match spare_* $name]} continue
     set cell [dict get $instance cell]
     if {[dict exists $cells $cell] && [dict get $cells $cell scan]} { incr scan_flops }
 }

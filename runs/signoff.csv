@@ -16,3 +16,20 @@ fidenza_acq,setup_slack_ns,1.46355
 fidenza_acq,synth_cells,19578
 fidenza_acq,timed_endpoints,26185
 fidenza_acq,wire_length_um,1.71913e+06
+fidenza_acq_eco1,bench_detect_latency_cycles,8
+fidenza_acq_eco1,bench_format_latency_cycles,38
+fidenza_acq_eco1,bench_window_cycles,1066
+fidenza_acq_eco1,cell_area_um2,344422
+fidenza_acq_eco1,core_area_um2,3.28101e+06
+fidenza_acq_eco1,detect_latency_spread,0
+fidenza_acq_eco1,die_area_um2,3.31853e+06
+fidenza_acq_eco1,excepted_endpoints,1380
+fidenza_acq_eco1,exceptions,10
+fidenza_acq_eco1,hold_slack_ns,0.039419
+fidenza_acq_eco1,max_delays_ns,23.333
+fidenza_acq_eco1,period_ns,13.333
+fidenza_acq_eco1,power_mw,153.093
+fidenza_acq_eco1,setup_slack_ns,1.41142
+fidenza_acq_eco1,synth_cells,19760
+fidenza_acq_eco1,timed_endpoints,26237
+fidenza_acq_eco1,wire_length_um,1.75702e+06

@@ -13,18 +13,28 @@ synthesized reference. The standard cells come from sky130_fd_sc_hd and from sg1
 The instances of each wrapper are given in the table below, as counted in the synthesized
 netlists of both kits.
 
-==================  =========  ============================================================
-Wrapper             Instances  Use
-==================  =========  ============================================================
-sram_512x32         8          Four in the segment store and four in the energy accumulator
-clock_gate          14         One in each of the eight correlator slices, two in the
-                               format despreader, and one each in the transform, the energy
-                               accumulator, the peak search and the APB register bank
-synchronizer        5          Handshake and status crossings in the APB register unit,
-                               three with ``RESET_VALUE = 1`` and two with ``RESET_VALUE = 0``
-reset_synchronizer  2          Release of ``sym_rst_n`` on ``sym_clk`` and of ``apb_presetn``
-                               on ``apb_pclk``
-==================  =========  ============================================================
+==================  ===========  ==========================================================
+Wrapper             Instances    Use
+==================  ===========  ==========================================================
+sram_512x32         8            Four in the segment store and four in the energy
+                                 accumulator
+clock_gate          14           One in each of the eight correlator slices, two in the
+                                 format despreader, and one each in the transform, the
+                                 energy accumulator, the peak search and the APB register
+                                 bank
+synchronizer        5 (1.1: 7)   Handshake and status crossings in the APB register unit,
+                                 three with ``RESET_VALUE = 1`` and two with
+                                 ``RESET_VALUE = 0``; release 1.1 adds the APB-domain reset
+                                 level on ``sym_clk`` and the settled level on ``apb_pclk``,
+                                 both with ``RESET_VALUE = 0``
+reset_synchronizer  2 (1.1: 3)   Release of ``sym_rst_n`` on ``sym_clk`` and of
+                                 ``apb_presetn`` on ``apb_pclk``; release 1.1 adds the APB
+                                 domain's synchronized reset on ``sym_clk``
+==================  ===========  ==========================================================
+
+Release 1.1 (the ECO of the interface document's section 5.2) uses the wrappers above and
+adds no remap register, so the flop count of both kits rises from 6,003 to 6,012 with the
+same 64 listed remaps (run 126).
 
 2 Memory wrapper
 ================

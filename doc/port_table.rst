@@ -32,9 +32,9 @@ reset_synchronizer  2 (1.1: 3)   Release of ``sym_rst_n`` on ``sym_clk`` and of
                                  domain's synchronized reset on ``sym_clk``
 ==================  ===========  ==========================================================
 
-Release 1.1 (the ECO of the interface document's section 5.2) uses the wrappers above and
-adds no remap register, so the flop count of both kits rises from 6,003 to 6,012 with the
-same 64 listed remaps (run 126).
+Release 1.1 uses the wrappers above for its configuration load (fidenza_acq Interface,
+section 5.2) and adds no remap register, so the flop count of both kits rises from 6,003 to
+6,012 with the same 64 listed remaps (run 126).
 
 2 Memory wrapper
 ================

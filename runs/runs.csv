@@ -114,3 +114,13 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 113,signoff-outline-pass,signoff,1.464,0.00,0.040,0,0,340870
 114,release-make-signoff,signoff,1.464,0.00,0.040,16,0,340870
 115,release-signoff-release,signoff,1.464,0.00,0.040,16,0,340870
+116,release-rebuild-clean-clone,final,,,,,,
+117,release-rebuild-halo-comment,final,,,,,,
+118,eco1-first-cone-reuse,eco,-4.910,,0.105,,0,
+119,eco1-cones-whole,eco,-0.055,,0.112,,0,
+120,eco1-repair-new-nets,eco,1.302,,0.112,,0,
+121,eco1-signoff-partial,signoff,1.436,0.00,0.041,,,344250
+122,eco1-signoff-first,signoff,1.436,0.00,0.041,,16,344250
+123,eco1-settled-level,signoff,1.411,0.00,0.039,24,0,344422
+124,eco1-function,signoff,,,,,,
+125,eco1-signoff-record,signoff,1.411,0.00,0.039,24,0,344422

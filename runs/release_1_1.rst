@@ -1,0 +1,173 @@
+==============================================
+Runs 116 to 126: release 1.1, ECO 1
+==============================================
+
+1. Change
+=========
+
+A reset of the APB domain alone could cut a configuration load. ``apb_presetn`` returns the
+configuration registers and the request to their reset values at once, while the symbol
+side's synchronized request stays high for up to two more symbol cycles. Release 1.0 copied
+the registers and raised the acknowledge in the same symbol cycle, so the copy could take the
+reset values, or in silicon a mix of fields caught while they changed, and the engine started
+on it until the fall of the request arrived.
+
+Release 1.1 commits a copy three symbol cycles after taking it, and only if the APB domain's
+reset, brought into the symbol domain by a reset synchronizer and then a synchronizer of its
+level, stayed inactive from the copy on. After such a reset the APB side raises no request
+before the symbol side is settled out of the cut handshake. The change is the patch
+``eco/eco1.patch`` (specification, section 8; interface document, sections 5.1 to 5.3). It
+was reviewed twice before the layout closed (design review, section 10): the first version
+cleared a copy flag asynchronously and left the reset-domain crossing in place (E1), and the
+second let a late commit acknowledge a new request at slow symbol clocks (F1).
+
+2. Release 1.0 rebuilt
+======================
+
+``make final`` from clean clones of the project, before the ECO's first layout run (run 116)
+and after the comment of the floorplan settings was corrected (run 117), rebuilt the release
+1.0 database with the final DEF and netlist of run 112 (SHA-256 ``caf173362b47...`` and
+``2e2b715255f0...``), in 248 and 220 seconds.
+
+3. Failing case on release 1.0
+==============================
+
+The testbench of release 1.1 asserts ``apb_presetn`` at every symbol edge of a load, from the
+access cycle of the enable write until after the commit, at 75 MHz and 15 MHz and two phases
+of the clocks each (53 cuts), and across a disable (20 cuts), with samples and a
+start-of-superframe field arriving. On the release 1.0 RTL it fails runs ``reset_apb`` and
+``enable_disable``, and the other ten runs pass.
+The table classifies the failing cuts of ``reset_apb``. A cut is the hazard where release 1.0
+commits the reset values, and latency where release 1.0 commits the written configuration
+earlier than release 1.1.
+
+=====================  ==============  ========  =========================================
+Clocks, phase          Reset falls     Class     First failing lines
+=====================  ==============  ========  =========================================
+75 MHz, 1.7 ns         41.70 ns        Hazard    ``STATUS 00080868 ... busy 1``, engine
+                                                 state 6 on reset values
+75 MHz, 8.4 ns         48.40 ns        Hazard    Busy 1, engine state 6
+15 MHz, 15 ns          68.35 ns        Hazard    Acknowledge 1 in STATUS after the release
+15 MHz, 15 ns          135.05 ns       Hazard    Acknowledge 1 in STATUS
+15 MHz, 48 ns          101.35 ns       Hazard    Acknowledge 1 in STATUS
+15 MHz, 48 ns          168.05 ns       Hazard    Acknowledge, busy and state
+75 and 15 MHz          later cuts      Latency   Busy, state and acknowledge one or two
+                                                 symbol cycles early
+=====================  ==============  ========  =========================================
+
+Simulation without delays shows the hazard at the ports only in STATUS. A run on the reset
+values raises no strobe and no record, because the reset threshold (0xFFFF) lies above the
+largest detection sum, and a mix of fields cannot occur, because the register bank resets in
+one instant. At 75 MHz a reset after the request is sampled but before the symbol side shows
+it is not seen at all, since ``configured`` is high for one symbol cycle while the APB side is
+still in reset. ``enable_disable`` fails on the latency alone: release 1.0 shows STATUS[2]
+after 6 APB cycles at 75 MHz against the 8 that release 1.1 gives.
+
+On the release 1.1 RTL all twelve runs pass, and the function checks of sign-off pass with
+the two survivors of release 1.0 (the SRAM write clock inverted, and an early copy of the
+timing fraction), for which no port-level test exists; the falling-edge mutant of the STATUS[2]
+synchronizer is caught by ``enable_disable`` (run 124).
+
+4. ECO plan against the frozen figures
+======================================
+
+The plan (``make eco1-plan``) was made on the first version of the fix before its first ECO
+run, and the ECO's goals were set from it. The table gives that estimate, the plan of the
+final fix and sign-off's frozen figures of the final layout.
+
+==============================  =================  ==============  ==============  =========
+Figure                          First plan         Final plan      Final layout    Goal
+==============================  =================  ==============  ==============  =========
+Registers changed, new          53, 6              54, 9           54, 9
+Cells of new logic              80                 120             120
+Repair buffers                  not estimated                      107
+Spare cells                     240                240             240
+cells_added                     up to 1,000        360             467             1,000
+cells_removed                   92 and fill        96 and fill     96              780
+cells_resized                   0                                  0
+cells_moved                     0                                  0               0
+Nets with changed pins, new     258, 106           262, 143
+nets_rerouted                   up to 1,000                        687             1,000
+==============================  =================  ==============  ==============  =========
+
+Fill cells are not counted by sign-off. The stage removed 640 fill cells under the new cells
+and placed 564 again around them and in the sites of the removed cones.
+
+5. ECO runs
+===========
+
+Run 118, the first run of the stage, reused nets of the release wherever a net of the new
+netlist took the same values over 1,024 random patterns. One such net carried the write data
+of the APB-side THRESHOLD register instead of its output, since an address compare of eight
+bits was never met by the patterns, and setup failed by 4.910 ns on a path from
+``apb_paddr`` into ``config_threshold``. The stage now copies the new logic whole from the
+registers back and uses patterns that hold leaves mostly low or mostly high as well (run 119).
+
+Run 119 kept synthesis's drive strengths on the new logic, whose loads are spread over the
+die, and missed setup by 0.055 ns on a net with 6.1 ns of slew. Repair now runs on the new
+nets alone, with every start cell and every unchanged net held (run 120, +1.302 ns).
+
+The first whole sign-off of the ECO layout (run 122) found 16 violations of ``nwell.2a``:
+the sites of the removed cones were left empty. The stage now fills them and stops on any
+short gap without fill.
+
+The partial sign-off of run 121 failed ``crossings`` and ``frozen``. A synchronizer entry for
+the reset's level matched no crossing, since that synchronizer lies within the symbol
+domain, and was dropped; the added registers, the spare flops and the removed cones were
+listed under the [frozen] exceptions with their reason. ``equiv``, ``slack``,
+``electrical``, ``antenna`` and ``placement`` passed. Run 123 carried the settled level of
+the second review (F1) and the reset taken from the APB domain's reset synchronizer (F5),
+which moved the reset crossing's source to ``u_apb_reset.u_stage1``. Run 125, the whole
+sign-off of that layout with the figures recorded, ended in ``SIGNOFF PASS
+fidenza_acq_eco1``.
+
+6. Timing before and after
+==========================
+
+The table gives sign-off's worst slack of the release 1.0 layout (run 114) and of the ECO
+layout (run 125), in ns.
+
+============  ==========  ===============  ===============  ===============
+Mode          Corner      Check            Release 1.0      Release 1.1
+============  ==========  ===============  ===============  ===============
+func          ss          setup            +1.464           +1.411
+func          tt          setup            +4.423           +4.417
+func          ff          setup            +5.016           +5.010
+func          ss          hold             +0.389           +0.388
+func          tt          hold             +0.131           +0.130
+func          ff          hold             +0.040           +0.039
+shift         ss          setup            +4.024           +3.047
+shift         tt          setup            +6.709           +6.185
+shift         ff          setup            +7.877           +7.539
+shift         ff          hold             +0.040           +0.039
+============  ==========  ===============  ===============  ===============
+
+The worst paths of both layouts are tabled in the records of their paths.
+
+7. Routing
+==========
+
+The incremental global route of 424 nets left an overflow of 88. Its own rerouting passes
+cleared it but for 24 gcell edges one track over the adjusted capacity, each with free
+tracks, as the global routes of release 1.0 ended. Detailed routing of the 416 nets whose
+wires were removed converged from 240 violations to none in six iterations, with no antenna
+violation, and sign-off's routing and antenna checks pass.
+
+::
+
+    eco1: 120 cells placed, the farthest 221.4 um from its connections
+    eco1: repair placed 107 new or larger cells and removed 0
+    eco1: 564 fill cells placed again, 640 removed
+    eco1: 416 nets rerouted, 0 antenna nets
+    eco1: 1.280 ns setup, 0.112 ns hold on the extracted wires
+
+8. Not checked
+==============
+
+The own equivalence check of a routed netlist is a proof from a reset of both domains held
+for two rounds of both clocks: the clock tree's gate copies leave the power-up states of a
+routed netlist unmatched, and the same job without a reset ends undecided on release 1.0's
+routed netlist too. Sign-off's ``equiv`` proves the ECO netlist against the synthesized
+netlist of the patched RTL from matching start states. The reset-domain crossing itself is
+not judged by sign-off; it rests on the testbench's cuts, which keep half a symbol cycle from
+every clock edge, and on the two reviews.

@@ -63,12 +63,61 @@ it is not seen at all, since ``configured`` is high for one symbol cycle while t
 still in reset. ``enable_disable`` fails on the latency alone: release 1.0 shows STATUS[2]
 after 6 APB cycles at 75 MHz against the 8 that release 1.1 gives.
 
-On the release 1.1 RTL all twelve runs pass, and the function checks of sign-off pass with
-the two survivors of release 1.0 (the SRAM write clock inverted, and an early copy of the
-timing fraction), for which no port-level test exists; the falling-edge mutant of the STATUS[2]
-synchronizer is caught by ``enable_disable`` (run 124).
+On the release 1.1 RTL all twelve runs pass, and the function checks of sign-off pass (run
+124).
 
-4. ECO plan against the frozen figures
+4. Surviving mutants
+====================
+
+Sign-off's mutant draw of release 1.0 left four survivors, and its draw of the patched RTL,
+which takes the changed expressions afresh, leaves two. The draws are those of the function
+checks of sign-off (``mutants/mutants.csv``); the mutants that the draw of release 1.1 no
+longer holds were applied by hand to the patched RTL, and all twelve runs were repeated on
+it, in run 126's session. Each row says which port-level test sees the mutant, or why none
+can in simulation without delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Mutant
+     - Draw
+     - Port-level test
+   * - First stage of the STATUS[2] synchronizer (``u_configured_sync``) on the falling
+       edge of ``apb_pclk``
+     - 1.0
+     - Run ``enable_disable``: the sweep over phases checks the least latency of interface
+       section 5.3. Applied by hand to the release 1.1 RTL, it fails that run alone, with
+       STATUS[2] read after 7 APB cycles against the least of 8 at 75 MHz.
+   * - Copy enable of the pretrigger held at 1 (``load`` stuck at 1 in the logic of
+       ``config_pretrigger``)
+     - 1.0
+     - None. The register bank refuses writes while CONTROL.enable, the request or
+       STATUS[2] is set, so the bank's pretrigger differs from the copy only after an
+       APB-domain reset. The mutant takes the reset value at the first rising edge of
+       ``sym_clk`` after the reset falls, and the engine runs for one more cycle, up to the
+       second edge. A capture that starts in that cycle is discarded when the engine
+       stops, and an estimate whose offset is formed at the second edge is not sent,
+       because ``record_enable`` follows the run signal. Applied by hand to the release 1.1
+       RTL, it passes all twelve runs, ``reset_apb`` included.
+   * - Write clock of accumulator macro 0 inverted
+     - 1.0 and 1.1
+     - None. The write then lands half a cycle earlier with the same address and data. It
+       would change only a read of a word at the edge where that word is written. The
+       accumulator reads each word at address ``{position, t[1]}`` (specification, appendix
+       A.7) once a window, on an even beat, and writes it back on a later odd beat, and the
+       peak search fetches only after it has taken the window's last beat, so no port sees
+       it; only the timing of the write port would. This rests on reading the RTL, not on
+       a proof or a test.
+   * - Timing fraction copied in every state but ``FINISH`` (its condition inverted)
+     - 1.0 and 1.1
+     - None. The result stream takes ``timing_fraction`` only in the cycle of
+       ``estimate_valid``, the one after ``FINISH``. The value that the mutant copies early
+       is set in the ``FREQUENCY`` state and does not change until the next window's
+       ``FREQUENCY`` state, so both copies agree in that cycle. This rests on reading the
+       RTL, not on a proof or a test.
+
+5. ECO plan against the frozen figures
 ======================================
 
 The plan (``make eco1-plan``) was made on the first version of the fix before its first ECO
@@ -93,7 +142,7 @@ nets_rerouted                   up to 1,000                        687          
 Fill cells are not counted by sign-off. The stage removed 640 fill cells under the new cells
 and placed 564 again around them and in the sites of the removed cones.
 
-5. ECO runs
+6. ECO runs
 ===========
 
 Run 118, the first run of the stage, reused nets of the release wherever a net of the new
@@ -121,7 +170,7 @@ which moved the reset crossing's source to ``u_apb_reset.u_stage1``. Run 125, th
 sign-off of that layout with the figures recorded, ended in ``SIGNOFF PASS
 fidenza_acq_eco1``.
 
-6. Timing before and after
+7. Timing before and after
 ==========================
 
 The table gives sign-off's worst slack of the release 1.0 layout (run 114) and of the ECO
@@ -144,7 +193,7 @@ shift         ff          hold             +0.040           +0.039
 
 The worst paths of both layouts are tabled in the records of their paths.
 
-7. Routing
+8. Routing
 ==========
 
 The incremental global route of 424 nets left an overflow of 88. Its own rerouting passes
@@ -161,7 +210,7 @@ violation, and sign-off's routing and antenna checks pass.
     eco1: 416 nets rerouted, 0 antenna nets
     eco1: 1.280 ns setup, 0.112 ns hold on the extracted wires
 
-8. Not checked
+9. Not checked
 ==============
 
 The own equivalence check of a routed netlist is a proof from a reset of both domains held

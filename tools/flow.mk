@@ -110,18 +110,35 @@ endef
 EQ_DIR = $(realpath $(BUILD))/flow/eq
 EQ_JOB ?= tools/eqcheck_place.yaml
 
-define equivalence
-	@echo "equivalence: $(1) against the RTL"
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+# $(1) is the stage, $(2) the job's folder
+define equivalence_inputs
+	@rm -rf $(2) && mkdir -p $(2)/in
 	@$(GATESYN) ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	    --findings $(2)/in/ref.found -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
 	@python3 -c 'import sys; s = open(sys.argv[1]).read(); \
 	    s = s.replace(",\n    scan_out);", ");", 1).replace(" output [7:0] scan_out;", " wire [7:0] scan_out;", 1); \
-	    open(sys.argv[2], "w").write(s)' $(FLOW)/$(1).v $(EQ_DIR)/in/net.v
-	@cp $(SLOW_LIB) $(EQ_DIR)/in/cells.lib && cp $(SRAM_LIB) $(EQ_DIR)/in/sram.lib
-	@cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages && cp $(EQ_JOB) $(EQ_DIR)/job.yaml
+	    open(sys.argv[2], "w").write(s)' $(FLOW)/$(1).v $(2)/in/net.v
+	@cp $(SLOW_LIB) $(2)/in/cells.lib && cp $(SRAM_LIB) $(2)/in/sram.lib
+	@cp -r $(SYNTH)/stages $(2)/in/stages && cp $(EQ_JOB) $(2)/job.yaml
+endef
+
+define equivalence
+	@echo "equivalence: $(1) against the RTL"
+	$(call equivalence_inputs,$(1),$(EQ_DIR))
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
+endef
+
+# The same job on a copy of the netlist with output port $(2) inverted must
+# end with a counterexample (exit 1); a pass or no answer fails the target.
+define equivalence_fails
+	@echo "equivalence: $(1) with $(2) inverted, expected to fail"
+	$(call equivalence_inputs,$(1),$(EQ_DIR)_bad)
+	@python3 tests/cases/invert_output.py $(EQ_DIR)_bad/in/net.v $(2)
+	@cd $(EQ_DIR)_bad && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h "Verdict" $(EQ_DIR)_bad/eqcheck.out; \
+	    if [ $$status -eq 1 ]; then echo "check: equivalence failed as expected"; \
+	    else echo "check: equivalence gave exit $$status on a damaged netlist, not a counterexample"; exit 1; fi
 endef
 
 # ----------------------------------------------------------------------------

@@ -154,7 +154,7 @@ $(HANDOFF)/work/ihp_report.inputs: FORCE
 # Stage targets
 # ----------------------------------------------------------------------------
 .PHONY: views synth synth-ihp floorplan global-place place image ci-flow \
-        check-floorplan check-floorplan-fails ci-checks ci-checks-fail equivalence \
+        check-floorplan check-floorplan-fails ci-checks ci-checks-fail equivalence equivalence-fails \
         signoff-early clean-flow clock-tree global-route detailed-route finish eco \
         final clock-report clock-report-fails signoff-quick
 
@@ -336,6 +336,10 @@ ci-checks-fail: $(FLOW)/8_scan_stitch.odb
 equivalence: $(FLOW)/$(EQUIVALENCE_STAGE).odb
 	$(call equivalence,$(EQUIVALENCE_STAGE))
 
+# The same proof must find a counterexample once an output port is inverted.
+equivalence-fails: $(FLOW)/$(EQUIVALENCE_STAGE).odb
+	$(call equivalence_fails,$(EQUIVALENCE_STAGE),apb_pready)
+
 signoff-early: $(FLOW)/9_place.odb
 	$(SIGNOFF_EARLY) $(FLOW)/9_place.def
 
@@ -483,7 +487,7 @@ eco1-checks: eco1-final
 	$(ECO_CHECK) eco1-check eco1-check-fails
 	$(ECO_CHECK) clock-report clock-report-fails CLOCK_STAGE=15_eco1
 	$(ECO_CHECK) check-floorplan check-floorplan-fails FLOORPLAN_STAGE=15_eco1
-	$(ECO_CHECK) equivalence EQUIVALENCE_STAGE=15_eco1 EQ_JOB=tools/eqcheck_routed.yaml
+	$(ECO_CHECK) equivalence equivalence-fails EQUIVALENCE_STAGE=15_eco1 EQ_JOB=tools/eqcheck_routed.yaml
 	$(ECO_CHECK) port-compare PORT_RUNS=all
 	$(ECO_CHECK) port-compare-fails flop-count flop-count-fails
 	$(ECO_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco1
@@ -507,7 +511,7 @@ ci:
 	$(MAKE) eco1-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco1_function
 	$(MAKE) ci-flow ci-checks-fail check-floorplan-fails
-	$(MAKE) equivalence
+	$(MAKE) equivalence equivalence-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
 	$(MAKE) sim-xcheck sim-xcheck-fault
 	$(ECO_SIM) sim-xcheck sim-xcheck-fault
@@ -516,7 +520,7 @@ ci:
 # the floorplan check and the equivalence of the placed netlist
 own-checks: final
 	$(MAKE) clock-report clock-report-fails
-	$(MAKE) check-floorplan check-floorplan-fails equivalence
+	$(MAKE) check-floorplan check-floorplan-fails equivalence equivalence-fails
 	$(MAKE) port-compare PORT_RUNS=all
 	$(MAKE) port-compare-fails flop-count flop-count-fails
 	$(MAKE) scan-shift scan-shift-routed scan-shift-fails

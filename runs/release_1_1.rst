@@ -1,5 +1,5 @@
 ==============================================
-Runs 116 to 126: release 1.1, ECO 1
+Runs 116 to 127: release 1.1, ECO 1
 ==============================================
 
 1. Change
@@ -174,7 +174,7 @@ fidenza_acq_eco1``.
 ==========================
 
 The table gives sign-off's worst slack of the release 1.0 layout (run 114) and of the ECO
-layout (run 125), in ns.
+layout (run 125; runs 126 and 127 gave the same figures), in ns.
 
 ============  ==========  ===============  ===============  ===============
 Mode          Corner      Check            Release 1.0      Release 1.1
@@ -210,8 +210,56 @@ violation, and sign-off's routing and antenna checks pass.
     eco1: 416 nets rerouted, 0 antenna nets
     eco1: 1.280 ns setup, 0.112 ns hold on the extracted wires
 
-9. Not checked
-==============
+9. Release runs
+===============
+
+Run 127 is ``make signoff`` from a clean clone of commit fb887d4, on 8 layout threads, in
+3,155 seconds. It ran, in order:
+
+- Release 1.0: every stage to the GDS, with the final DEF and netlist of run 112
+  (SHA-256 ``caf173362b47...`` and ``2e2b715255f0...``); the own checks (clock report:
+  skew 0.528, 0.303 and 0.227 ns and insertion 3.265, 1.792 and 1.222 ns at ss, tt and ff;
+  floorplan check; equivalence of the placed netlist, EQUIVALENT; port comparison of
+  586,011 cycles, identical; flop count of 6,003 each with 64 listed remaps; scan shift of
+  the placed and routed netlists, 6,003 flops; reset X check), each also on its planted
+  bad input, where it failed; then ``SIGNOFF PASS fidenza_acq: 29 passed``.
+- Release 1.1: the patch applied to a copy, synthesis of both kits (19,768 cells on
+  sky130, 31,611 on IHP, 6,012 flops each), the ECO stage in about 40 seconds with the log
+  of section 8, final DEF ``f28c01c252b8...`` and netlist ``f5d10407f65e...``, the same as
+  the ECO layout of run 125; its own checks, each also on its planted bad input, where it
+  failed:
+
+  - ECO check: no start cell moved, 96 logic and 640 fill cells removed with no register
+    among them, 224 spare gates and flops against 195 wanted, every spare pin tied, the
+    nine added registers on chains;
+  - clock report: skew 0.528, 0.305 and 0.228 ns, insertion 3.266, 1.793 and 1.223 ns,
+    read registers -0.202, -0.112 and -0.075 ns behind their ``clk1``;
+  - floorplan check: outline, macros, corridors, pin sides, read registers, correlator
+    column, scan chains (838 837 838 837 838 840 842 142 flops) and routing layers pass;
+    utilization (48.6%) and region density (correlator 64% against 62%) are printed as
+    NOT JUDGED, since their targets hold at placement and the routed ECO layout keeps
+    release 1.0's placement;
+  - equivalence of the routed ECO netlist with the patched RTL, EQUIVALENT, and
+    NOT-EQUIVALENT with ``apb_pready`` inverted;
+  - port comparison of 876,302 cycles over the twelve runs, identical, and flop count of
+    6,012 each with 64 listed remaps;
+  - scan shift of the routed ECO netlist, 8 chains, 6,012 of 6,012 flops; reset X check.
+
+  Then ``SIGNOFF PASS fidenza_acq_eco1: 30 passed`` (not applicable: lock, rebuilt, levels,
+  faults), with the record check matching the figures of run 125: setup +1.411 ns, hold
+  +0.039 ns, cells added 467, removed 96, resized 0, moved 0, nets rerouted 687, power
+  153.1 mW, IR drop 0.68% on vssd1 and 0.13% on vccd1, mutant survivors 8 and 95.
+
+Run 126, the same command from a clean clone of commit c631c08 in 3,229 seconds, gave the
+same layouts, checks and sign-off results; that commit lacks the equivalence check's planted
+failure, which was added after it. On run 126's build, ``make handoff`` built every view of
+release 1.1 from the ECO database (its netlist view is the ECO's final netlist, and the IHP
+reference netlist holds the new registers) and ``make handoff-1.0`` every view of release
+1.0. ``.ci/run`` passed from clean clones of c631c08 and fb887d4, with an empty environment
+and no HOME, in 635 and 679 seconds.
+
+10. Not checked
+===============
 
 The own equivalence check of a routed netlist is a proof from a reset of both domains held
 for two rounds of both clocks: the clock tree's gate copies leave the power-up states of a

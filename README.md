@@ -7,32 +7,38 @@ a 256-hypothesis window, estimates timing and carrier frequency with a 16-point 
 accumulated over several superframes, reads the format indicator of the next superframe and
 sends the results on a 64-bit valid/ready stream. It is configured over APB3. This repository
 holds the sky130 build (sky130_fd_sc_hd, eight 512x32 SRAMs, 75 MHz at ss, 1.60 V, 100 C) and
-the IHP SG13G2 reference synthesis from the same RTL.
+the IHP SG13G2 reference synthesis from the same RTL, in two releases: release 1.0 and its
+functional ECO, release 1.1.
 
-![Routed layout, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
+![Routed layout of release 1.1, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of run 112,
-the layout of release 1.0.
-Eight SRAM macros stand turned a quarter in two rows of four, with the correlator column at
-the west edge and the routing corridors between and beside the macro rows.
+The picture is drawn by `make eco1-final` (flow/layout_image.tcl) from the final DEF of
+the ECO layout of run 127, release 1.1. Eight SRAM macros stand turned a quarter in two rows
+of four, with the correlator column at the west edge and the routing corridors between and
+beside the macro rows. The ECO changed no start cell's place, so the picture is that of
+release 1.0 but for 467 new cells in former fill sites.
 
 ## Status
 
-`make signoff` from a clean clone of commit 1d33bc3, the release commit (run 114), built
-every stage to the GDS, ran the own checks (clock skew, insertion and SRAM read-clock order,
-port comparison of all runs, flop count, scan shift on the placed and routed netlists, reset X
-check), each also seen to fail on its planted bad input, and ended in `SIGNOFF PASS
-fidenza_acq: 29 passed`; the release run of the command (run 115) passed as well. The floorplan
-check and the equivalence of the placed netlist passed on the same build. Nothing stands in
-`signoff/pending`. The block is flat, so its flat timing is the sign-off timing. The layout is
-identical to that of run 112, whose sign-off run (run 113) gave the same figures.
+Release 1.1 is signed off. `make signoff` from a clean clone of commit fb887d4 (run
+127) rebuilt release 1.0 to the GDS with the same SHA-256 sums of the final DEF and netlist
+as run 112, ran the own checks and the whole sign-off of release 1.0, then built the ECO on
+that database, ran its own checks and the whole sign-off of the ECO configuration, and ended
+in `SIGNOFF PASS fidenza_acq: 29 passed` and `SIGNOFF PASS fidenza_acq_eco1: 30 passed`,
+in 53 minutes. Each own check of both releases (clock report, floorplan check, ECO check,
+equivalence, port comparison, flop count, scan shift, reset X check) was also run on its
+planted bad input and failed there. Run 126, from commit c631c08, whose build and checks
+lack only that planted failure of the equivalence check, gave the same layouts and figures,
+and `make handoff` and `make handoff-1.0` built every view of both releases on its build.
+`.ci/run` passed on a clean clone of fb887d4 with an empty environment in 679 seconds.
+Nothing stands in `signoff/pending`.
 
 **Sizes.** The requirements estimated about 37,000 cells. Synthesis at SEGMENTS = 8, the top
-of its range, gives 19,586 cells and 6,003 flops (the flop count at the plan's estimate),
-because the logic maps into fewer cells than estimated; the planned size is 19,500 cells, and
-nothing was padded or cut to reach a size. The outline is computed from the netlist at 45%
-utilization and 1.40:1: 2,155.56 x 1,539.52 um (3.319 mm2, against the goal of 3.35 mm2), at
-44.8% utilization on the placed netlist.
+of its range, gives 19,586 cells and 6,003 flops in release 1.0 and 19,768 and 6,012 in
+release 1.1, because the logic maps into fewer cells than estimated; the planned size is
+19,500 cells, and nothing was padded or cut to reach a size. The outline is computed from the
+placed netlist of release 1.0 at 45% utilization and 1.40:1, 2,155.56 x 1,539.52 um
+(3.319 mm2, against the goal of 3.35 mm2), and the ECO kept it.
 
 Open items and weaknesses:
 
@@ -41,74 +47,136 @@ Open items and weaknesses:
   items O1 and O2).
 - The clock tree's margins after routing are 0.17 ns of skew and 0.23 ns of insertion at the
   slow corner, and 25 ps on the order of each SRAM read register before its clk1 at the fast
-  corner, which a larger lead would take from the skew (specification, section 9.4).
+  corner (specification, section 9.4); the ECO added nine sinks and kept them.
 - The global routes end with a few gcell edges one track over the capacity cut for the
   detailed router; detailed routing closes them with no violation.
-- Four mutants survive. Three change no output in zero-delay simulation (an early internal
-  copy of the timing fraction, the configuration copy enable held at 1, the SRAM write clock
-  inverted). The fourth, the first stage of the synchronizer behind STATUS[2] on the falling
-  edge, moves STATUS[2] by half an APB cycle within the stated bounds; a check of the
-  synchronizers' latency inside the design caught it, but sign-off forbids a testbench that
-  reaches inside the design, and no port-level check was written.
+- Two mutants survive sign-off's draw of release 1.1, and no port-level test can see either
+  in simulation without delays. With the write clock of an accumulator macro inverted, each
+  write lands half a cycle earlier with the same address and data, and no word is read at the
+  edge where it is written; only timing analysis sees it. An early copy of the timing fraction
+  follows a value that does not change before the result stream takes it. Of the four
+  survivors of release 1.0, the falling-edge first stage of the STATUS[2] synchronizer is
+  caught by the latency sweep of run `enable_disable`, and the copy enable of the pretrigger
+  held at 1 still passes every run when applied by hand, since it differs only in the one
+  symbol cycle that the engine runs after an APB-domain reset, when no record can leave. The
+  arguments for these three rest on reading the RTL, not on a proof (record of runs 116 to
+  127, section 4).
+- The reset-domain crossing of release 1.1 is not judged by sign-off. It rests on the
+  testbench's cuts, which stay half a symbol cycle from every clock edge, and on two
+  reviews (design review, section 10). Part of the fix, the synchronizer of the reset's level,
+  is not visible in simulation without delays.
+- A configuration copy that an APB-domain reset cuts leaves its gain in use for the
+  requantization of samples until the next load, while the engine is idle (interface
+  document, section 5.2).
 - Power, IR drop and every SRAM path rest on the SRAM's typical-only view and are estimates;
-  DRC and LVS take the kit's SRAM as a black box; density rules were not checked.
+  DRC and LVS take the kit's SRAM as a black box; density rules were not checked. The IR-drop
+  figure of vssd1 (0.68%) is the solver's join of the north-row straps, against about 0.14%
+  on both rails when those straps are joined as drawn (integration notes, section 6).
 
 ## Targets
 
 Each figure names the run that made it (run table in `runs/runs.csv`, sign-off figures in
-`runs/signoff.csv`).
+`runs/signoff.csv`). Figures are those of release 1.1 unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +1.464 ns | sign-off, run 114 |
-| Hold at ff, 1.95 V, -40 C | 0 ns | +0.040 ns | sign-off, run 114 |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 114 |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.528 ns (ss), 0.303 (tt), 0.227 (ff) | `make clock-report`, run 114 |
-| Insertion delay, symbol domain | 3.5 ns | 3.265 ns (ss), 1.792 (tt), 1.222 (ff) | `make clock-report`, run 114 |
-| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.202 ns (ss), -0.112 (tt), -0.075 (ff) | `make clock-report`, run 114 |
-| Static IR drop per rail, 12 mW per SRAM | 3% | 0.68% (vssd1), 0.13% (vccd1), estimates | sign-off ir, run 114 |
-| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 114 |
-| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 114 |
-| Format record after the last SFFI symbol | 40 cycles | 38 cycles | testbench, run 114 |
-| Starting utilization | 45% | 44.8% at placement | `make check-floorplan`, run 114 |
-| Die area (goal) | 3,350,000 um2 | 3,318,528 um2 | sign-off goals, run 114 |
-| Cells | 19,500 planned (about 37,000 estimated) | 19,578 by sign-off's count at SEGMENTS = 8 | run 114 |
-| Ports: same output sequences on IHP and sky130 | identical | 586,011 cycles over all twelve runs, identical | `make port-compare PORT_RUNS=all`, run 114 |
-| Ports: flop counts | equal apart from listed remaps | 6,003 each, 64 listed remaps | `make flop-count`, run 114 |
+| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +1.411 ns (1.0: +1.464) | sign-off, run 127 |
+| Hold at ff, 1.95 V, -40 C | 0 ns | +0.039 ns (1.0: +0.040) | sign-off, run 127 |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 127 |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.528 ns (ss), 0.305 (tt), 0.228 (ff) | `make eco1-checks`, run 127 |
+| Insertion delay, symbol domain | 3.5 ns | 3.266 ns (ss), 1.793 (tt), 1.223 (ff) | `make eco1-checks`, run 127 |
+| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.202 ns (ss), -0.112 (tt), -0.075 (ff) | `make eco1-checks`, run 127 |
+| Static IR drop per rail, 12 mW per SRAM | 3% | 0.68% (vssd1), 0.13% (vccd1), estimates | sign-off ir, run 127 |
+| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 127 |
+| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 127 |
+| Format record after the last SFFI symbol | 40 cycles | 38 cycles | testbench, run 127 |
+| Starting utilization (release 1.0 placement, kept) | 45% | 44.8% | `make check-floorplan`, run 127 |
+| Die area (goal) | 3,350,000 um2 | 3,318,528 um2 | sign-off goals, run 127 |
+| ECO: cells moved, added, removed, nets rerouted (goals) | 0, 1,000, 780, 1,000 | 0, 467, 96, 687 | sign-off frozen, run 127 |
+| Cells | 19,500 planned (about 37,000 estimated) | 19,760 by sign-off's count (1.0: 19,578) | run 127 |
+| Ports: same output sequences on IHP and sky130 | identical | 876,302 cycles over all twelve runs, identical | `make eco1-checks`, run 127 |
+| Ports: flop counts | equal apart from listed remaps | 6,012 each, 64 listed remaps | `make eco1-checks`, run 127 |
 
-The power of the workload run is 153.0 mW (sign-off, run 114).
+The power of the workload run is 153.1 mW (sign-off, run 127; 153.0 mW in release 1.0).
+
+## Release 1.1
+
+Release 1.1 is commit fb887d4; the commits after it change documents only. It changes the
+configuration load, which a reset of the APB domain alone could cut in release 1.0: the reset returns the configuration registers to
+their reset values at once, while the symbol side's synchronized request stays high for up to
+two cycles, so the symbol side could copy reset values, or in silicon a mix of fields, and
+start the engine on them. The symbol side now commits a copy three cycles after taking it,
+only if the APB domain's reset, brought across as a level through its own synchronizers,
+stayed inactive, and after such a reset the APB side raises no request before the symbol side
+has settled out of the cut handshake (specification, section 8; interface document, section
+5.2). A load takes three more symbol cycles.
+
+The change is an ECO on the release 1.0 database. The RTL and testbench changes are the patch
+`eco/eco1.patch`, which make applies to a copy under `build/eco1`; release 1.0's sources and
+scripts are unchanged. One scripted stage (`flow/eco1_stage.tcl`) finds the 54 registers whose
+next state changed and the nine new ones, copies their cones from the new netlist into the
+routed database, removes the 96 cells left without a load, adds 240 spare cells in every
+placeable column, sets every new cell into former fill sites with no start cell moved, repairs
+the new nets only and routes them incrementally. Its sign-off configuration
+`signoff/fidenza_acq_eco1.toml` includes the same locked limits, a [frozen] table that keeps
+ports, pins, pin order, outline, clock tree and placement of the release 1.0 DEF, and goals on
+the frozen figures from the plan made before the first ECO run. The record of runs 116 to 127
+gives the failing case on release 1.0, the plan against the frozen figures and the timing
+before and after.
+
+Open in release 1.1: the items and weaknesses listed under Status.
+
+To rebuild it:
+
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout fb887d4
+    make signoff     # release 1.0, then the ECO, with both sign-off runs
+    make handoff     # the views of release 1.1
 
 ## Release 1.0
 
-Release 1.0 is commit 1d33bc3 (tag v1.0). From a clean clone of it, `make signoff` built
-every stage to the GDS, ran the own checks and ended in `SIGNOFF PASS fidenza_acq: 29
-passed` (run 114), with a layout identical to that of run 112; `signoff run
-signoff/fidenza_acq.toml --release` then ended in RELEASE_VERDICT (run 115). The floorplan
-check and the equivalence of the placed netlist passed on the same build.
+Release 1.0 is commit 1d33bc3. From a clean clone of it, `make signoff` built every stage to
+the GDS, ran the own checks and ended in `SIGNOFF PASS fidenza_acq: 29 passed` (run 114),
+with a layout identical to that of run 112; `signoff run signoff/fidenza_acq.toml --release`
+then ended in SIGNOFF PASS (run 115). The floorplan check and the equivalence of the placed
+netlist passed on the same build.
 
 Closed in this release: the outline at 45% utilization (3,318,528 um2 against the goal of
 3,350,000 um2), the four-phase configuration handshake, the bound on the format record
 latency, the clock tree's margins, a final netlist with no cell without a load, and the
 hand-off views with the IHP reference netlist and its report, the port table and the
-integration figures. Open: the items and weaknesses listed under Status.
+integration figures.
 
-To rebuild it:
+Open in release 1.0 and fixed in release 1.1: a reset of the APB domain alone during a
+configuration load can leave the engine running on reset values, or in silicon on a mix of
+fields (interface document, section 5.2). The testbench of release 1.1 shows it on the
+release 1.0 RTL in STATUS. The worst timing paths of the two layouts are tabled in the
+records "Run 114: worst timing paths of release 1.0" and "Run 126: worst timing paths of
+release 1.1".
 
-    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout v1.0
+The current sources rebuild release 1.0's database unchanged, and `make final` from a clean
+checkout gives the final DEF and netlist of run 112 (SHA-256 caf17336... and 2e2b7152...).
+To rebuild release 1.0 from its own commit:
+
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout 1d33bc3
     make signoff     # about 30 minutes on 8 threads
     make handoff
+
+From a later commit, `make handoff-1.0` builds the views of release 1.0.
 
 ## Building and testing
 
 Tools needed: the installed `signoff` command (the project's sign-off), and the synthesis,
 layout, simulation and equivalence tools listed with their versions in `tools/README.rst`,
-plus KLayout and OpenROAD for the GDS merge and the pictures. The sky130A and ihp-sg13g2 PDKs
-are read from `$PDK_ROOT`.
+plus KLayout and OpenROAD for the GDS merge and the pictures, and `patch`. The sky130A and
+ihp-sg13g2 PDKs are read from `$PDK_ROOT`.
 
-    make ci          # the test command: function checks, flow through placement, equivalence
-    make final       # every stage to the routed GDS
-    make handoff     # GDS, LEF, Liberty and SPEF per corner, netlist, SDC, IHP netlist and report
-    make signoff     # every stage, the own checks and the whole sign-off run
+    make ci            # the test command: function checks of both releases, flow through placement, equivalence
+    make final         # release 1.0, every stage to the routed GDS
+    make eco1-plan     # the ECO plan on the release 1.0 database
+    make eco1-final    # the ECO stage and its GDS
+    make eco1-checks   # the own checks of the ECO layout and the patched netlists
+    make handoff       # views of release 1.1; make handoff-1.0 for release 1.0
+    make signoff       # both releases, their own checks and both whole sign-off runs
 
 `build/` holds everything that is built.
 
@@ -116,12 +184,13 @@ are read from `$PDK_ROOT`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | RTL, one module per file; `rtl/sky130/` and `rtl/ihp/` hold the kit wrappers |
-| `tb/` | Reference model and self-checking testbench |
+| `rtl/` | RTL of release 1.0, one module per file; `rtl/sky130/` and `rtl/ihp/` hold the kit wrappers |
+| `tb/` | Reference model and self-checking testbench of release 1.0 |
+| `eco/` | The patch of release 1.1 against `rtl/` and `tb/` |
 | `constraints/` | SDC by mode |
-| `flow/` | One layout script per stage, floorplan figures, checks |
+| `flow/` | One layout script per stage, the ECO stage, floorplan figures, checks |
 | `checks/` | Port comparison of the two netlists, flop count, scan shift |
-| `signoff/` | Locked limits, sign-off configuration and the pending list |
+| `signoff/` | Locked limits, sign-off configurations of both releases and the pending list |
 | `doc/` | Specification, interface, integration notes, port table, design review |
 | `runs/` | Run table and run records |
 | `tools/` | Tool calls, synthesis scripts and tool notes |

@@ -68,6 +68,15 @@ Open items and weaknesses:
 - A configuration copy that an APB-domain reset cuts leaves its gain in use for the
   requantization of samples until the next load, while the engine is idle (interface
   document, section 5.2).
+- The own checks of the routed ECO layout are weaker in three places. The floorplan check
+  prints utilization (48.6%) and region density as NOT JUDGED, since their targets belong to
+  placement and the ECO keeps release 1.0's placement. The equivalence of the routed netlist
+  is a proof from a reset of both domains held for two rounds of both clocks. The planted
+  failure of the equivalence check is an inverted output port, since a fault deep in a
+  register's input ended with no answer.
+- The ECO's repair put three buffers on the symbol domain's reset ahead of release 1.0's
+  reset tree, so the shift-mode reset bound kept 3.047 ns of its 10 ns, against 4.024 ns in
+  release 1.0 (record "Run 126: worst timing paths of release 1.1").
 - Power, IR drop and every SRAM path rest on the SRAM's typical-only view and are estimates;
   DRC and LVS take the kit's SRAM as a black box; density rules were not checked. The IR-drop
   figure of vssd1 (0.68%) is the solver's join of the north-row straps, against about 0.14%
@@ -102,10 +111,10 @@ The power of the workload run is 153.1 mW (sign-off, run 127; 153.0 mW in releas
 ## Release 1.1
 
 Release 1.1 is commit fb887d4; the commits after it change documents only. It changes the
-configuration load, which a reset of the APB domain alone could cut in release 1.0: the reset returns the configuration registers to
-their reset values at once, while the symbol side's synchronized request stays high for up to
-two cycles, so the symbol side could copy reset values, or in silicon a mix of fields, and
-start the engine on them. The symbol side now commits a copy three cycles after taking it,
+configuration load, which a reset of the APB domain alone could cut in release 1.0: the reset
+returns the configuration registers to their reset values at once, while the symbol side's
+synchronized request stays high for up to two cycles, so the symbol side could copy reset
+values, or in silicon a mix of fields, and start the engine on them. The symbol side now commits a copy three cycles after taking it,
 only if the APB domain's reset, brought across as a level through its own synchronizers,
 stayed inactive, and after such a reset the APB side raises no request before the symbol side
 has settled out of the cut handshake (specification, section 8; interface document, section

@@ -1,5 +1,5 @@
 ==============================================
-Runs 116 to 127: release 1.1, ECO 1
+Runs 116 to 128: release 1.1, ECO 1
 ==============================================
 
 1. Change
@@ -250,7 +250,11 @@ Run 127 is ``make signoff`` from a clean clone of commit fb887d4, on 8 layout th
   +0.039 ns, cells added 467, removed 96, resized 0, moved 0, nets rerouted 687, power
   153.1 mW, IR drop 0.68% on vssd1 and 0.13% on vccd1, mutant survivors 8 and 95.
 
-Run 126, the same command from a clean clone of commit c631c08 in 3,229 seconds, gave the
+Run 128 is ``signoff run signoff/fidenza_acq_eco1.toml --release`` on run 127's build, with
+nothing in ``signoff/pending``: ``SIGNOFF PASS fidenza_acq_eco1: 30 passed`` (not applicable:
+lock, rebuilt, levels, faults), in 1,015 seconds, with the same figures.
+
+Run 126, the same command as run 127 from a clean clone of commit c631c08 in 3,229 seconds, gave the
 same layouts, checks and sign-off results; that commit lacks the equivalence check's planted
 failure, which was added after it. On run 126's build, ``make handoff`` built every view of
 release 1.1 from the ECO database (its netlist view is the ECO's final netlist, and the IHP

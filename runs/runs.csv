@@ -126,3 +126,4 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 125,eco1-signoff-record,signoff,1.411,0.00,0.039,24,0,344422
 126,release-1-1-make-signoff-first,signoff,1.411,0.00,0.039,24,0,344422
 127,release-1-1-make-signoff,signoff,1.411,0.00,0.039,24,0,344422
+128,release-1-1-release-verdict,signoff,1.411,0.00,0.039,24,0,344422

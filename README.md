@@ -30,8 +30,9 @@ equivalence, port comparison, flop count, scan shift, reset X check) was also ru
 planted bad input and failed there. Run 126, from commit c631c08, whose build and checks
 lack only that planted failure of the equivalence check, gave the same layouts and figures,
 and `make handoff` and `make handoff-1.0` built every view of both releases on its build.
-`.ci/run` passed on a clean clone of fb887d4 with an empty environment in 679 seconds.
-Nothing stands in `signoff/pending`.
+`signoff run signoff/fidenza_acq_eco1.toml --release` on that build ended in `SIGNOFF PASS
+fidenza_acq_eco1: 30 passed` (run 128). `.ci/run` passed on a clean clone of fb887d4 with an
+empty environment in 679 seconds. Nothing stands in `signoff/pending`.
 
 **Sizes.** The requirements estimated about 37,000 cells. Synthesis at SEGMENTS = 8, the top
 of its range, gives 19,586 cells and 6,003 flops in release 1.0 and 19,768 and 6,012 in
@@ -60,7 +61,7 @@ Open items and weaknesses:
   held at 1 still passes every run when applied by hand, since it differs only in the one
   symbol cycle that the engine runs after an APB-domain reset, when no record can leave. The
   arguments for these three rest on reading the RTL, not on a proof (record of runs 116 to
-  127, section 4).
+  128, section 4).
 - The reset-domain crossing of release 1.1 is not judged by sign-off. It rests on the
   testbench's cuts, which stay half a symbol cycle from every clock edge, and on two
   reviews (design review, section 10). Part of the fix, the synchronizer of the reset's level,
@@ -129,7 +130,7 @@ placeable column, sets every new cell into former fill sites with no start cell 
 the new nets only and routes them incrementally. Its sign-off configuration
 `signoff/fidenza_acq_eco1.toml` includes the same locked limits, a [frozen] table that keeps
 ports, pins, pin order, outline, clock tree and placement of the release 1.0 DEF, and goals on
-the frozen figures from the plan made before the first ECO run. The record of runs 116 to 127
+the frozen figures from the plan made before the first ECO run. The record of runs 116 to 128
 gives the failing case on release 1.0, the plan against the frozen figures and the timing
 before and after.
 

@@ -26,13 +26,14 @@ IHP_ROOT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 FUNC_SDC  := constraints/fidenza_acq_func.sdc
 SHIFT_SDC := constraints/fidenza_acq_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/fidenza_acq_common.sdc
+PERIOD_SDC := constraints/fidenza_acq_periods.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/fidenza_acq_common.sdc $(PERIOD_SDC)
 IHP_SDC   := constraints/fidenza_acq_ihp.sdc
 
 # ----------------------------------------------------------------------------
 # Build folders
 # ----------------------------------------------------------------------------
-BUILD     := build
+BUILD     ?= build
 SYNTH     := $(BUILD)/synth
 SYNTH_IHP := $(BUILD)/synth_ihp
 FLOW      := $(BUILD)/flow
@@ -83,16 +84,16 @@ $(SYNTH)/synth.inputs: $(VIEWS)/views.inputs FORCE
 	$(call stamp,$(RTL_FILES) tools/synth_sky130.tcl $(SDC_FILES) $(VIEWS)/views.inputs,$(FLOW_SETTINGS))
 
 $(SYNTH_IHP)/synth.inputs: FORCE
-	$(call stamp,$(IHP_RTL_FILES) tools/synth_ihp.tcl $(IHP_SDC),$(THREADS) $(IHP_ROOT))
+	$(call stamp,$(IHP_RTL_FILES) tools/synth_ihp.tcl $(IHP_SDC) $(PERIOD_SDC),$(THREADS) $(IHP_ROOT))
 
 $(FLOW)/1_floorplan.inputs: $(SYNTH)/synth.inputs FORCE
-	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
+	$(call stamp,flow/floorplan.tcl flow/spare_cells.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
 
 $(FLOW)/2_macros.inputs: $(FLOW)/1_floorplan.inputs FORCE
 	$(call stamp,flow/macro_place.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
 
 $(FLOW)/3_pins.inputs: $(FLOW)/2_macros.inputs FORCE
-	$(call stamp,flow/pins.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
+	$(call stamp,flow/pins.tcl flow/release_1_1_pins.txt $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
 
 $(FLOW)/4_taps.inputs: $(FLOW)/3_pins.inputs FORCE
 	$(call stamp,flow/taps.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
@@ -110,7 +111,7 @@ $(FLOW)/8_scan_stitch.inputs: $(FLOW)/7_global_place.inputs FORCE
 	$(call stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
 
 $(FLOW)/9_place.inputs: $(FLOW)/8_scan_stitch.inputs FORCE
-	$(call stamp,flow/detailed_place.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
+	$(call stamp,flow/detailed_place.tcl flow/spare_cells.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
 
 $(FLOW)/place_report.inputs: $(FLOW)/9_place.inputs FORCE
 	$(call stamp,flow/place_report.tcl flow/layout_image.tcl $(FLOW_COMMON) $<,$(FLOW_SETTINGS))
@@ -231,20 +232,12 @@ check_views = for view in $(1); do \
 	    printf "handoff: %10d bytes  %s\n" $$(stat -c %s $$view) $$view; \
 	done
 
-.PHONY: handoff handoff-1.0 handoff-views handoff-ihp handoff-ihp-fails
+.PHONY: handoff handoff-views handoff-ihp handoff-ihp-fails
 handoff-views: $(HANDOFF_VIEWS)
 	@$(call check_views,$(HANDOFF_VIEWS))
 
-# Release 1.1's views come from the ECO database and the patched IHP
-# netlist, release 1.0's from its own database.
-handoff: eco1-final eco1-synth
-	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff FLOW=$(ECO_FLOW) \
-	    SYNTH_IHP=$(ECO_SYNTH_IHP) HANDOFF_STAGE=15_eco1 -o $(ECO_FLOW)/15_eco1.inputs \
-	    -o $(ECO_FLOW)/15_eco1.odb -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.gds \
-	    -o $(ECO_SYNTH_IHP)/$(DESIGN_TOP).v
-
-handoff-1.0: final synth-ihp
-	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_1_0
+handoff: final synth-ihp
+	@$(MAKE) --no-print-directory handoff-views
 
 handoff-ihp: $(IHP_HANDOFF_VIEWS)
 	@$(call check_views,$(IHP_HANDOFF_VIEWS))
@@ -323,10 +316,36 @@ check-floorplan: $(FLOW)/$(FLOORPLAN_STAGE).odb
 
 # Each check must fail on a bad input: the floorplan check on a damaged
 # layout (5% larger outline, macro in a wrong quarter turn, misplaced port, a
-# read register far from its pin), the constraint check on an SDC with a
-# query that matches nothing and an output without a budget.
+# read register far from its pin), on a placeable column without spare
+# cells, a spare flop with its clock pin open and a moved met5 supply
+# shape, and on one block pin moved three tracks along its edge, the last
+# four each by its own item; the constraint check on an SDC with a query
+# that matches nothing and an output without a budget.
+FLOORPLAN_BAD_LOG := $(FLOW)/check_floorplan_$(FLOORPLAN_STAGE)_bad.log
+
 check-floorplan-fails: $(FLOW)/$(FLOORPLAN_STAGE).odb
 	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),CHECK_DAMAGE=tests/cases/floorplan_damage.tcl)
+	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),CHECK_DAMAGE=tests/cases/floorplan_damage.tcl FLOORPLAN_DAMAGE="bare_column untied_spare supply_moved")
+	@grep -q "^check spare_cells: FAIL" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: a column without spares failed no spare item"; exit 1; }
+	@grep -q "^check spare_pins: FAIL" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: a spare clock pin left open failed no spare item"; exit 1; }
+	@grep -q "^check dropin_supply: FAIL" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: a moved supply shape failed no drop-in item"; exit 1; }
+	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),CHECK_DAMAGE=tests/cases/floorplan_damage.tcl FLOORPLAN_DAMAGE=pin_moved)
+	@grep -q "^check dropin_pins: FAIL" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: a moved block pin failed no drop-in item"; exit 1; }
+
+# Table of release 1.1's outline, block pins and met5 supply pins, which
+# the floorplan check holds the layout to, from the final DEF of the
+# release run named
+RELEASE_DEF ?=
+RELEASE_RUN ?= release 1.1, run 127
+
+.PHONY: dropin-table
+dropin-table:
+	@test -f "$(RELEASE_DEF)" || { echo "dropin-table: RELEASE_DEF must name the final DEF of $(RELEASE_RUN)"; exit 1; }
+	@tclsh flow/dropin_table.tcl $(RELEASE_DEF) "$(RELEASE_RUN)" flow/release_1_1_pins.txt
 
 ci-checks-fail: $(FLOW)/8_scan_stitch.odb
 	$(call layout_check_fails,ci_checks,8_scan_stitch,FUNC_SDC=tests/cases/unmatched_constraints.sdc)
@@ -362,144 +381,10 @@ signoff-quick: $(FLOW)/final.def
 	$(SIGNOFF_QUICK)
 
 # ----------------------------------------------------------------------------
-# Release 1.1: functional ECO on the release 1.0 database
-# ----------------------------------------------------------------------------
-# The release's sources and scripts stay as they are. The ECO's RTL and
-# testbench are the release's with eco/eco1.patch applied to a copy; the
-# patched design is synthesized for both kits and carried into the routed
-# release database by one scripted stage.
-ECO_DIR       := $(BUILD)/eco1
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCH     := eco/eco1.patch
-ECO_JSON      := $(ECO_DIR)/design.json
-ECO_SYNTH     := $(ECO_DIR)/synth
-ECO_SYNTH_IHP := $(ECO_DIR)/synth_ihp
-ECO_FLOW      := $(ECO_DIR)/flow
-ECO_CONFIG    := signoff/$(DESIGN_TOP)_eco1.toml
-RELEASE_FLOW  := $(BUILD)/flow
-RELEASE_JSON  := design.json
-ECO_SOURCES   := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-                     print(" ".join(d["files"] + d["bench"]["files"]))' $(RELEASE_JSON)) \
-                 $(wildcard rtl/ihp/*.sv) tb/port_trace_tb.sv tb/reset_xcheck_tb.sv tb/scan_shift_tb.sv
-
-$(ECO_SRC)/patch.inputs: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCH),)
-
-# Patched copy of rtl/ and tb/, and a design description that names it,
-# made from the release's own description also when make runs again with
-# DESIGN_JSON set to the ECO's
-$(ECO_JSON): $(ECO_SRC)/patch.inputs
-	@echo "eco: applying $(ECO_PATCH)"
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/
-	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); src = sys.argv[2]; \
-	    d["files"] = [src + "/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
-	    d["model"] = src + "/" + d["model"]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(ECO_SRC) $@
-
-ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP)
-ECO_SIM  = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SIM=$(ECO_DIR)/sim
-
-.PHONY: eco1-source eco1-synth eco1-plan eco1-final eco1-check eco1-check-fails eco1-checks eco1-signoff
-eco1-source: $(ECO_JSON)
-
-eco1-synth: $(ECO_JSON) $(VIEWS)/done
-	@$(ECO_MAKE) synth synth-ihp
-
-# The ECO stage reads the release's routed database and both synthesized
-# netlists of the patched RTL.
-$(ECO_FLOW)/15_eco1.inputs: $(FLOW)/14_eco.inputs eco1-synth FORCE
-	$(call stamp,flow/eco1_stage.tcl flow/eco1_netlist.tcl flow/eco1_edit.tcl $(FLOW_COMMON) $(RELEASE_FLOW)/14_eco.inputs $(ECO_SYNTH)/synth.inputs,$(ROUTE_SETTINGS))
-
-$(ECO_FLOW)/15_eco1.odb: FLOW := $(ECO_FLOW)
-$(ECO_FLOW)/15_eco1.odb: export FLOW_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/15_eco1.odb: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
-$(ECO_FLOW)/15_eco1.odb: export RELEASE_NETLIST := $(SYNTH)/$(DESIGN_TOP).v
-$(ECO_FLOW)/15_eco1.odb: export ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
-$(ECO_FLOW)/15_eco1.odb: $(ECO_FLOW)/15_eco1.inputs | $(FLOW)/14_eco.odb
-	@mkdir -p $(ECO_FLOW)/reports
-	@tclsh flow/sram_views.tcl $(ECO_FLOW)/views
-	$(call layout_stage,eco1_stage,15_eco1)
-
-# The plan alone: changed registers, cells to add and remove, spares and
-# nets that change pins, on the release database without saving it
-eco1-plan: FLOW := $(ECO_FLOW)
-eco1-plan: export FLOW_DIR := $(ECO_FLOW)
-eco1-plan: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
-eco1-plan: export RELEASE_NETLIST := $(SYNTH)/$(DESIGN_TOP).v
-eco1-plan: export ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_TOP).v
-eco1-plan: export ECO_PLAN_ONLY := 1
-eco1-plan: eco1-synth | $(FLOW)/14_eco.odb
-	@mkdir -p $(ECO_FLOW)/reports
-	$(call layout_stage,eco1_stage,eco1_plan)
-	@tail -5 $(ECO_FLOW)/reports/eco1_plan.rpt
-
-# The checks below run make again with FLOW set to the ECO's folder, where
-# these views already stand and the release's rules name the same files.
-ifneq ($(FLOW),$(ECO_FLOW))
-$(ECO_FLOW)/final.inputs: $(ECO_FLOW)/15_eco1.inputs FORCE
-	$(call stamp,flow/eco1_views.tcl flow/merge_gds.py flow/layout_image.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS) $(CELL_GDS) $(SRAM_GDS))
-
-$(ECO_FLOW)/final.def: FLOW := $(ECO_FLOW)
-$(ECO_FLOW)/final.def: export FLOW_DIR := $(ECO_FLOW)
-$(ECO_FLOW)/final.def: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
-$(ECO_FLOW)/final.def: $(ECO_FLOW)/final.inputs | $(ECO_FLOW)/15_eco1.odb $(FLOW)/final.def
-	$(call layout_stage,eco1_views,final_views)
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def
-	@echo "gds: $@"
-	@cd $(ECO_FLOW) && klayout -zz -r $(CURDIR)/flow/merge_gds.py \
-	    -rd technology_file=views/fidenza_acq.lyt -rd design_def=final.def \
-	    -rd cell_layouts="$(CELL_GDS) $(SRAM_GDS)" -rd output_gds=final.gds > merge_gds.log 2>&1 \
-	    || { tail -20 merge_gds.log; exit 1; }
-	@tail -1 $(ECO_FLOW)/merge_gds.log
-
-$(ECO_FLOW)/final.png: $(ECO_FLOW)/final.def
-	@IMAGE_DEF=$(ECO_FLOW)/final.def IMAGE_FILE=$@ IMAGE_POWER=false IMAGE_RESOLUTION=2.85 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(ECO_FLOW)/final_image.log 2>&1
-	@echo "image: $@"
-endif
-
-eco1-final: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.png
-
-# The own checks on the ECO layout and on both patched netlists. Each
-# named database already stands, so the checks' own rules are told not
-# to remake it.
-ECO_CHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH=$(ECO_SYNTH) SYNTH_IHP=$(ECO_SYNTH_IHP) \
-                FLOW=$(ECO_FLOW) PORTS=$(ECO_DIR)/ports SIM=$(ECO_DIR)/sim EQ_DIR=$(realpath $(BUILD))/eco1/eq \
-                -o $(ECO_FLOW)/15_eco1.odb -o $(ECO_FLOW)/final.gds -o $(ECO_FLOW)/final.def \
-                -o $(ECO_SYNTH)/$(DESIGN_TOP).v -o $(ECO_SYNTH_IHP)/$(DESIGN_TOP).v
-
-# The ECO stage against the release's final DEF: no start cell moved and
-# no register removed, spares in every placeable column with their pins
-# tied, and every added register on a chain. It must fail on a layout
-# with a moved start cell and a column without spares.
-export ECO_START_DEF := $(BUILD)/flow/final.def
-
-eco1-check: $(ECO_FLOW)/15_eco1.odb
-	$(call layout_check,eco1_check,15_eco1)
-
-eco1-check-fails: $(ECO_FLOW)/15_eco1.odb
-	$(call layout_check_fails,eco1_check,15_eco1,CHECK_DAMAGE=tests/cases/eco1_damage.tcl)
-
-eco1-checks: eco1-final
-	$(ECO_CHECK) eco1-check eco1-check-fails
-	$(ECO_CHECK) clock-report clock-report-fails CLOCK_STAGE=15_eco1
-	$(ECO_CHECK) check-floorplan check-floorplan-fails FLOORPLAN_STAGE=15_eco1
-	$(ECO_CHECK) equivalence equivalence-fails EQUIVALENCE_STAGE=15_eco1 EQ_JOB=tools/eqcheck_routed.yaml
-	$(ECO_CHECK) port-compare PORT_RUNS=all
-	$(ECO_CHECK) port-compare-fails flop-count flop-count-fails
-	$(ECO_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco1
-	$(ECO_SIM) sim-xcheck sim-xcheck-fault
-
-eco1-signoff: eco1-checks
-	signoff run $(ECO_CONFIG)
-
-# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_100mhz.toml
+export SIGNOFF_CONFIG
 
 # Function checks with coverage and mutants, the flow through placement
 # held to its constraints, macros, supplies and floorplan, each own check
@@ -508,13 +393,10 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 .PHONY: ci signoff own-checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-	$(MAKE) eco1-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco1_function
 	$(MAKE) ci-flow ci-checks-fail check-floorplan-fails
 	$(MAKE) equivalence equivalence-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
 	$(MAKE) sim-xcheck sim-xcheck-fault
-	$(ECO_SIM) sim-xcheck sim-xcheck-fault
 
 # The project's own checks of the routed block and both netlists, with
 # the floorplan check and the equivalence of the placed netlist
@@ -526,12 +408,11 @@ own-checks: final
 	$(MAKE) scan-shift scan-shift-routed scan-shift-fails
 	$(MAKE) sim-xcheck sim-xcheck-fault
 
-# Release 1.0: every stage to GDS, the own checks and the whole sign-off
-# run; then release 1.1: the ECO on that database, its own checks and its
-# sign-off run.
+# Every stage to GDS, the own checks, the whole sign-off run and the
+# release bars
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) eco1-signoff
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH) $(SYNTH_IHP)

@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "sym_clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "sym_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "sym_rst_n", "active": "low", "sync": false},

@@ -97,7 +97,7 @@ set_output_delay {*}$apb_outside -min 0.0  $apb_out
 # Scan chains
 # Chains 0 to 6 shift on the symbol clock and chain 7 on the APB clock. The
 # tester, pads and top-level wires get 40% of the symbol period on each
-# side, which is 16 ns at the 25 MHz shift clock and 5.3 ns in functional
+# side, which is 16 ns at the 25 MHz shift clock and 4 ns in functional
 # mode, where the ports carry no data.
 set scan_budget [expr {0.4 * $sym_period}]
 set_input_delay  {*}$sym_outside -max $scan_budget $scan_in_sym
@@ -114,8 +114,9 @@ set_output_delay {*}$apb_outside -min 0.0          $scan_out_apb
 # ----------------------------------------------------------------------------
 # The symbol and APB clocks are asynchronous. Configuration and status cross
 # through synchronizers and handshakes with held data, so each direction is
-# bounded to one symbol period without clock latency, and has no hold check.
-set crossing_bound 13.333
+# bounded to one functional symbol period without clock latency, in every
+# mode, and has no hold check.
+set crossing_bound $sym_func_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks sym_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks sym_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks sym_clk]

@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set sym_period 13.333
-set apb_period 20.0
+source [file join [file dirname [info script]] fidenza_acq_periods.sdc]
+set sym_period $sym_func_period
+set apb_period $apb_func_period
 
 create_clock -name sym_clk  -period $sym_period [get_ports sym_clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]

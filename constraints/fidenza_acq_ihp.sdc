@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set sym_period 13.333
-set apb_period 20.0
+source [file join [file dirname [info script]] fidenza_acq_periods.sdc]
+set sym_period $sym_func_period
+set apb_period $apb_func_period
 
 create_clock -name sym_clk  -period $sym_period [get_ports sym_clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
@@ -42,10 +43,10 @@ set_output_delay -clock apb_pclk -max 10.0 $apb_out
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Asynchronous clocks, crossing through synchronizers and held data; bounded
-# as in the sky130 build.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks sym_clk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks sym_clk] -to [get_clocks apb_pclk]
+# Asynchronous clocks, crossing through synchronizers and held data, each
+# direction bounded to one symbol period as in the sky130 build
+set_max_delay $sym_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks sym_clk]
+set_max_delay $sym_period -ignore_clock_latency -from [get_clocks sym_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks sym_clk]
 set_false_path -hold -from [get_clocks sym_clk] -to [get_clocks apb_pclk]
 

@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set sym_period 40.0
-set apb_period 40.0
+source [file join [file dirname [info script]] fidenza_acq_periods.sdc]
+set sym_period $shift_period
+set apb_period $shift_period
 
 create_clock -name sym_clk  -period $sym_period [get_ports sym_clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]

@@ -45,6 +45,7 @@ module fidenza_acq
 
     logic sym_reset_n;
     logic apb_reset_n;
+    logic apb_reset_sym_n;
 
     reset_synchronizer u_sym_reset (
         .clk         (sym_clk),
@@ -58,6 +59,16 @@ module fidenza_acq
         .reset_in_n  (apb_presetn),
         .test_mode   (test_mode),
         .reset_out_n (apb_reset_n)
+    );
+
+    // The APB domain's own reset, the one that clears its registers, seen in
+    // the symbol domain and held there for two symbol cycles after its
+    // release
+    reset_synchronizer u_apb_reset_sym (
+        .clk         (sym_clk),
+        .reset_in_n  (apb_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (apb_reset_sym_n)
     );
 
     // Scan chains are stitched in the layout
@@ -382,6 +393,7 @@ module fidenza_acq
         .scan_en                   (scan_en),
         .sym_clk                   (sym_clk),
         .sym_reset_n               (sym_reset_n),
+        .apb_reset_sym_n           (apb_reset_sym_n),
         .engine_run                (engine_run),
         .config_threshold          (config_threshold),
         .config_pretrigger         (config_pretrigger),

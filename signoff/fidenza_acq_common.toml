@@ -64,8 +64,8 @@ driver = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 5.333]
-output_ns = [0.0, 5.333]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
 

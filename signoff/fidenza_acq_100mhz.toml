@@ -1,9 +1,9 @@
 # ============================================================================
-# fidenza_acq.toml  Sign-off configuration of release 1.0
+# fidenza_acq_100mhz.toml  Sign-off configuration of the 100 MHz grade
 # ============================================================================
 
-include = ["signoff/fidenza_acq.limits.toml", "signoff/fidenza_acq_common.toml"]
-name    = "fidenza_acq"
+include = ["signoff/fidenza_acq_100mhz.limits.toml", "signoff/fidenza_acq_common.toml"]
+name    = "fidenza_acq_100mhz"
 design  = "design.json"
 
 [files]

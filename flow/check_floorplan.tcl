@@ -24,15 +24,15 @@ proc pending_row {name} {
     return ""
 }
 
-# Utilization and region density are targets of the placed netlist. A
-# routed stage also holds the clock tree and the repair and hold buffers,
-# so there the two figures are printed and not judged.
+# Region density is a target of the placed netlist. A routed stage also
+# holds the clock tree and the repair and hold buffers, so there the
+# figure is printed and not judged.
 set placed_stage [expr {$stage in {8_scan_stitch 9_place}}]
 
 proc verdict {name fails detail} {
     global failures placed_stage
     set detail [string trimright $detail]
-    if {!$placed_stage && $name in {utilization region_density}} {
+    if {!$placed_stage && $name eq "region_density"} {
         puts "check $name: NOT JUDGED after placement $detail"
     } elseif {!$fails} {
         puts "check $name: PASS $detail"
@@ -139,29 +139,45 @@ foreach blockage [[block] getBlockages] {
 lassign $core cx0 cy0 cx1 cy1
 set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $blocked]}]
 set cell_area [area_in $cells [list 0 0 $die_width $die_height]]
-set utilization [expr {$cell_area / $free_area}]
-verdict utilization [expr {abs($utilization - $plan(utilization)) > 0.01}] \
-    [format "%.1f%% (%.0f um2 of cells and taps over %.0f um2 free core, plan %.0f um2), target %.0f%% within one point" \
-        [expr {100 * $utilization}] $cell_area $free_area [plan_free_area $die_width $die_height] [expr {100 * $plan(utilization)}]]
+
+# The outline is release 1.1's, so utilization is a result, given with
+# the cell area by kind: taps, spare cells, scan flops and other logic.
+set kinds [dict create logic 0.0 scan 0.0 spare 0.0 tap 0.0]
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [regexp {fill|decap} [$master getName]]} continue
+    if {[string match *tapvpwrvgnd* [$master getName]]} {
+        set kind tap
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
+        set kind scan
+    } else {
+        set kind logic
+    }
+    dict set kinds $kind [expr {[dict get $kinds $kind] + [area_in [list [box_um [$inst getBBox]]] [list 0 0 $die_width $die_height]]}]
+}
+set derivation [format "%.0f um2 of cells (logic %.0f, scan flops %.0f, spares %.0f, taps %.0f) over %.0f um2 of free core (plan %.0f um2)" \
+    $cell_area {*}[dict values $kinds] $free_area [plan_free_area $die_width $die_height]]
+if {$free_area <= 0 || $cell_area <= 0} {
+    verdict utilization 1 "not measured, $derivation"
+} else {
+    puts [format "check utilization: REPORTED %.1f%%, %s, release 1.0 fixed the outline at %.0f%%" \
+        [expr {100 * $cell_area / $free_area}] $derivation [expr {100 * $plan(utilization)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The outline that the plan computes from the placed netlist; taps stay
-# out of the area, since the plan adds their share.
-set netlist_area [netlist_area]
-lassign [plan_outline $netlist_area] plan_width plan_height
 set aspect [expr {$die_width / $die_height}]
-set width_error [expr {$die_width / $plan_width - 1}]
-set height_error [expr {$die_height / $plan_height - 1}]
 set off {}
+if {abs($die_width - $plan(die_width)) > 0.0005 || abs($die_height - $plan(die_height)) > 0.0005} {
+    lappend off [format "fixed outline %.2f x %.2f um" $plan(die_width) $plan(die_height)]
+}
 if {abs($aspect - $plan(aspect)) > 0.02} { lappend off [format "aspect off %.2f" $plan(aspect)] }
-if {abs($width_error) > 0.02} { lappend off [format "width %+.1f%%" [expr {100 * $width_error}]] }
-if {abs($height_error) > 0.02} { lappend off [format "height %+.1f%%" [expr {100 * $height_error}]] }
 verdict outline [llength $off] \
-    [format "die %.2f x %.2f um, %.0f um2, aspect %.3f; computed %.2f x %.2f um for %.0f um2 of cells at %.0f%% and %.2f %s" \
-        $die_width $die_height [expr {$die_width * $die_height}] $aspect $plan_width $plan_height \
-        $netlist_area [expr {100 * $plan(utilization)}] $plan(aspect) [join $off {, }]]
+    [format "die %.2f x %.2f um, %.0f um2, aspect %.3f %s" \
+        $die_width $die_height [expr {$die_width * $die_height}] $aspect [join $off {, }]]
 
 # ----------------------------------------------------------------------------
 # Macros: slots and faces
@@ -280,6 +296,177 @@ verdict pin_sides [expr {[llength $misplaced] + [llength $off_edge]}] \
     "[llength [[block] getBTerms]] ports, [llength $misplaced] on a wrong edge or span, [llength $off_edge] off the die edge [lrange $misplaced 0 7] [lrange $off_edge 0 3]"
 
 # ----------------------------------------------------------------------------
+# Drop-in for release 1.1
+# ----------------------------------------------------------------------------
+# The outline, every block pin (edge, position, layer, order along the
+# edge) and the met5 supply pins equal those of release 1.1's final DEF,
+# as flow/dropin_table.tcl tabulates them. Each mismatch names its pin.
+set table_file [file join [file dirname [info script]] release_1_1_pins.txt]
+set release_outline {}
+set release_pins [dict create]
+set release_supplies [dict create]
+set unread {}
+if {[file readable $table_file]} {
+    set channel [open $table_file r]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        set fields [regexp -all -inline {\S+} $line]
+        set values {}
+        foreach value [lrange $fields end-3 end] {
+            if {[string is double -strict $value]} { lappend values [dbu $value] }
+        }
+        if {[llength $values] != 4} {
+            lappend unread $line
+            continue
+        }
+        switch -- [lindex $fields 0] {
+            outline {
+                if {[llength $fields] != 5} { lappend unread $line; continue }
+                set release_outline $values
+            }
+            pin {
+                if {[llength $fields] != 11} { lappend unread $line; continue }
+                lassign $fields kind name direction edge place order layer
+                dict set release_pins $name [list $edge [dbu $place] $order $layer {*}$values]
+            }
+            supply {
+                if {[llength $fields] != 8} { lappend unread $line; continue }
+                dict lappend release_supplies [lindex $fields 1] [list [lindex $fields 3] {*}$values]
+            }
+            default { lappend unread $line }
+        }
+    }
+    close $channel
+} else {
+    lappend unread "no table $table_file"
+}
+if {[llength $unread] || [llength $release_outline] != 4 || ![dict size $release_pins] || ![dict size $release_supplies]} {
+    verdict dropin_table 1 "[file tail $table_file] not read: [llength $unread] lines unread [lrange $unread 0 2]"
+}
+
+# Shapes of a block pin in database units, and its edge and position
+proc pin_shapes {bterm} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+proc pin_edge {x0 y0 x1 y1} {
+    set die [[block] getDieArea]
+    if {$y1 == [$die yMax]} { return [list top [expr {($x0 + $x1) / 2.0}]] }
+    if {$y0 == [$die yMin]} { return [list bottom [expr {($x0 + $x1) / 2.0}]] }
+    if {$x0 == [$die xMin]} { return [list left [expr {($y0 + $y1) / 2.0}]] }
+    if {$x1 == [$die xMax]} { return [list right [expr {($y0 + $y1) / 2.0}]] }
+    return [list inside 0]
+}
+proc um_list {values} {
+    return [join [lmap value $values {format %.3f [microns $value]}]]
+}
+
+# Outline
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+verdict dropin_outline [expr {$outline ne $release_outline}] \
+    "die [um_list $outline] um, release 1.1 [um_list $release_outline] um"
+
+# Block pins, in order along each edge
+set signal_pins [dict create]
+set along {}
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set shapes [pin_shapes $bterm]
+    set name [$bterm getName]
+    if {[llength $shapes] != 1} {
+        dict set signal_pins $name [list "[llength $shapes] shapes" 0 0 {} 0 0 0 0]
+        continue
+    }
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    lassign [pin_edge $x0 $y0 $x1 $y1] edge place
+    dict set signal_pins $name [list $edge [expr {round($place)}] 0 $layer $x0 $y0 $x1 $y1]
+    lappend along [list $name $edge $place]
+}
+foreach edge {top bottom left right} {
+    set order 0
+    foreach entry [lsort -real -index 2 [lsearch -all -inline -index 1 $along $edge]] {
+        set name [lindex $entry 0]
+        dict set signal_pins $name [lreplace [dict get $signal_pins $name] 2 2 [incr order]]
+    }
+}
+set moved {}
+dict for {name release} $release_pins {
+    if {![dict exists $signal_pins $name]} {
+        lappend moved $name
+        puts "check dropin_pins: FAIL $name missing"
+        continue
+    }
+    lassign [dict get $signal_pins $name] edge place order layer x0 y0 x1 y1
+    lassign $release release_edge release_place release_order release_layer
+    set differences {}
+    if {$edge ne $release_edge} {
+        lappend differences "edge $edge, release 1.1 $release_edge"
+    } elseif {$place != $release_place} {
+        lappend differences [format "position %.3f um, release 1.1 %.3f um" [microns $place] [microns $release_place]]
+    }
+    if {$order != $release_order} { lappend differences "order $order, release 1.1 $release_order" }
+    if {$layer ne $release_layer} { lappend differences "layer $layer, release 1.1 $release_layer" }
+    if {![llength $differences] && [list $x0 $y0 $x1 $y1] ne [lrange $release 4 7]} {
+        lappend differences "shape [um_list [list $x0 $y0 $x1 $y1]] um, release 1.1 [um_list [lrange $release 4 7]] um"
+    }
+    if {[llength $differences]} {
+        lappend moved $name
+        puts "check dropin_pins: FAIL $name [join $differences {, }]"
+    }
+}
+dict for {name pin} $signal_pins {
+    if {[dict exists $release_pins $name]} continue
+    lappend moved $name
+    puts "check dropin_pins: FAIL $name not a pin of release 1.1"
+}
+verdict dropin_pins [llength $moved] \
+    "[dict size $signal_pins] block pins against [dict size $release_pins] of release 1.1, differing: [llength $moved] [lrange $moved 0 7]"
+
+# Supply pins, shape by shape
+set differing {}
+set supply_shapes 0
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $release_supplies $name]} {
+        lappend differing $name
+        puts "check dropin_supply: FAIL $name not a supply pin of release 1.1"
+    }
+}
+dict for {name release} $release_supplies {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend differing $name
+        puts "check dropin_supply: FAIL $name missing"
+        continue
+    }
+    set shapes [lsort [pin_shapes $bterm]]
+    set release [lsort $release]
+    incr supply_shapes [llength $shapes]
+    set missing {}
+    foreach shape $release {
+        if {[lsearch -exact -sorted $shapes $shape] < 0} { lappend missing $shape }
+    }
+    set extra {}
+    foreach shape $shapes {
+        if {[lsearch -exact -sorted $release $shape] < 0} { lappend extra $shape }
+    }
+    if {[llength $missing] || [llength $extra]} {
+        lappend differing $name
+        set first [lindex [concat $missing $extra] 0]
+        puts [format "check dropin_supply: FAIL %s %d of %d release 1.1 shapes missing, %d not in release 1.1, first %s %s um" \
+            $name [llength $missing] [llength $release] [llength $extra] [lindex $first 0] [um_list [lrange $first 1 4]]]
+    }
+}
+verdict dropin_supply [llength $differing] \
+    "$supply_shapes supply pin shapes against those of [dict size $release_supplies] supply nets of release 1.1, differing nets: [llength $differing] $differing"
+
+# ----------------------------------------------------------------------------
 # Read registers
 # ----------------------------------------------------------------------------
 set worst 0.0
@@ -337,6 +524,68 @@ verdict correlator_column [expr {$share < 0.8}] \
     [format "%.1f%% of the correlator units' cell area (%.0f um2) in the correlator column (least 80%%)" [expr {100 * $share}] $total]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every placeable column holds spare gates and flops, 1% of the 19,500
+# planned cells or more in all, each input tied to a tie cell and each
+# output open.
+set planned_cells 19500
+set wanted [expr {int(ceil(0.01 * $planned_cells))}]
+set spare_gates [dict create]
+set spare_flops [dict create]
+dict for {name box} $channels {
+    dict set spare_gates $name 0
+    dict set spare_flops $name 0
+}
+set spares 0
+set outside {}
+set loose {}
+foreach inst [[block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    incr spares
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set column ""
+    dict for {name box} $channels {
+        if {$x >= [lindex $box 0] && $x < [lindex $box 2]} { set column $name }
+    }
+    if {$column eq ""} {
+        lappend outside [$inst getName]
+    } elseif {[$master isSequential]} {
+        dict incr spare_flops $column
+    } else {
+        dict incr spare_gates $column
+    }
+
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [$inst getName]/[$mterm getName]
+        if {[$mterm getIoType] ne "INPUT"} {
+            if {$net ne "NULL"} { lappend loose "$pin drives [$net getName]" }
+            continue
+        }
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { set tied 1 }
+            }
+        }
+        if {!$tied} { lappend loose "$pin not tied" }
+    }
+}
+set bare {}
+dict for {name count} $spare_gates {
+    if {$count == 0 || [dict get $spare_flops $name] == 0} { lappend bare $name }
+}
+verdict spare_cells [expr {$spares < $wanted || [llength $bare] + [llength $outside] > 0}] \
+    "$spares spare gates and flops against $wanted (1% of $planned_cells planned cells), gates by column: $spare_gates, flops: $spare_flops, columns without both: [llength $bare] $bare, outside the columns: [llength $outside] [lrange $outside 0 3]"
+verdict spare_pins [llength $loose] "[llength $loose] spare pins with an input not tied or an output not open [lrange $loose 0 4]"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is traced from its scan_in port through scan data pins and
@@ -347,7 +596,7 @@ foreach {clock chains} $plan(chains) {
 }
 set expected [lsort -stride 2 -integer -index 0 $expected]
 set scan_flops 0
-# Spare flops of an ECO stand outside the chains until a change uses them
+# Spare flops stand outside the chains until a change in metal uses them
 foreach inst [[block] getInsts] {
     if {[string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL"} { incr scan_flops }

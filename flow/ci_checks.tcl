@@ -47,15 +47,37 @@ foreach {mode sdc} $modes {
     verdict "sdc_matches_$mode" [llength $empty_queries] \
         "[llength $empty_queries] queries match nothing [lrange $empty_queries 0 9]"
 
-    # Endpoints without a constraint
+    # Endpoints without a constraint. The timer lists an endpoint whose only
+    # data comes from an unclocked port, such as a reset port through the
+    # test bypass in shift mode, even where a maximum delay bounds it; such
+    # an endpoint counts as constrained once a bounded path to it is found.
     with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
-    set unconstrained 0
+    set listed 0
+    set endpoints {}
     foreach line [split $setup_report \n] {
-        if {[regexp {(\d+) unconstrained endpoint} $line -> count]} { set unconstrained $count }
+        if {[regexp {(\d+) unconstrained endpoint} $line -> count]} {
+            set listed $count
+        } elseif {[regexp {^\s+(\S+)$} $line -> pin_name]} {
+            lappend endpoints $pin_name
+        }
     }
-    verdict "unconstrained_$mode" [expr {$unconstrained > 0}] \
-        "$unconstrained unconstrained endpoints"
-    if {$unconstrained > 0} { puts [string range $setup_report 0 3000] }
+    set unconstrained {}
+    set bounded {}
+    foreach pin_name $endpoints {
+        set path [find_timing_paths -to [get_pins $pin_name] -path_delay max]
+        if {[llength $path] && [get_property [lindex $path 0] slack] < 1e29} {
+            lappend bounded $pin_name
+        } else {
+            lappend unconstrained $pin_name
+        }
+    }
+    if {[llength $endpoints] != $listed} {
+        verdict "unconstrained_$mode" 1 "the timer counts $listed unconstrained endpoints and lists [llength $endpoints]"
+    } else {
+        verdict "unconstrained_$mode" [llength $unconstrained] \
+            "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 9], [llength $bounded] bounded by a maximum delay alone [lrange $bounded 0 9]"
+    }
+    if {[llength $unconstrained]} { puts [string range $setup_report 0 3000] }
 
     if {$mode eq "func"} {
         with_output_to_variable clock_report { check_setup -verbose -no_clock }

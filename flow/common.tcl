@@ -197,18 +197,6 @@ proc pin_face {macro pin} {
     return [lindex [lsort -stride 2 -index 1 -real $distance] 0]
 }
 
-# Standard-cell area of the placed netlist without taps, fill and decap,
-# the area from which the plan computes the outline
-proc netlist_area {} {
-    set area 0.0
-    foreach inst [[block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {tap|fill|decap} [$master getName]]} continue
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-    return $area
-}
-
 # Instance name without the escapes that the netlist's brackets get
 proc plain_name {inst} {
     return [string map {\\[ [ \\] ]} [$inst getName]]

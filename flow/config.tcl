@@ -65,9 +65,8 @@ set plan(corridor_shares) {south 0.25 middle 0.5 north 0.25}
 set plan(read_face) {store_west east store_east west accumulator_west east accumulator_east west}
 
 # Repair at placement adds buffers at the ports and on long or heavily
-# loaded nets. The outline is sized for the cell area at placement, which
-# the plan estimates as the netlist's area after the scan swap times this
-# figure.
+# loaded nets. The floorplan estimates the cell area at placement as the
+# netlist's area after the scan swap times this figure.
 set plan(placement_growth) 1.13
 
 # Density limits at placement, before the tree adds 7 to 10 points
@@ -88,6 +87,12 @@ set plan(chains) {sym_clk {0 1 2 3 4 5 6} apb_pclk {7}}
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# Release 2.0 is a drop-in for release 1.1, so the die is that release's
+# outline, which release 1.0 fixed at RTL freeze from 45% utilization.
+# Utilization is now a result of the netlist in this outline.
+set plan(die_width)      2155.56
+set plan(die_height)     1539.52
+
 # Free core is every column but the four macro columns, whose macros,
 # halos and corridors are blocked over the core's full height.
 proc plan_free_area {width height} {
@@ -95,27 +100,6 @@ proc plan_free_area {width height} {
     lassign $plan(core_margin) bottom top left right
     set blocked [expr {4 * ($plan(macro_across) + 2 * $plan(halo_x))}]
     return [expr {($width - $left - $right - $blocked) * ($height - $bottom - $top)}]
-}
-
-# The outline at the plan's utilization and aspect ratio, with the width
-# found by bisection and both sides snapped down to whole sites and rows,
-# so that the area never grows past the computed one.
-proc plan_outline {cell_area} {
-    global plan
-    set target [expr {$cell_area / ($plan(utilization) - $plan(tap_share))}]
-    set low 1000.0
-    set high 4000.0
-    for {set step 0} {$step < 60} {incr step} {
-        set width [expr {($low + $high) / 2}]
-        if {[plan_free_area $width [expr {$width / $plan(aspect)}]] < $target} {
-            set low $width
-        } else {
-            set high $width
-        }
-    }
-    set width [expr {floor($high / $plan(site_width)) * $plan(site_width)}]
-    set height [expr {floor($high / $plan(aspect) / $plan(row_height)) * $plan(row_height)}]
-    return [list [format %.2f $width] [format %.2f $height]]
 }
 
 # ----------------------------------------------------------------------------

@@ -34,6 +34,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] spare_cells.tcl]
+place_spare_cells
 check_placement -verbose
 
 estimate_parasitics -placement

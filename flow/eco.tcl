@@ -63,10 +63,11 @@ if {$moved} { set needed 1 }
 # repair can leave a buffer behind. Every buffer, inverter, delay cell or
 # clock gate without a load comes out, and any cell above it left without
 # a load after it, delay cells on trunk nets included; a net that loses a
-# pin is routed again.
+# pin is routed again. The spare cells keep their open outputs.
 proc idle_cells {} {
     set found {}
     foreach inst [[block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} continue
         set output [$inst getFirstOutput]
         if {$output eq "NULL"} continue
@@ -141,10 +142,12 @@ if {$needed} {
     puts "eco: nothing to repair"
 }
 
-# Every cell must drive a load; the final netlist keeps none that does not.
+# Every cell but the spares must drive a load; the final netlist keeps
+# none that does not.
 set unloaded {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set outputs 0
     set loaded 0
     foreach iterm [$inst getITerms] {

@@ -18,26 +18,36 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Cell area as it will stand after the scan swap, which the outline must
-# hold at the plan's utilization.
+# The outline is fixed, so the netlist gives the utilization in it: the
+# cell area as it will stand after the scan swap, grown by repair at
+# placement, with the spare cells, and the taps' share of the free core.
+source [file join [file dirname [info script]] spare_cells.tcl]
 set cell_area 0.0
 set scan_area 0.0
-set units [[block] getDbUnitsPerMicron]
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-    set cell_area [expr {$cell_area + $area}]
+    set cell_area [expr {$cell_area + [master_area $master]}]
     set twin [scan_twin [$master getName]]
     if {$twin ne ""} {
-        set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $units / $units - $area}]
+        set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
     }
 }
+set die_width $plan(die_width)
+set die_height $plan(die_height)
 set placed_area [expr {($cell_area + $scan_area) * $plan(placement_growth)}]
-lassign [plan_outline $placed_area] die_width die_height
+set spare_area [spare_area]
+set free_area [plan_free_area $die_width $die_height]
+set tap_area [expr {$plan(tap_share) * $free_area}]
+set utilization [expr {($placed_area + $spare_area + $tap_area) / $free_area}]
+puts [format "floorplan: die %.2f x %.2f um, fixed" $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, scan swap %+.0f um2, placement growth x%.2f, at placement %.0f um2" \
+    $cell_area $scan_area $plan(placement_growth) $placed_area]
+puts [format "floorplan: spare cells %.0f um2, taps %.0f um2 (%.1f%% of free core)" \
+    $spare_area $tap_area [expr {100 * $plan(tap_share)}]]
+puts [format "floorplan: free core %.0f um2, utilization %.1f%% (release 1.0 fixed the outline at %.0f%%)" \
+    $free_area [expr {100 * $utilization}] [expr {100 * $plan(utilization)}]]
 lassign $plan(core_margin) bottom top left right
-puts [format "floorplan: cells %.0f um2, scan swap %.0f um2, at placement %.0f um2, die %.2f x %.2f um" \
-    $cell_area $scan_area $placed_area $die_width $die_height]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

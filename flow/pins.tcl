@@ -1,64 +1,47 @@
 # ============================================================================
-# pins.tcl  Port edges by interface
+# pins.tcl  Block pins of the drop-in, from release 1.1
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 2_macros
 
-set die [[block] getDieArea]
-set die_width [microns [$die xMax]]
-set die_height [microns [$die yMax]]
-set channels [plan_channels $die_width $die_height]
-set layout [plan_layout $die_width $die_height]
+# ----------------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------------
+# The grade is a drop-in for release 1.1, so every pin takes the layer and
+# shape that release 1.1's final DEF gives it: APB on the north edge over
+# the store read channel, samples at the middle of the west edge, results
+# on the east edge level with the middle corridor, the symbol clock and
+# reset at the north-east corner and the test ports on the south edge.
+# The pin placer rounds the met2 pin depth from 0.485 to 0.49 um, so each
+# shape is drawn as the table gives it.
+set table [file join [file dirname [info script]] release_1_1_pins.txt]
+set channel [open $table r]
+set lines [split [read $channel] "\n"]
+close $channel
 
-proc ports {patterns} {
-    set found {}
-    foreach pattern $patterns {
-        foreach bterm [[block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
-        }
+set tech [[ord::get_db] getTech]
+set drawn [dict create]
+foreach line $lines {
+    if {[lindex $line 0] ne "pin"} continue
+    lassign $line kind name direction edge position order layer x0 y0 x1 y1
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pins: the table names $name, which is not a port of [[block] getName]"
     }
-    return [lsort -dictionary -unique $found]
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $bpin setPlacementStatus PLACED
+    dict set drawn $name 1
 }
 
-# ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-# Symbol clock and reset at the north-east corner, from the clock generator
-set corner [expr {$die_width - 60.0}]
-set_io_pin_constraint -pin_names [ports {sym_clk sym_rst_n}] \
-    -region top:$corner-[expr {$die_width - 20.0}]
-
-# APB on the west half of the north edge, centred on the store read
-# channel, at whose north end the APB registers settle
-lassign [dict get $channels store_read] x0 y0 x1 y1
-set apb [ports {apb_*}]
-set_io_pin_constraint -pin_names $apb -region top:[expr {$x0 - 60.0}]-[expr {$x1 + 60.0}]
-set_io_pin_constraint -pin_names $apb -group -order
-
-# Samples at the centre of the west edge, beside the input stage
-set middle [expr {$die_height / 2.0}]
-set samples [ports {sample_valid sample_i* sample_q*}]
-set_io_pin_constraint -pin_names $samples \
-    -region left:[expr {$middle - 60.0}]-[expr {$middle + 60.0}]
-set_io_pin_constraint -pin_names $samples -group -order
-
-# Results on the east edge, level with the middle corridor, through which
-# they cross the east accumulator column
-lassign [dict get $layout corridor_middle] low high
-set centre [expr {($low + $high) / 2.0}]
-set results [ports {detect_strobe result_valid result_ready result_data*}]
-set_io_pin_constraint -pin_names $results -region right:[expr {$centre - 70.0}]-[expr {$centre + 70.0}]
-set_io_pin_constraint -pin_names $results -group -order
-
-# Test ports on the south edge
-set test [ports {scan_* test_mode}]
-set_io_pin_constraint -pin_names $test \
-    -region bottom:[expr {$die_width / 2.0 - 400.0}]-[expr {$die_width / 2.0 + 400.0}]
-
-# ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $drawn [$bterm getName]]} {
+        error "pins: port [$bterm getName] has no row in [file tail $table]"
+    }
+}
+puts "pins: [dict size $drawn] pins drawn as in release 1.1"
 
 save_stage 3_pins

@@ -1,9 +1,10 @@
 # ============================================================================
 # floorplan_damage.tcl  Layout faults that the floorplan check must find
 # ============================================================================
-# Sourced by check_floorplan.tcl after the stage database is loaded. All
-# faults are made unless FLOORPLAN_DAMAGE names some of them (quarter_turn,
-# sample_port, read_register, outline). The outline comes first, so that
+# Sourced by check_floorplan.tcl after the stage database is loaded. The
+# first four faults are made unless FLOORPLAN_DAMAGE names some of them
+# (outline, quarter_turn, sample_port, read_register, bare_column,
+# untied_spare, supply_moved, pin_moved). The outline comes first, so that
 # the port stands on the east edge of the damaged outline.
 
 set damage {outline quarter_turn sample_port read_register}
@@ -14,11 +15,10 @@ if {[info exists ::env(FLOORPLAN_DAMAGE)] && $::env(FLOORPLAN_DAMAGE) ne ""} {
 # ----------------------------------------------------------------------------
 # Outline 5% larger than planned
 # ----------------------------------------------------------------------------
-# 2.5% more in each dimension than the outline that the plan computes
-# from the placed netlist, the lower left corner kept
+# 2.5% more in each dimension than the fixed outline, the lower left
+# corner kept
 if {"outline" in $damage} {
-    lassign [plan_outline [netlist_area]] planned_width planned_height
-    [block] setDieArea [odb::Rect 0 0 [dbu [expr {$planned_width * 1.025}]] [dbu [expr {$planned_height * 1.025}]]]
+    [block] setDieArea [odb::Rect 0 0 [dbu [expr {$plan(die_width) * 1.025}]] [dbu [expr {$plan(die_height) * 1.025}]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -57,4 +57,80 @@ if {"read_register" in $damage} {
     if {$y > [[[block] getDieArea] yMax] / 2} { set step [expr {-$step}] }
     $flop setPlacementStatus PLACED
     $flop setLocation $x [expr {$y + $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Placeable column without spare cells
+# ----------------------------------------------------------------------------
+# The spare cells of the east write channel move into the correlator
+# column in the same rows, so that the total stays and one column is bare.
+if {"bare_column" in $damage} {
+    set die [[block] getDieArea]
+    set channels [plan_channels [microns [$die xMax]] [microns [$die yMax]]]
+    lassign [dict get $channels write_east] x0 y0 x1 y1
+    lassign [dict get $channels correlator] target_x0
+    foreach inst [[block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {[microns $x] < $x0 || [microns $x] >= $x1} continue
+        $inst setLocation [expr {$x - [dbu $x0] + [dbu $target_x0]}] $y
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Spare flop with its clock pin open
+# ----------------------------------------------------------------------------
+if {"untied_spare" in $damage} {
+    foreach inst [[block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 0
+            [$inst findITerm CLK] disconnect
+            break
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Block pin moved along its edge
+# ----------------------------------------------------------------------------
+# sym_clk, three met2 tracks east on the north edge, away from its
+# neighbour sym_rst_n, so that its edge, layer and order stay
+if {"pin_moved" in $damage} {
+    set bterm [[block] findBTerm sym_clk]
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set step [expr {3 * [$layer getPitchX]}]
+    set shape [list [expr {[$box xMin] + $step}] [$box yMin] [expr {[$box xMax] + $step}] [$box yMax]]
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}$shape
+    $pin setPlacementStatus $status
+}
+
+# ----------------------------------------------------------------------------
+# Supply pin shape moved
+# ----------------------------------------------------------------------------
+# The first met5 shape of vccd1, one row north
+if {"supply_moved" in $damage} {
+    set bterm [[block] findBTerm vccd1]
+    set pin [lindex [$bterm getBPins] 0]
+    set shapes {}
+    foreach box [$pin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$pin getPlacementStatus]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $bterm]
+    set step [dbu $plan(row_height)]
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {$shape eq [lindex $shapes 0]} {
+            incr y0 $step
+            incr y1 $step
+        }
+        odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+    }
+    $pin setPlacementStatus $status
 }

@@ -144,10 +144,10 @@ endef
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed DEF
 # ----------------------------------------------------------------------------
-SIGNOFF_EARLY = $(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early
+SIGNOFF_EARLY = $(SIGNOFF) run $(SIGNOFF_CONFIG) --early
 
 # Slack and electrical checks alone, on the DEF named under [files]
-SIGNOFF_QUICK = $(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only slack,electrical --out $(BUILD)/route/signoff_quick
+SIGNOFF_QUICK = $(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/route/signoff_quick
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed block

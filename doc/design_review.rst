@@ -621,3 +621,60 @@ findings.
      - The symbol side takes the APB domain's synchronized reset, the one that clears the
        registers, which lasts at least two APB cycles.
      - Specification, section 8.
+
+11 Review of the 100 MHz grade plan
+===================================
+
+The plan of release 2.0, the 100 MHz grade (specification, section 11), was reviewed with its
+limits and the locked testbench by a reader who had no part in it and had the requirements,
+the plan and both limits files. The table lists the findings and their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - High
+     - The twiddle product needs 11.9 ns at 75 MHz. A register stage in the transform makes
+       ``result_valid`` rise one cycle later than in release 1.1, and one on the phase
+       accumulator moves the format record from 38 to 39 cycles, which a port contract of
+       the same cycle behaviour forbids.
+     - Fixed
+     - The port contract is the one that the locked testbench holds: the strobe exactly
+       8 cycles after the last SOSF symbol, records in order with the same contents, each
+       estimate record within 2,500 cycles of its window and each format record within
+       40 cycles of the last SFFI symbol. The model checks records against these bounds,
+       not by cycle.
+     - The locked testbench at 10 ns in every run.
+   * - G2
+     - Medium
+     - The 332,610 um2 placed at 44.8% grow by the spare cells and about 9% of faster
+       adders, so about 50% in the same free core, while the plan still named 45%.
+     - Fixed
+     - The outline stays. Its 45% belongs to the RTL freeze of release 1.0, and the
+       grade's utilization is a result that the floorplan check reports with its
+       derivation. Each unit's placed area is compared with release 1.1's.
+     - ``make check-floorplan`` and the placement records of release 2.0.
+   * - G3
+     - Low
+     - The limits carry no bound on ``set_max_delay``, so a crossing bound of 13.333 ns
+       carried over from release 1.x would pass at 10 ns.
+     - Fixed
+     - The constraints of both kits take the crossing bound from the symbol period, which
+       one constraints file sets for every mode and kit.
+     - Sign-off's sdc and exceptions checks, and the release record, which reads the
+       longest maximum delay of sign-off's report.
+   * - G4
+     - Low
+     - An outline of 2,150.50 x 1,536.80 um passes the die-area goal of 3,320,000 um2 and
+       the aspect ratio but is not release 1.1's, and the floorplan check tested only the
+       edge of each pin.
+     - Fixed
+     - The floorplan check compares the outline, every block pin (edge, position, layer,
+       order) and the met5 supply pins with a table generated from release 1.1's final DEF.
+     - ``make check-floorplan``, and ``make check-floorplan-fails`` with a moved pin.

@@ -375,7 +375,7 @@ supported up to the frequencies below.
 ==================  =============  ========
 Clock (SDC = port)  func           shift
 ==================  =============  ========
-sym_clk             13.333 ns      40 ns
+sym_clk             10 ns          40 ns
 apb_pclk            20 ns          40 ns
 ==================  =============  ========
 
@@ -590,6 +590,56 @@ O1  Exact reference and payload scrambler sequences of EN 302        Package fun
 O2  Exact SFFI code construction of EN 302 307-2, Annex E, not      Package functions, section 3.9
     confirmed from a cited source
 ==  ==============================================================  =====================================
+
+11 Release 2.0, the 100 MHz grade
+=================================
+
+11.1 Grade
+----------
+
+Release 2.0 runs the function of release 1.1 with the symbol clock at 100 MHz (10.0 ns at ss,
+1.60 V, 100 C), one hypothesis per cycle, so 100 Msymbol/s. It is a drop-in for release 1.1:
+the same outline (2,155.56 x 1,539.52 um), the same block pins (edge, position, layer and
+order), the same supply pins on met5 and the same cap of 3.5 ns on insertion delay toward the
+frame synchronizer. The floorplan draws every pin from a table generated from release 1.1's
+final DEF, and the floorplan check compares the layout with it.
+
+The port contract is release 1.1's as the testbench holds it. The strobe comes exactly
+8 cycles after the last SOSF symbol. Records leave in the same order with the same contents,
+each estimate record within 2,500 cycles of its window and each format record within
+40 cycles of the last SFFI symbol, and the registers and STATUS behave as the interface
+document states. Within those bounds a record may leave later than in release 1.1.
+
+11.2 Budgets at 10 ns
+---------------------
+
+The APB clock (20 ns), the shift clock (40 ns), every port budget in ns, the uncertainties,
+the 5% derates, skew and insertion delay are those of release 1.x. The table gives what they
+leave at the grade's period. The SRAM power for IR drop is 16 mW per macro, 12 mW at 75 MHz
+scaled with the clock.
+
+===========================================  ============  ============
+Path                                         At 13.333 ns  At 10 ns
+===========================================  ============  ============
+Register to register, after 0.4 ns           12.93 ns      9.6 ns
+Sample input (5.3 ns outside) to register    7.63 ns       4.3 ns
+Register to result or strobe output (6.0)    6.93 ns       3.6 ns
+``result_ready`` (6.0 ns outside) to reg.    6.93 ns       3.6 ns
+SRAM read, falling edge to read register     6.67 ns       5.0 ns
+Scan ports in functional mode (40%)          5.33 ns       4.0 ns
+Clock-domain crossing bound, one period      13.333 ns     10.0 ns
+===========================================  ============  ============
+
+The crossing bound and the scan budget are computed in the constraints from the symbol
+period, which one constraints file sets for every mode and for both kits.
+
+11.3 Utilization
+----------------
+
+Release 1.0 fixed the outline from 45% utilization at its RTL freeze (section 9.1). The grade
+keeps the outline, so its utilization is a result: the floorplan check reports it with its
+derivation (cell area after the scan swap, placement growth, spare cells and taps over the
+free core), and the placement records compare each unit's placed area with release 1.1's.
 
 Appendix A: Unit interfaces
 ===========================

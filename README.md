@@ -6,19 +6,110 @@ in eight segments over a 240-symbol delay line, raises a fixed-latency coarse st
 a 256-hypothesis window, estimates timing and carrier frequency with a 16-point transform
 accumulated over several superframes, reads the format indicator of the next superframe and
 sends the results on a 64-bit valid/ready stream. It is configured over APB3. This repository
-holds the sky130 build (sky130_fd_sc_hd, eight 512x32 SRAMs, 75 MHz at ss, 1.60 V, 100 C) and
-the IHP SG13G2 reference synthesis from the same RTL, in two releases: release 1.0 and its
-functional ECO, release 1.1.
+holds the sky130 build (sky130_fd_sc_hd, eight 512x32 SRAMs) and the IHP SG13G2 reference
+synthesis from the same RTL. Releases 1.0 and its functional ECO, release 1.1, run the symbol
+clock at 75 MHz (ss, 1.60 V, 100 C) and are signed off. The head is release 2.0 in progress:
+the function of release 1.1 with the symbol clock at 100 MHz, as a drop-in for release 1.1.
 
 ![Routed layout of release 1.1, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make eco1-final` (flow/layout_image.tcl) from the final DEF of
-the ECO layout of run 127, release 1.1. Eight SRAM macros stand turned a quarter in two rows
+The picture is drawn by `make eco1-final` at commit fb887d4 (flow/layout_image.tcl) from the
+final DEF of the ECO layout of run 127, release 1.1; release 2.0 has no routed layout yet. Eight SRAM macros stand turned a quarter in two rows
 of four, with the correlator column at the west edge and the routing corridors between and
 beside the macro rows. The ECO changed no start cell's place, so the picture is that of
 release 1.0 but for 467 new cells in former fill sites.
 
 ## Status
+
+Release 1.1 (commit fb887d4) is the signed-off product; its section below gives its sign-off
+runs and open items. Release 2.0 is not signed off. Its work so far, on the head:
+
+- Release 1.1's RTL and testbench are folded into `rtl/` and `tb/`. The grade's limits
+  (`signoff/fidenza_acq_100mhz.limits.toml`) and the testbench, equal to release 1.1's, are
+  locked. The locked testbench passes every run at 10 ns on the folded RTL, with strobe
+  latency 8 cycles, window 1,066 cycles and format record 38 cycles (run 129).
+- The floorplan is release 1.1's: its outline, every block pin drawn from a table generated
+  from its final DEF, and its spare cells, now added at placement. The floorplan check
+  compares outline, pins and supply pins with that table and fails on a moved pin.
+- First placement of the folded RTL at 10 ns on that floorplan (run 133): setup WNS
+  -0.487 ns, TNS -5.828 ns at ss with ideal clocks, utilization 46.1%. The failing classes
+  and the synthesis trials are in the record of runs 129 to 133.
+- `.ci/run` passed on a clean clone of commit 769df36 in about 10 minutes: function checks
+  with coverage and mutants at 10 ns, the flow through placement with its checks, equivalence
+  of the placed netlist and early sign-off on the placed DEF.
+
+Nothing of release 2.0 has been routed or signed off yet. Open in release 2.0: every
+sign-off check past placement, the RTL changes for 10 ns and their port measurements, and the
+hand-off views.
+
+## Targets
+
+Each figure names the run that made it (run table in `runs/runs.csv`, sign-off figures in
+`runs/signoff.csv`). The release 2.0 column gives the head's latest figures.
+
+| Target | Limit (2.0) | Release 2.0, latest | Release 1.1 (75 MHz) |
+|---|---|---|---|
+| Period at ss, 1.60 V, 100 C | 10.0 ns (1.1: 13.333 ns) | setup WNS -0.487 ns at placement, ideal clocks (run 133) | +1.411 ns (run 127) |
+| Hold at ff, 1.95 V, -40 C | 0 ns | not routed | +0.039 ns (run 127) |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited (run 133) | as limited (run 127) |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | no clock tree yet | 0.528 ns at ss (run 127) |
+| Insertion delay, symbol domain | 3.5 ns | no clock tree yet | 3.266 ns at ss (run 127) |
+| Static IR drop per rail | 3% (16 mW per SRAM; 1.1: 12 mW) | not run | 0.68% vssd1, 0.13% vccd1, estimates (run 127) |
+| Strobe latency, fixed | 10 cycles, spread 0 | 8 cycles on every strobe (run 129) | 8 cycles (run 127) |
+| Window processing | 2,500 cycles | 1,066 cycles (run 129) | 1,066 cycles (run 127) |
+| Format record after the last SFFI symbol | 40 cycles | 38 cycles (run 129) | 38 cycles (run 127) |
+| Die area (goal) | 3,320,000 um2, release 1.1's outline | 3,318,528 um2, release 1.1's outline (run 133) | 3,318,528 um2 (run 127) |
+| Utilization | reported, not a target | 46.1% at placement (run 133) | 44.8% at placement (run 112) |
+| Cells | 39,000 | 20,833 by synthesis (run 129) | 19,760 by sign-off's count (run 127) |
+| Ports: same output sequences on IHP and sky130 | identical | not run | identical over 876,302 cycles (run 127) |
+| Ports: flop counts | equal apart from listed remaps | not run | 6,012 each, 64 listed remaps (run 127) |
+
+## Release 2.0 (in progress)
+
+Release 2.0 is the 100 MHz grade: the function of release 1.1 with the symbol clock at
+10.0 ns at ss, one hypothesis per cycle, and the same outline, block pins and met5 supply pins
+as release 1.1, so that it drops into the chip in its place (specification, section 11). The
+port contract is the one that the locked testbench holds: the strobe exactly 8 cycles after
+the last SOSF symbol, records in order with the same contents, each estimate record within
+2,500 cycles of its window and each format record within 40 cycles of the last SFFI symbol.
+Its sign-off configuration is `signoff/fidenza_acq_100mhz.toml`, and its open items stand in
+`tb/pending`.
+
+## Release 1.1
+
+Release 1.1 is commit fb887d4; the commits after it up to 9cc7691 change documents only. It
+changes the configuration load, which a reset of the APB domain alone could cut in release 1.0: the reset
+returns the configuration registers to their reset values at once, while the symbol side's
+synchronized request stays high for up to two cycles, so the symbol side could copy reset
+values, or in silicon a mix of fields, and start the engine on them. The symbol side now commits a copy three cycles after taking it,
+only if the APB domain's reset, brought across as a level through its own synchronizers,
+stayed inactive, and after such a reset the APB side raises no request before the symbol side
+has settled out of the cut handshake (specification, section 8; interface document, section
+5.2). A load takes three more symbol cycles.
+
+The change is an ECO on the release 1.0 database. The RTL and testbench changes are the patch
+`eco/eco1.patch`, which make applies to a copy under `build/eco1`; release 1.0's sources and
+scripts are unchanged. One scripted stage (`flow/eco1_stage.tcl`) finds the 54 registers whose
+next state changed and the nine new ones, copies their cones from the new netlist into the
+routed database, removes the 96 cells left without a load, adds 240 spare cells in every
+placeable column, sets every new cell into former fill sites with no start cell moved, repairs
+the new nets only and routes them incrementally. Its sign-off configuration
+`signoff/fidenza_acq_eco1.toml` includes the same locked limits, a [frozen] table that keeps
+ports, pins, pin order, outline, clock tree and placement of the release 1.0 DEF, and goals on
+the frozen figures from the plan made before the first ECO run. The record of runs 116 to 128
+gives the failing case on release 1.0, the plan against the frozen figures and the timing
+before and after.
+
+To rebuild it:
+
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout fb887d4
+    make signoff     # release 1.0, then the ECO, with both sign-off runs
+    make handoff     # the views of release 1.1
+
+The ECO's patch, stage, checks and sign-off configurations (`eco/eco1.patch`,
+`flow/eco1_*.tcl`, `signoff/fidenza_acq_eco1.toml`, `signoff/fidenza_acq.toml`) and the make
+targets `eco1-*` and `handoff-1.0` stand at that commit; the head no longer holds them. Its
+sign-off runs and open items follow.
 
 Release 1.1 is signed off. `make signoff` from a clean clone of commit fb887d4 (run
 127) rebuilt release 1.0 to the GDS with the same SHA-256 sums of the final DEF and netlist
@@ -83,64 +174,6 @@ Open items and weaknesses:
   figure of vssd1 (0.68%) is the solver's join of the north-row straps, against about 0.14%
   on both rails when those straps are joined as drawn (integration notes, section 6).
 
-## Targets
-
-Each figure names the run that made it (run table in `runs/runs.csv`, sign-off figures in
-`runs/signoff.csv`). Figures are those of release 1.1 unless the row says otherwise.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 13.333 ns | setup slack +1.411 ns (1.0: +1.464) | sign-off, run 127 |
-| Hold at ff, 1.95 V, -40 C | 0 ns | +0.039 ns (1.0: +0.040) | sign-off, run 127 |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes | sign-off sdc, run 127 |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.528 ns (ss), 0.305 (tt), 0.228 (ff) | `make eco1-checks`, run 127 |
-| Insertion delay, symbol domain | 3.5 ns | 3.266 ns (ss), 1.793 (tt), 1.223 (ff) | `make eco1-checks`, run 127 |
-| SRAM read register clock ahead of its clk1 | 0.05 ns at least | -0.202 ns (ss), -0.112 (tt), -0.075 (ff) | `make eco1-checks`, run 127 |
-| Static IR drop per rail, 12 mW per SRAM | 3% | 0.68% (vssd1), 0.13% (vccd1), estimates | sign-off ir, run 127 |
-| Strobe latency, fixed | 10 cycles | 8 cycles on every strobe, spread 0 | testbench, run 127 |
-| Window processing | 2,500 cycles | 1,066 cycles | testbench workload run, run 127 |
-| Format record after the last SFFI symbol | 40 cycles | 38 cycles | testbench, run 127 |
-| Starting utilization (release 1.0 placement, kept) | 45% | 44.8% | `make check-floorplan`, run 127 |
-| Die area (goal) | 3,350,000 um2 | 3,318,528 um2 | sign-off goals, run 127 |
-| ECO: cells moved, added, removed, nets rerouted (goals) | 0, 1,000, 780, 1,000 | 0, 467, 96, 687 | sign-off frozen, run 127 |
-| Cells | 19,500 planned (about 37,000 estimated) | 19,760 by sign-off's count (1.0: 19,578) | run 127 |
-| Ports: same output sequences on IHP and sky130 | identical | 876,302 cycles over all twelve runs, identical | `make eco1-checks`, run 127 |
-| Ports: flop counts | equal apart from listed remaps | 6,012 each, 64 listed remaps | `make eco1-checks`, run 127 |
-
-The power of the workload run is 153.1 mW (sign-off, run 127; 153.0 mW in release 1.0).
-
-## Release 1.1
-
-Release 1.1 is commit fb887d4; the commits after it change documents only. It changes the
-configuration load, which a reset of the APB domain alone could cut in release 1.0: the reset
-returns the configuration registers to their reset values at once, while the symbol side's
-synchronized request stays high for up to two cycles, so the symbol side could copy reset
-values, or in silicon a mix of fields, and start the engine on them. The symbol side now commits a copy three cycles after taking it,
-only if the APB domain's reset, brought across as a level through its own synchronizers,
-stayed inactive, and after such a reset the APB side raises no request before the symbol side
-has settled out of the cut handshake (specification, section 8; interface document, section
-5.2). A load takes three more symbol cycles.
-
-The change is an ECO on the release 1.0 database. The RTL and testbench changes are the patch
-`eco/eco1.patch`, which make applies to a copy under `build/eco1`; release 1.0's sources and
-scripts are unchanged. One scripted stage (`flow/eco1_stage.tcl`) finds the 54 registers whose
-next state changed and the nine new ones, copies their cones from the new netlist into the
-routed database, removes the 96 cells left without a load, adds 240 spare cells in every
-placeable column, sets every new cell into former fill sites with no start cell moved, repairs
-the new nets only and routes them incrementally. Its sign-off configuration
-`signoff/fidenza_acq_eco1.toml` includes the same locked limits, a [frozen] table that keeps
-ports, pins, pin order, outline, clock tree and placement of the release 1.0 DEF, and goals on
-the frozen figures from the plan made before the first ECO run. The record of runs 116 to 128
-gives the failing case on release 1.0, the plan against the frozen figures and the timing
-before and after.
-
-Open in release 1.1: the items and weaknesses listed under Status.
-
-To rebuild it:
-
-    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout fb887d4
-    make signoff     # release 1.0, then the ECO, with both sign-off runs
-    make handoff     # the views of release 1.1
 
 ## Release 1.0
 
@@ -163,30 +196,30 @@ release 1.0 RTL in STATUS. The worst timing paths of the two layouts are tabled 
 records "Run 114: worst timing paths of release 1.0" and "Run 126: worst timing paths of
 release 1.1".
 
-The current sources rebuild release 1.0's database unchanged, and `make final` from a clean
-checkout gives the final DEF and netlist of run 112 (SHA-256 caf17336... and 2e2b7152...).
-To rebuild release 1.0 from its own commit:
+Commit fb887d4 rebuilds release 1.0's database unchanged (`make final` there gives the final
+DEF and netlist of run 112, SHA-256 caf17336... and 2e2b7152...). To rebuild release 1.0 from
+its own commit:
 
     git clone <repository> fidenza_acq && cd fidenza_acq && git checkout 1d33bc3
     make signoff     # about 30 minutes on 8 threads
     make handoff
 
-From a later commit, `make handoff-1.0` builds the views of release 1.0.
+At commit fb887d4, `make handoff-1.0` builds the views of release 1.0.
 
 ## Building and testing
 
 Tools needed: the installed `signoff` command (the project's sign-off), and the synthesis,
 layout, simulation and equivalence tools listed with their versions in `tools/README.rst`,
-plus KLayout and OpenROAD for the GDS merge and the pictures, and `patch`. The sky130A and
-ihp-sg13g2 PDKs are read from `$PDK_ROOT`.
+plus KLayout and OpenROAD for the GDS merge and the pictures. The sky130A and ihp-sg13g2 PDKs
+are read from `$PDK_ROOT`. The head builds release 2.0; releases 1.0 and 1.1 build from their
+commits as their sections say.
 
-    make ci            # the test command: function checks of both releases, flow through placement, equivalence
-    make final         # release 1.0, every stage to the routed GDS
-    make eco1-plan     # the ECO plan on the release 1.0 database
-    make eco1-final    # the ECO stage and its GDS
-    make eco1-checks   # the own checks of the ECO layout and the patched netlists
-    make handoff       # views of release 1.1; make handoff-1.0 for release 1.0
-    make signoff       # both releases, their own checks and both whole sign-off runs
+    make ci            # the test command: function checks at 10 ns, flow through placement, equivalence
+    make place         # synthesis and every layout stage through detailed placement
+    make final         # every stage to the routed GDS
+    make own-checks    # the project's own checks of the routed block and both netlists
+    make handoff       # hand-off views of the routed block and the IHP reference
+    make signoff       # every stage, the own checks, sign-off and the release bars
 
 `build/` holds everything that is built.
 
@@ -194,13 +227,13 @@ ihp-sg13g2 PDKs are read from `$PDK_ROOT`.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | RTL of release 1.0, one module per file; `rtl/sky130/` and `rtl/ihp/` hold the kit wrappers |
-| `tb/` | Reference model and self-checking testbench of release 1.0 |
-| `eco/` | The patch of release 1.1 against `rtl/` and `tb/` |
-| `constraints/` | SDC by mode |
-| `flow/` | One layout script per stage, the ECO stage, floorplan figures, checks |
+| `rtl/` | RTL, one module per file; `rtl/sky130/` and `rtl/ihp/` hold the kit wrappers |
+| `tb/` | Reference model and self-checking testbench (locked), own test benches, open items |
+| `constraints/` | SDC by mode, and the periods of the grade |
+| `flow/` | One layout script per stage, floorplan figures, the drop-in pin table, checks |
 | `checks/` | Port comparison of the two netlists, flop count, scan shift |
-| `signoff/` | Locked limits, sign-off configurations of both releases and the pending list |
+| `signoff/` | Locked limits of both grades and the sign-off configuration of release 2.0 |
 | `doc/` | Specification, interface, integration notes, port table, design review |
 | `runs/` | Run table and run records |
 | `tools/` | Tool calls, synthesis scripts and tool notes |
+| `tests/cases/` | Planted bad inputs of the own checks |

@@ -52,7 +52,7 @@ define port_runs
 	    mkdir -p $(4)/$$run; \
 	    echo "port: $(1) netlist, run $$run"; \
 	    $(POPPY_RUN) $(2) $(PORT_PACKAGES) $(3) $(PORT_BENCH) tb/port_trace_tb.sv \
-	        --top port_trace_tb +test=$$run +seed=$(PORT_SEED) \
+	        --top port_trace_tb +test=$$run +seed=$(PORT_SEED) +period_ns=$(SIM_PERIOD) \
 	        +sym_trace=$(4)/$$run/sym_trace.txt +apb_trace=$(4)/$$run/apb_trace.txt \
 	        2>&1 | $(MODEL_FILTER) > $(4)/$$run/bench.log; \
 	done

@@ -23,6 +23,9 @@ SIM_FILTER  := grep -v -E '^ *[0-9]+ (Reading|Writing) '
 
 SIM_JSON = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); $(1)' $(DESIGN_JSON)
 
+# The symbol clock period of the design description, as sign-off passes it
+SIM_PERIOD = $(shell $(call SIM_JSON,print([c["period_ns"] for c in d["clocks"] if c["port"] == "sym_clk"][0])))
+
 .PHONY: sim sim-run sim-xcheck sim-xcheck-fault
 
 # ----------------------------------------------------------------------------
@@ -44,7 +47,7 @@ sim: $(SIM)/bench.f
 	@set -o pipefail; failed=0; \
 	while read -r arguments; do \
 	    name=$$(echo "$$arguments" | tr -d '+' | tr ' ' ','); \
-	    $(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/bench.f --top $(SIM_TOP) $$arguments \
+	    $(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/bench.f --top $(SIM_TOP) $$arguments +period_ns=$(SIM_PERIOD) \
 	        2>&1 | $(SIM_FILTER) > $(SIM)/$$name.log; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(SIM)/$$name.log | tail -1)" = "BENCH PASS" ]; then \
@@ -60,7 +63,7 @@ SEED ?= 1
 
 sim-run: $(SIM)/bench.f
 	@set -o pipefail; \
-	$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/bench.f --top $(SIM_TOP) +test=$(TEST) +seed=$(SEED) \
+	$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/bench.f --top $(SIM_TOP) +test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD) \
 	    2>&1 | $(SIM_FILTER) | tee $(SIM)/$(TEST).seed$(SEED).log | grep -v 'warning' ; \
 	grep -q '^BENCH PASS' $(SIM)/$(TEST).seed$(SEED).log
 

@@ -66,9 +66,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *__sdlclkp_*"]
 
 # Margins for what the layout adds later: the scan multiplexer costs each
-# path about 0.18 ns, and a late derate 5% above the layout's meets more
-# clocks after placement.
-set_clock_uncertainty -setup 0.60 [all_clocks]
+# path about 0.18 ns, placement's wires and repair buffers cost adder
+# chains about 1 ns more than gatesyn's estimate of the layout (runs 129
+# to 136), and a late derate 5% above the layout's meets more clocks after
+# placement.
+set_clock_uncertainty -setup 1.40 [all_clocks]
 set_timing_derate -late 1.10 -cell_delay
 
 # ----------------------------------------------------------------------------

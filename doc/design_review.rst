@@ -678,3 +678,78 @@ the plan and both limits files. The table lists the findings and their outcome.
      - The floorplan check compares the outline, every block pin (edge, position, layer,
        order) and the met5 supply pins with a table generated from release 1.1's final DEF.
      - ``make check-floorplan``, and ``make check-floorplan-fails`` with a moved pin.
+
+12 Review of the changes for 10 ns
+==================================
+
+The changes of release 2.0's RTL (specification, section 11.4) were reviewed before their RTL
+was written by a reader who had no part in them and had the requirements, the plan and the
+proposal: registered outputs of the record buffer with ``result_ready`` only into selects
+(C1), a port copy of the strobe register (C2), the transform's read address from a register
+(C3), a register after the twiddle rounding (C4), a register after the bin energy (C5) and the
+saturation flag from four registers (C6). The reader worked the record buffer through every
+combination of a full or empty head and tail, a new record and ``result_ready``, the read and
+write spacing of the accumulator macros over a position's four beats, and the window and
+format budgets, and found no fault there. The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - Medium
+     - The output data register of C1 had no reset. ``sym_rst_n`` falls in mid-traffic:
+       ``result_valid`` clears at once while ``result_data`` still shows the last record
+       until the first clock edge, and is unknown after power-up.
+     - Fixed
+     - The 64 output data flops reset to 0 with ``result_valid``.
+     - Runs ``reset_symbol`` and the four-state reset check (``make sim-xcheck``).
+   * - H2
+     - Low
+     - C1 did not say how a record from the tail is formatted. Copied raw, a tail record
+       would leave with bit 63 at 0.
+     - Fixed
+     - Both the tail and a new record are formatted ahead of the output register.
+     - Run ``backpressure``, which fills both entries.
+   * - H3
+     - Medium
+     - The port copy of the strobe has the same inputs as the detector's register, and a
+       synthesis that merges equal registers would drop it, in one kit or both.
+     - Fixed
+     - Synthesis keeps every register of the RTL by name in both kits, and the placement
+       stage stops if no register drives ``detect_strobe``.
+     - Flop count of the two netlists; the placement stage.
+   * - H4
+     - Medium
+     - C2 gave no budget for the wire that moves to the copy's input. With the copy at the
+       east edge, the compare's arrival (7.8 ns at placement) and about 2.4 ns of wire across
+       the die exceed the cycle.
+     - Fixed
+     - The copy is held halfway, in the middle write channel at the pin's height, so the
+       2.1 mm are split between the compare's cycle and the port's 3.6 ns.
+     - Placement record of the changed RTL; sign-off slack.
+   * - H5
+     - Medium
+     - The read address register of C3, loaded at ``window_start`` with the old offset,
+       would read hypothesis 0 of a later window at the previous window's offset.
+     - Fixed
+     - The register takes the offset and count that hold in the next cycle, so it equals the
+       old address by construction; an assertion in every run compares the two whenever the
+       transform reads.
+     - Every testbench run. The assertion was seen to fire on a copy that took the present
+       count (1,530 times in run ``workload``).
+   * - H6
+     - Low
+     - Points the reader could not check from the documents: selects after the new
+       registers, reset of the new valid bits, idle and disable conditions that look at the
+       pipeline, and the clearing of the transfer count.
+     - Checked in the RTL
+     - The sums after C4 use fixed quarter turns; both new valid bits reset asynchronously;
+       the accumulator's clock gate and its fetch assertion include the new valid bit, and
+       the engine's idle condition reads no valid bit; the count is cleared only by reset.
+     - Every testbench run.

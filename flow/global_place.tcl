@@ -124,6 +124,107 @@ foreach macro [sram_instances] {
 puts "global_place: $held read register bits held in front of dout1"
 
 # ----------------------------------------------------------------------------
+# Result port registers
+# ----------------------------------------------------------------------------
+# At 10 ns a result output keeps 3.6 ns from its register's clock to the
+# pin, so every result_valid and result_data bit leaves a register held in
+# the rows at the east edge in front of its pin. Buffers that synthesis
+# put on a port are passed to find the register.
+proc port_register {port} {
+    set net [[[block] findBTerm $port] getNet]
+    for {set step 0} {$step < 4} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[[$driver getMaster] isSequential]} { return $driver }
+        if {![regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set core_east [[[block] getCoreArea] xMax]
+set east_rows {}
+foreach row $rows {
+    if {abs([[$row getBBox] xMax] - $core_east) < [dbu 1.0]} { lappend east_rows $row }
+}
+set occupied [dict create]
+foreach row $east_rows { dict set occupied $row [row_spans $row] }
+set port_held 0
+foreach bterm [[block] getBTerms] {
+    if {![regexp {^(result_valid|result_data\[\d+\])$} [$bterm getName]]} continue
+    set flop [port_register [$bterm getName]]
+    if {$flop eq ""} {
+        error "global_place: no register drives [$bterm getName]"
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$flop getMaster] getWidth]
+    set ranked {}
+    foreach row $east_rows {
+        set box [$row getBBox]
+        lappend ranked [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
+    }
+    set placed 0
+    foreach item [lrange [lsort -integer -index 0 $ranked] 0 9] {
+        set row [lindex $item 1]
+        set box [$row getBBox]
+        set x [find_free [dict get $occupied $row] [expr {[$box xMax] - $width}] $width [$box xMin] [$box xMax] $site]
+        if {$x eq "" || [$box xMax] - $x > [dbu 30.0]} continue
+        dict lappend occupied $row [list $x [expr {$x + $width}]]
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x [$box yMin]
+        $flop setPlacementStatus FIRM
+        set placed 1
+        incr port_held
+        break
+    }
+    if {!$placed} {
+        error "global_place: no room for [plain_name $flop] in front of [$bterm getName]"
+    }
+}
+puts "global_place: $port_held result port registers held at the east edge"
+
+# The strobe's port copy takes the compare from the correlator column at
+# the west edge and drives the pin at the east edge, 2.1 mm apart. It is
+# held halfway, in the middle write channel at the pin's height, so that
+# the wire is split between the compare's cycle and the port's 3.6 ns.
+set strobe_port [[block] findBTerm detect_strobe]
+set flop [port_register detect_strobe]
+if {$flop eq ""} {
+    error "global_place: no register drives detect_strobe"
+}
+lassign [dict get [plan_channels $die_width $die_height] write_middle] x0 y0 x1 y1
+set pin [[lindex [$strobe_port getBPins] 0] getBBox]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set width [[$flop getMaster] getWidth]
+set ranked {}
+foreach row $rows {
+    set box [$row getBBox]
+    if {[$box xMin] > [dbu $x0] || [$box xMax] < [dbu $x1]} continue
+    lappend ranked [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
+}
+set placed 0
+foreach item [lrange [lsort -integer -index 0 $ranked] 0 9] {
+    set row [lindex $item 1]
+    set box [$row getBBox]
+    set middle [expr {([dbu $x0] + [dbu $x1]) / 2 / $site * $site}]
+    set x [find_free [row_spans $row] $middle $width [dbu $x0] [dbu $x1] $site]
+    if {$x eq ""} continue
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [$box yMin]
+    $flop setPlacementStatus FIRM
+    set placed 1
+    break
+}
+if {!$placed} {
+    error "global_place: no room for [plain_name $flop] in the middle write channel"
+}
+puts [format "global_place: strobe port copy held at (%.1f, %.1f) um" [microns $x] [microns [$box yMin]]]
+
+# ----------------------------------------------------------------------------
 # Correlator fence
 # ----------------------------------------------------------------------------
 # The input stage, the slices, the coarse detector and the store's write
@@ -132,13 +233,19 @@ puts "global_place: $held read register bits held in front of dout1"
 # the placer spreads a third of the slices into the store read channel,
 # and the detector's cells follow them. The other units settle by their
 # wiring next to the macro faces that they use.
+# The detector's port copy of the strobe is left free, so that the placer
+# puts it between the threshold compare and the pin on the east edge.
 set correlator_units {g_slice u_sample_input u_coarse_detector u_segment_store}
 set pattern "^([join $correlator_units |])"
+proc in_column {name} {
+    global pattern
+    return [expr {[regexp $pattern $name] && ![string match u_coarse_detector.port_strobe* $name]}]
+}
 set fenced {}
 foreach inst [[block] getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
     set name [plain_name $inst]
-    if {[regexp $pattern $name]} {
+    if {[in_column $name]} {
         lappend fenced $inst
         continue
     }
@@ -148,7 +255,7 @@ foreach inst [[block] getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         foreach other [$net getITerms] {
-            if {[regexp $pattern [plain_name [$other getInst]]]} { set near 1 }
+            if {[in_column [plain_name [$other getInst]]]} { set near 1 }
         }
     }
     if {$near} { lappend fenced $inst }

@@ -73,6 +73,29 @@ foreach inst [[block] getInsts] {
 }
 puts $summary [format "standard cells %d, area %.0f um2" $cells $area]
 
+# Cell area by unit, taps, spares and the top level's own cells apart
+set unit_area [dict create]
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [plain_name $inst]
+    if {[string match spare_* $name]} {
+        set unit spares
+    } elseif {[string match *tapvpwrvgnd* [$master getName]]} {
+        set unit taps
+    } elseif {[regexp {^(u_[a-z0-9_]+|g_slice)} $name -> unit]} {
+    } else {
+        set unit "top level"
+    }
+    if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set units_report [open $report_dir/place_units.rpt w]
+foreach {unit cell_area} [lsort -stride 2 -index 1 -real -decreasing $unit_area] {
+    puts $units_report [format "%-24s %10.0f um2" $unit $cell_area]
+}
+close $units_report
+
 # ----------------------------------------------------------------------------
 # Nets across the macro columns
 # ----------------------------------------------------------------------------

@@ -13,7 +13,8 @@ module coarse_detector
     input  logic [15:0]                     threshold,
     input  logic                            detector_enable,
     output logic                            hypothesis_valid,
-    output logic                            detect_strobe
+    output logic                            detect_strobe,
+    output logic                            port_strobe
 );
 
     // Bits of an unsigned value
@@ -155,6 +156,17 @@ module coarse_detector
             end else if (valid_stage7 && holdoff != 3'd0) begin
                 holdoff <= holdoff - 3'd1;
             end
+        end
+    end
+
+    // The port has its own copy of the strobe, placed next to the pin at the
+    // east edge, because the detector sits in the west column. Synthesis
+    // must not merge it with detect_strobe.
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            port_strobe <= 1'b0;
+        end else begin
+            port_strobe <= strobe_next;
         end
     end
 

@@ -44,13 +44,14 @@ module energy_accumulator
     // the registers behind the gate see an edge while the reset is low.
     logic beat_valid;
     logic square_valid;
+    logic sum_valid;
     logic scaled_valid;
     logic fetch_pending;
     logic gated_clk;
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (bins_valid | beat_valid | square_valid | scaled_valid | energy_valid
+        .enable      (bins_valid | beat_valid | square_valid | sum_valid | scaled_valid | energy_valid
                       | fetch_enable | fetch_pending | fetch_data_valid | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
@@ -93,7 +94,8 @@ module energy_accumulator
     // Macro m holds bins 4m + 2h and 4m + 2h + 1 at address {position, h}.
     // A beat of phase t reads {position, t[1]} when t is even, and the odd
     // beat writes the word back, so no word is read in the cycle it is
-    // written.
+    // written. The read leaves the squares stage, two cycles before the
+    // scaled stage takes its data.
     logic        read_enable;
     logic [8:0]  read_address;
     logic [31:0] read_data [4];
@@ -101,8 +103,8 @@ module energy_accumulator
     logic [8:0]  write_address;
     logic [15:0] energy_previous [4];
 
-    assign read_enable   = (beat_valid && !beat_first && !beat_phase[0]) || fetch_enable;
-    assign read_address  = fetch_enable ? {fetch_position, fetch_bin[1]} : {beat_position, beat_phase[1]};
+    assign read_enable   = (square_valid && !square_first && !square_phase[0]) || fetch_enable;
+    assign read_address  = fetch_enable ? {fetch_position, fetch_bin[1]} : {square_position, square_phase[1]};
     assign write_enable  = energy_valid && energy_phase[0];
     assign write_address = {energy_position, energy_phase[1]};
 
@@ -167,18 +169,17 @@ module energy_accumulator
     end
 
     // ------------------------------------------------------------------------
-    // Energy and scaling, e = E >> (5 + ceil(log2 N))
+    // Bin energy, E = re^2 + im^2
     // ------------------------------------------------------------------------
 
-    logic [3:0]  energy_shift;
-    logic [21:0] bin_energy [4];
-    logic [16:0] scaled [4];
-    logic        scaled_first;
-    logic        scaled_last;
-    logic [7:0]  scaled_position;
-    logic [1:0]  scaled_phase;
-
-    assign energy_shift = 4'(ENERGY_SHIFT) + 4'(count_shift(accumulation_count));
+    // The scaling shifts by at least ENERGY_SHIFT bits, so the low bits of
+    // the energy are not stored.
+    logic [21:0]            bin_energy [4];
+    logic [21:ENERGY_SHIFT] energy_sum [4];
+    logic                   sum_first;
+    logic                   sum_last;
+    logic [7:0]             sum_position;
+    logic [1:0]             sum_phase;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -188,19 +189,51 @@ module energy_accumulator
 
     always_ff @(posedge gated_clk) begin
         for (int i = 0; i < 4; i++) begin
-            scaled[i] <= 17'(bin_energy[i] >> energy_shift);
+            energy_sum[i] <= bin_energy[i][21:ENERGY_SHIFT];
         end
-        scaled_first    <= square_first;
-        scaled_last     <= square_last;
-        scaled_position <= square_position;
-        scaled_phase    <= square_phase;
+        sum_first    <= square_first;
+        sum_last     <= square_last;
+        sum_position <= square_position;
+        sum_phase    <= square_phase;
+    end
+
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= square_valid;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Scaling, e = E >> (5 + ceil(log2 N))
+    // ------------------------------------------------------------------------
+
+    logic [2:0]  scaling_shift;
+    logic [16:0] scaled [4];
+    logic        scaled_first;
+    logic        scaled_last;
+    logic [7:0]  scaled_position;
+    logic [1:0]  scaled_phase;
+
+    // Shift beyond ENERGY_SHIFT, ceil(log2 N)
+    assign scaling_shift = count_shift(accumulation_count);
+
+    always_ff @(posedge gated_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            scaled[i] <= 17'(energy_sum[i] >> scaling_shift);
+        end
+        scaled_first    <= sum_first;
+        scaled_last     <= sum_last;
+        scaled_position <= sum_position;
+        scaled_phase    <= sum_phase;
     end
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             scaled_valid <= 1'b0;
         end else begin
-            scaled_valid <= square_valid;
+            scaled_valid <= sum_valid;
         end
     end
 
@@ -212,6 +245,7 @@ module energy_accumulator
     logic [15:0] stored [4];
     logic [17:0] total [4];
     logic [3:0]  saturated;
+    logic [3:0]  saturated_bins;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -238,11 +272,14 @@ module energy_accumulator
             end
             energy_previous[i] <= energy[i];
         end
-        energy_saturated <= |saturated;
-        energy_last      <= scaled_last;
-        energy_position  <= scaled_position;
-        energy_phase     <= scaled_phase;
+        saturated_bins  <= saturated;
+        energy_last     <= scaled_last;
+        energy_position <= scaled_position;
+        energy_phase    <= scaled_phase;
     end
+
+    // Flags of the four bins, ORed after their registers
+    assign energy_saturated = |saturated_bins;
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -268,7 +305,7 @@ module energy_accumulator
             fetch_data_valid <= fetch_pending;
             // Fetches start after the last write of the last window
             if (fetch_enable) begin
-                assert (!(bins_valid || beat_valid || square_valid || scaled_valid || energy_valid));
+                assert (!(bins_valid || beat_valid || square_valid || sum_valid || scaled_valid || energy_valid));
             end
         end
     end

@@ -104,6 +104,8 @@ module fft16
 
     logic       reading;
     logic [9:0] read_count;
+    logic [9:0] read_count_next;
+    logic [7:0] read_position;
     logic [9:0] bins_count;
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
@@ -128,16 +130,34 @@ module fft16
         end
     end
 
+    assign read_count_next = reading ? read_count + 10'd1 : read_count;
+
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             read_count <= '0;
-        end else if (reading) begin
-            read_count <= read_count + 10'd1;
+        end else begin
+            read_count <= read_count_next;
         end
     end
 
+    // Read position from the values of the next cycle
+    // The window bank and offset change only at the edge where window_start
+    // rises, so from the next edge on this register equals window_offset +
+    // read_count[9:2]. Only the cycle of window_start differs, and nothing is
+    // read in it.
+    always_ff @(posedge gated_clk) begin
+        read_position <= window_offset + read_count_next[9:2];
+    end
+
     assign read_enable  = reading && read_count[1:0] == 2'd0;
-    assign read_address = {window_bank, window_offset + read_count[9:2]};
+    assign read_address = {window_bank, read_position};
+
+    // Registered address against the adder it replaces
+    always_ff @(posedge gated_clk) begin
+        if (read_enable) begin
+            assert (read_address == {window_bank, window_offset + read_count[9:2]});
+        end
+    end
 
     // The last word is in the store's read register two cycles after its
     // request, and this pulse comes two cycles after that.
@@ -233,8 +253,8 @@ module fft16
     logic signed [8:0] direct_re;
     logic signed [8:0] direct_im;
     logic              product_valid;
-    logic signed [9:0] twiddled_re [4];
-    logic signed [9:0] twiddled_im [4];
+    logic signed [9:0] rounded_re [4];
+    logic signed [9:0] rounded_im [4];
 
     for (genvar r = 1; r < 4; r++) begin : g_twiddle
         // Every twiddle of the branch is a multiple of 2^ZEROS, so the low
@@ -266,8 +286,8 @@ module fft16
         end
 
         // Rounding, re = a_re C + a_im S and im = a_im C - a_re S
-        assign twiddled_re[r] = round_twiddle((20'(re_cos) + 20'(im_sin)) <<< ZEROS);
-        assign twiddled_im[r] = round_twiddle((20'(im_cos) - 20'(re_sin)) <<< ZEROS);
+        assign rounded_re[r] = round_twiddle((20'(re_cos) + 20'(im_sin)) <<< ZEROS);
+        assign rounded_im[r] = round_twiddle((20'(im_cos) - 20'(re_sin)) <<< ZEROS);
     end
 
     // Branch r = 0 has the twiddle 1 and is exact
@@ -276,14 +296,37 @@ module fft16
         direct_im <= folded_im[0];
     end
 
-    assign twiddled_re[0] = 10'(direct_re);
-    assign twiddled_im[0] = 10'(direct_im);
+    assign rounded_re[0] = 10'(direct_re);
+    assign rounded_im[0] = 10'(direct_im);
 
     always_ff @(posedge gated_clk or negedge reset_n) begin
         if (!reset_n) begin
             product_valid <= 1'b0;
         end else begin
             product_valid <= folded_valid;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Twiddled values
+    // ------------------------------------------------------------------------
+
+    // Rounding and the four-point sums together exceed the 10 ns cycle, so
+    // the rounded products are registered between them.
+    logic signed [9:0] twiddled_re [4];
+    logic signed [9:0] twiddled_im [4];
+    logic              twiddled_valid;
+
+    always_ff @(posedge gated_clk) begin
+        twiddled_re <= rounded_re;
+        twiddled_im <= rounded_im;
+    end
+
+    always_ff @(posedge gated_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            twiddled_valid <= 1'b0;
+        end else begin
+            twiddled_valid <= product_valid;
         end
     end
 
@@ -322,7 +365,7 @@ module fft16
         if (!reset_n) begin
             bins_valid <= 1'b0;
         end else begin
-            bins_valid <= product_valid;
+            bins_valid <= twiddled_valid;
         end
     end
 

@@ -138,6 +138,7 @@ module fidenza_acq
 
     logic hypothesis_valid;
     logic detector_enable;
+    logic coarse_strobe;
 
     coarse_detector u_coarse_detector (
         .clk              (sym_clk),
@@ -148,7 +149,8 @@ module fidenza_acq
         .threshold        (config_threshold),
         .detector_enable  (detector_enable),
         .hypothesis_valid (hypothesis_valid),
-        .detect_strobe    (detect_strobe)
+        .detect_strobe    (coarse_strobe),
+        .port_strobe      (detect_strobe)
     );
 
     logic       store_write_enable;
@@ -175,7 +177,7 @@ module fidenza_acq
         .superframe_length   (config_superframe_length),
         .accumulation_count  (config_accumulation_count),
         .hypothesis_valid    (hypothesis_valid),
-        .detect_strobe       (detect_strobe),
+        .detect_strobe       (coarse_strobe),
         .detector_enable     (detector_enable),
         .store_write_enable  (store_write_enable),
         .store_write_address (store_write_address),
@@ -355,6 +357,7 @@ module fidenza_acq
     result_stream u_result_stream (
         .clk                (sym_clk),
         .reset_n            (sym_reset_n),
+        .scan_en            (scan_en),
         .record_enable      (record_enable),
         .acquisition_number (acquisition_number),
         .estimate_valid     (estimate_valid),

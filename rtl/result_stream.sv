@@ -5,6 +5,7 @@
 module result_stream (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic        record_enable,
     input  logic [7:0]  acquisition_number,
 
@@ -38,7 +39,7 @@ module result_stream (
     // ------------------------------------------------------------------------
 
     // Type 01 is an estimate and 10 a format record. An entry keeps bit 63
-    // and the fields, and bit 62 is rebuilt at the output.
+    // and the fields, and bit 62 is rebuilt as it enters the output register.
     logic [62:0] estimate_entry;
     logic [62:0] format_entry;
     logic [62:0] new_entry;
@@ -54,49 +55,100 @@ module result_stream (
     // Buffer
     // ------------------------------------------------------------------------
 
-    // A record that arrives with both entries full is dropped, even when the
-    // head leaves in the same cycle.
+    // The output register is the head of the buffer and the tail entry sits
+    // behind it. A record that arrives with both full is dropped, even when
+    // the head leaves in the same cycle.
     logic        take;
     logic        push;
     logic        drop;
     logic        pop;
-    logic        head_valid;
+    logic        advance;
+    logic        fill;
+    logic        out_valid;
     logic        tail_valid;
-    logic [62:0] head_entry;
     logic [62:0] tail_entry;
+    logic [62:0] fill_entry;
+    logic [63:0] fill_word;
+    logic [63:0] out_data;
+    logic [7:1]  records_sent_next;
+    logic        out_clk;
 
     assign take = record_enable & (estimate_valid | format_valid);
-    assign push = take & ~(head_valid & tail_valid);
-    assign drop = take & head_valid & tail_valid;
-    assign pop  = head_valid & result_ready;
+    assign push = take & ~(out_valid & tail_valid);
+    assign drop = take & out_valid & tail_valid;
+    assign pop  = out_valid & result_ready;
 
-    always_ff @(posedge clk) begin
-        if (pop & tail_valid) begin
-            head_entry <= tail_entry;
-        end else if (push & (pop | ~head_valid)) begin
-            head_entry <= new_entry;
+    // Next output word, formatted before the register
+    assign fill       = tail_valid | push;
+    assign fill_entry = tail_valid ? tail_entry : new_entry;
+    assign fill_word  = fill ? {fill_entry[62], ~fill_entry[62], fill_entry[61:0]} : 64'd0;
+
+    // The output register and the transfer count advance when the head
+    // leaves or is empty. result_ready arrives 6 ns into the cycle, so it
+    // reaches the gate's enable and the tail valid bit only, and no data or
+    // count input. The gate needs no reset term, because the reset clears
+    // out_valid, which holds it open.
+    assign advance = result_ready | ~out_valid;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            out_valid <= 1'b0;
+            out_data  <= 64'd0;
+        end else begin
+            out_valid <= fill;
+            out_data  <= fill_word;
         end
-        if (push & head_valid & ~pop) begin
+    end
+
+    // The tail loads on every push behind a full output register. When the
+    // head leaves in the same cycle, the record goes to the output instead
+    // and the copy is not used.
+    always_ff @(posedge clk) begin
+        if (push & out_valid) begin
             tail_entry <= new_entry;
         end
     end
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            head_valid      <= 1'b0;
-            tail_valid      <= 1'b0;
-            records_sent    <= 8'd0;
-            records_dropped <= 8'd0;
+            tail_valid <= 1'b0;
         end else begin
             assert (!(estimate_valid & format_valid));
-            head_valid <= (head_valid & ~pop) | tail_valid | push;
-            tail_valid <= ~pop & (tail_valid | (push & head_valid));
-            if (pop) begin
-                records_sent <= records_sent + 8'd1;
-            end
-            if (drop) begin
-                records_dropped <= records_dropped + 8'd1;
-            end
+            tail_valid <= ~pop & (tail_valid | (push & out_valid));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counts
+    // ------------------------------------------------------------------------
+
+    // records_sent_next is bits 7 to 1 of records_sent + 1, so that a
+    // transfer only loads registers. Bit 0 of the sum is ~records_sent[0]
+    // and needs no flop, which also avoids a flop that resets to 1 (SG13G2
+    // has none with set alone). Behind the output gate, a full output
+    // register that advances is a transfer.
+    always_ff @(posedge out_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            records_sent      <= 8'd0;
+            records_sent_next <= 7'd0;
+        end else if (out_valid) begin
+            records_sent      <= {records_sent_next, ~records_sent[0]};
+            records_sent_next <= records_sent[0] ? records_sent_next : records_sent_next + 7'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            records_dropped <= 8'd0;
+        end else if (drop) begin
+            records_dropped <= records_dropped + 8'd1;
         end
     end
 
@@ -104,7 +156,7 @@ module result_stream (
     // Output
     // ------------------------------------------------------------------------
 
-    assign result_valid = head_valid;
-    assign result_data  = head_valid ? {head_entry[62], ~head_entry[62], head_entry[61:0]} : 64'd0;
+    assign result_valid = out_valid;
+    assign result_data  = out_data;
 
 endmodule

@@ -539,8 +539,7 @@ reset and committed one cycle after the copy. The table lists the findings and t
        so ``configured`` rises alone, the configuration takes the reset values at the next
        edge while the engine runs, and the engine samples a run on them two edges later.
        The asynchronous clear fed the commit logic without a synchronizer.
-     - Fixed
-     - The stretched reset passes a two-flop synchronizer as a level, and the copy is
+     - Fixed. The stretched reset passes a two-flop synchronizer as a level, and the copy is
        committed three cycles after it is taken, only if that level stayed high. No
        register of the symbol side sees the reset's assertion unsynchronized.
      - Run ``reset_apb`` (cuts at every symbol edge of a load at two ratios and two phases);
@@ -549,8 +548,7 @@ reset and committed one cycle after the copy. The table lists the findings and t
      - Low
      - The interface still gave ``4 T_APB + 4 T_SYM`` for an enable write to STATUS[2]
        high, and described the copy and the commit as one step.
-     - Fixed
-     - Interface document, sections 5.1 to 5.3: ``4 T_APB + 7 T_SYM`` for the revised
+     - Fixed. Interface document, sections 5.1 to 5.3: ``4 T_APB + 7 T_SYM`` for the revised
        change.
      - Run ``enable_disable`` (least and greatest latency of STATUS[2] over phases).
    * - E3
@@ -558,8 +556,7 @@ reset and committed one cycle after the copy. The table lists the findings and t
      - The change fails run ``full_scale``: the model's window for a change of
        ``engine_state`` trailed the design by about 11 cycles, and the later commit moved
        one STATUS read into that gap.
-     - Fixed
-     - The testbench takes the model's cycle times afresh at every falling edge of the
+     - Fixed. The testbench takes the model's cycle times afresh at every falling edge of the
        symbol clock.
      - Run ``full_scale`` on releases 1.0 and 1.1.
 
@@ -583,8 +580,7 @@ findings.
        left reset and raised a new request, which the symbol side never saw low. The old
        commit acknowledges the new request, and the engine keeps the old configuration
        while STATUS reads the new one as loaded.
-     - Fixed
-     - The symbol side raises a settled level once it sees the APB domain out of reset
+     - Fixed. The symbol side raises a settled level once it sees the APB domain out of reset
        with the request and its acknowledge low. The level is cleared at once by the reset
        and crosses to the APB side through a synchronizer, and no request rises before it
        reads high.
@@ -594,15 +590,13 @@ findings.
      - Medium
      - The same late commit at ``sym_clk`` of 33 MHz and below shows STATUS[2] high for a
        load that software had not made.
-     - Fixed
-     - By the fix of F1.
+     - Fixed. By the fix of F1.
      - Run ``reset_apb``.
    * - F3
      - Low
      - The first load after an APB-domain reset takes longer than ``4 T_APB + 7 T_SYM``,
        because the commit waits for the reset to leave the symbol domain.
-     - Fixed
-     - The interface gives that load its own bound, counted from the end of the reset
+     - Fixed. The interface gives that load its own bound, counted from the end of the reset
        (section 5.3).
      - Interface document, section 5.3.
    * - F4
@@ -610,15 +604,13 @@ findings.
      - The interface did not give the outcome of a reset in each phase of a load, and its
        section 6 claimed that no configuration write can touch a copy in progress, which
        did not hold in the first cycles after an APB-domain reset.
-     - Fixed
-     - Sections 5.2 and 6 give each phase and its outcome at the ports.
+     - Fixed. Sections 5.2 and 6 give each phase and its outcome at the ports.
      - Run ``reset_apb``.
    * - F5
      - Low
      - A glitch of ``apb_presetn`` near the flops' minimum pulse width could clear the
        configuration registers without reaching the symbol side.
-     - Fixed
-     - The symbol side takes the APB domain's synchronized reset, the one that clears the
+     - Fixed. The symbol side takes the APB domain's synchronized reset, the one that clears the
        registers, which lasts at least two APB cycles.
      - Specification, section 8.
 
@@ -644,8 +636,7 @@ the plan and both limits files. The table lists the findings and their outcome.
        ``result_valid`` rise one cycle later than in release 1.1, and one on the phase
        accumulator moves the format record from 38 to 39 cycles, which a port contract of
        the same cycle behaviour forbids.
-     - Fixed
-     - The port contract is the one that the locked testbench holds: the strobe exactly
+     - Fixed. The port contract is the one that the locked testbench holds: the strobe exactly
        8 cycles after the last SOSF symbol, records in order with the same contents, each
        estimate record within 2,500 cycles of its window and each format record within
        40 cycles of the last SFFI symbol. The model checks records against these bounds,
@@ -655,8 +646,7 @@ the plan and both limits files. The table lists the findings and their outcome.
      - Medium
      - The 332,610 um2 placed at 44.8% grow by the spare cells and about 9% of faster
        adders, so about 50% in the same free core, while the plan still named 45%.
-     - Fixed
-     - The outline stays. Its 45% belongs to the RTL freeze of release 1.0, and the
+     - Fixed. The outline stays. Its 45% belongs to the RTL freeze of release 1.0, and the
        grade's utilization is a result that the floorplan check reports with its
        derivation. Each unit's placed area is compared with release 1.1's.
      - ``make check-floorplan`` and the placement records of release 2.0.
@@ -664,8 +654,7 @@ the plan and both limits files. The table lists the findings and their outcome.
      - Low
      - The limits carry no bound on ``set_max_delay``, so a crossing bound of 13.333 ns
        carried over from release 1.x would pass at 10 ns.
-     - Fixed
-     - The constraints of both kits take the crossing bound from the symbol period, which
+     - Fixed. The constraints of both kits take the crossing bound from the symbol period, which
        one constraints file sets for every mode and kit.
      - Sign-off's sdc and exceptions checks, and the release record, which reads the
        longest maximum delay of sign-off's report.
@@ -674,8 +663,7 @@ the plan and both limits files. The table lists the findings and their outcome.
      - An outline of 2,150.50 x 1,536.80 um passes the die-area goal of 3,320,000 um2 and
        the aspect ratio but is not release 1.1's, and the floorplan check tested only the
        edge of each pin.
-     - Fixed
-     - The floorplan check compares the outline, every block pin (edge, position, layer,
+     - Fixed. The floorplan check compares the outline, every block pin (edge, position, layer,
        order) and the met5 supply pins with a table generated from release 1.1's final DEF.
      - ``make check-floorplan``, and ``make check-floorplan-fails`` with a moved pin.
 
@@ -706,22 +694,19 @@ format budgets, and found no fault there. The table lists the findings.
      - The output data register of C1 had no reset. ``sym_rst_n`` falls in mid-traffic:
        ``result_valid`` clears at once while ``result_data`` still shows the last record
        until the first clock edge, and is unknown after power-up.
-     - Fixed
-     - The 64 output data flops reset to 0 with ``result_valid``.
+     - Fixed. The 64 output data flops reset to 0 with ``result_valid``.
      - Runs ``reset_symbol`` and the four-state reset check (``make sim-xcheck``).
    * - H2
      - Low
      - C1 did not say how a record from the tail is formatted. Copied raw, a tail record
        would leave with bit 63 at 0.
-     - Fixed
-     - Both the tail and a new record are formatted ahead of the output register.
+     - Fixed. Both the tail and a new record are formatted ahead of the output register.
      - Run ``backpressure``, which fills both entries.
    * - H3
      - Medium
      - The port copy of the strobe has the same inputs as the detector's register, and a
        synthesis that merges equal registers would drop it, in one kit or both.
-     - Fixed
-     - Synthesis keeps every register of the RTL by name in both kits, and the placement
+     - Fixed. Synthesis keeps every register of the RTL by name in both kits, and the placement
        stage stops if no register drives ``detect_strobe``.
      - Flop count of the two netlists; the placement stage.
    * - H4
@@ -729,16 +714,14 @@ format budgets, and found no fault there. The table lists the findings.
      - C2 gave no budget for the wire that moves to the copy's input. With the copy at the
        east edge, the compare's arrival (7.8 ns at placement) and about 2.4 ns of wire across
        the die exceed the cycle.
-     - Fixed
-     - The copy is held halfway, in the middle write channel at the pin's height, so the
+     - Fixed. The copy is held halfway, in the middle write channel at the pin's height, so the
        2.1 mm are split between the compare's cycle and the port's 3.6 ns.
      - Placement record of the changed RTL; sign-off slack.
    * - H5
      - Medium
      - The read address register of C3, loaded at ``window_start`` with the old offset,
        would read hypothesis 0 of a later window at the previous window's offset.
-     - Fixed
-     - The register takes the offset and count that hold in the next cycle, so it equals the
+     - Fixed. The register takes the offset and count that hold in the next cycle, so it equals the
        old address by construction; an assertion in every run compares the two whenever the
        transform reads.
      - Every testbench run. The assertion was seen to fire on a copy that took the present
@@ -748,8 +731,54 @@ format budgets, and found no fault there. The table lists the findings.
      - Points the reader could not check from the documents: selects after the new
        registers, reset of the new valid bits, idle and disable conditions that look at the
        pipeline, and the clearing of the transfer count.
-     - Checked in the RTL
-     - The sums after C4 use fixed quarter turns; both new valid bits reset asynchronously;
+     - Checked in the RTL. The sums after C4 use fixed quarter turns; both new valid bits reset asynchronously;
        the accumulator's clock gate and its fetch assertion include the new valid bit, and
        the engine's idle condition reads no valid bit; the count is cleared only by reset.
      - Every testbench run.
+
+13 Review of the output clock gate
+==================================
+
+The first placement of the changes of section 12 still missed 0.59 ns from ``result_ready``
+into the record buffer's 65 output flops, because synthesis turned the selects into an
+enable that fanned out through two buffer levels into a multiplexer in front of each scan
+flop. The change that followed (C7) clocks the output register and the transfer count by a
+clock gate of their own, whose enable is ``result_ready`` or an empty output register, so that
+``result_ready`` reaches only that enable and the tail's valid bit. It was reviewed before its
+RTL was written by a reader with the requirements, the plan and both proposals, who traced
+``result_ready`` toggling with back-to-back records, a full buffer with the head leaving,
+reset in mid-traffic, glitches on the enable, scan and the IHP build, and found the function
+equal to C1 in each. The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - High
+     - The gain was not shown. The enable is checked at the gate's clock pin, which comes
+       earlier than the flops by the gate's delay and the gated branch, so a placement with
+       ideal clocks shows a gain that the clock tree takes back in part.
+     - Judged with propagated clocks. The budget is 3.6 ns from the port to the gate's enable, less the gate's setup and
+       the earlier arrival of its clock pin. The old path spent 2.4 ns on the enable's
+       buffers and the multiplexer before the 0.79 ns setup of the scan flop; the new one
+       spends one gate. The slack is read after the clock tree, not at placement.
+     - Sign-off slack of release 2.0's routed layout.
+   * - J2
+     - Low
+     - A reset term in the gate's enable does nothing, because the reset clears the output
+       valid bit, which holds the gate open, so a mutant that drops the term survives.
+     - Fixed. The enable has no reset term; the RTL says why.
+     - Every testbench run.
+   * - J3
+     - Low
+     - The plan asks that ``result_ready`` meet a register, and C7 brings it to a gate's
+       enable and the tail's valid bit.
+     - Fixed. The specification gives the gate's enable as the capture point of ``result_ready``
+       (section 11.4).
+     - Specification, section 11.4; sign-off port timing.

@@ -641,6 +641,54 @@ keeps the outline, so its utilization is a result: the floorplan check reports i
 derivation (cell area after the scan swap, placement growth, spare cells and taps over the
 free core), and the placement records compare each unit's placed area with release 1.1's.
 
+11.4 Changes for 10 ns
+----------------------
+
+Every class of path that failed the first placement at 10 ns was fixed at its cause in the RTL
+or the placement (record of runs 129 to 133), each change reviewed before its RTL was written
+(design review, sections 12 and 13). The table gives the changes by unit.
+
+==================  ==========================================================  ======
+Unit                Change                                                      Cycles
+==================  ==========================================================  ======
+result_stream       The output register is the head of the two-entry buffer     none
+                    and drives ``result_valid`` and ``result_data`` with no
+                    logic after it; both reset to 0. The word is formatted
+                    before the register. The output register and the
+                    transfer count are clocked by a gate of their own
+                    (``u_output_gate``) whose enable is ``result_ready`` or an
+                    empty output register, so ``result_ready`` reaches only
+                    that enable and the tail's valid bit, which are its
+                    capture points. The count keeps bits 7 to 1 of its next
+                    value in a register, so a transfer only loads registers.
+coarse_detector     A port copy of the strobe register (``port_strobe``)        none
+                    drives ``detect_strobe``, held halfway across the die by
+                    the placement. The detector's own register drives the
+                    hold-off and the capture control.
+fft16               The read address comes from a register that takes the       +1
+                    offset and position of the next cycle. A register stage
+                    holds the rounded twiddle products before the four-point
+                    sums.
+energy_accumulator  A register stage holds the bin energy (bits 21 to 5)        +1
+                    before the scaling shift, and the macro read leaves one
+                    stage later, so read and write keep their spacing. The
+                    saturation flag is the OR of four registers.
+Synthesis           Aims with 1.4 ns of setup uncertainty, so that adder        none
+                    chains widen where placement needs it (runs 134 to 137).
+==================  ==========================================================  ======
+
+The strobe stays at 8 cycles and the format record at 38. An estimate record leaves two
+cycles later than in release 1.1, 1,068 cycles after its window against the limit of 2,500.
+
+11.5 RTL freeze
+---------------
+
+The RTL of release 2.0 is frozen at commit caf9d66. Its first placement (run 138) has setup
+WNS +0.549 ns and TNS 0 at ss with ideal clocks, scan flops, clock gates, 5% derates and
+0.4 ns of uncertainty, within the 0.5 ns (5% of the period) that the plan sets for the
+freeze, and every testbench run passes at 10 ns. A later change of the RTL needs a reason from
+a report, a review or a failing test, and is listed here.
+
 Appendix A: Unit interfaces
 ===========================
 
@@ -668,7 +716,8 @@ A.3 coarse_detector
 -------------------
 
 Delays the stage-1 valid to ``hypothesis_valid`` at stage 5. Computes the magnitudes at edge
-6, the sum at edge 7 and ``detect_strobe`` at edge 8 (section 5.2). ``detector_enable`` is
+6, the sum at edge 7 and ``detect_strobe`` at edge 8 (section 5.2), and the port copy
+``port_strobe`` at the same edge (section 11.4). ``detector_enable`` is
 sampled with each hypothesis at stage 5 and travels with it. Inputs ``threshold[15:0]`` and
 ``pretrigger[7:0]`` are static while the engine runs.
 
@@ -699,7 +748,7 @@ A.6 fft16
 ---------
 
 After ``window_start`` it reads positions 0 to 255 in order, one every four cycles, at
-``{window_bank, window_offset + position}``, and releases the bank with ``bank_release`` once
+``{window_bank, window_offset + position}`` from a register, and releases the bank with ``bank_release`` once
 the last word has arrived. It outputs four beats for each position, in position order, with
 ``bins_valid``, ``bins_position``, ``bins_phase`` (``t``, 0 to 3 on consecutive cycles),
 ``bins_first`` and ``bins_last`` (the window's flags) and ``bin_re[i]``, ``bin_im[i]``
@@ -742,7 +791,7 @@ A.10 result_stream
 Formats the estimate and format records of the interface document and queues them in a
 two-entry buffer. A record that finds the buffer full is dropped and counted. Records are
 taken only while ``record_enable`` is high. ``records_sent`` and ``records_dropped`` are 8-bit
-wrapping counts.
+wrapping counts. The head of the buffer is the output register (section 11.4).
 
 A.11 apb_registers
 ------------------

@@ -127,3 +127,8 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 126,release-1-1-make-signoff-first,signoff,1.411,0.00,0.039,24,0,344422
 127,release-1-1-make-signoff,signoff,1.411,0.00,0.039,24,0,344422
 128,release-1-1-release-verdict,signoff,1.411,0.00,0.039,24,0,344422
+129,grade-100mhz-first-place,placement,-1.604,-17.080,0.222,536,,333765
+130,grade-100mhz-synth-margin,placement,-1.410,-9.530,0.274,,,333828
+131,grade-100mhz-no-adder-cells,placement,-1.177,-21.244,0.247,,,354912
+132,grade-100mhz-both-synth-levers,placement,-1.299,-24.384,0.280,,,356054
+133,grade-100mhz-release-1-1-floorplan,placement,-0.487,-5.828,0.242,116,,337769

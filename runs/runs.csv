@@ -132,3 +132,8 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 131,grade-100mhz-no-adder-cells,placement,-1.177,-21.244,0.247,,,354912
 132,grade-100mhz-both-synth-levers,placement,-1.299,-24.384,0.280,,,356054
 133,grade-100mhz-release-1-1-floorplan,placement,-0.487,-5.828,0.242,116,,337769
+134,grade-100mhz-changes-no-adder-cells,placement,-0.594,-7.359,0.279,1810,,354410
+135,grade-100mhz-changes-margin-1-0,placement,-1.120,-21.471,0.268,1314,,337955
+136,grade-100mhz-changes-margin-1-4,placement,-0.433,-2.806,0.280,2005,,340550
+137,grade-100mhz-changes-margin-1-8,placement,-1.443,-24.568,0.251,1820,,341671
+138,grade-100mhz-rtl-freeze-place,placement,0.549,0.00,0.282,375,,337217

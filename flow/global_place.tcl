@@ -124,12 +124,13 @@ foreach macro [sram_instances] {
 puts "global_place: $held read register bits held in front of dout1"
 
 # ----------------------------------------------------------------------------
-# Result port registers
+# Strobe port register
 # ----------------------------------------------------------------------------
-# At 10 ns a result output keeps 3.6 ns from its register's clock to the
-# pin, so every result_valid and result_data bit leaves a register held in
-# the rows at the east edge in front of its pin. Buffers that synthesis
-# put on a port are passed to find the register.
+# Buffers that synthesis put on a port are passed to find its register.
+# The result port registers are left to the placer: held in front of
+# their pins at the east edge, they split the record buffer's logic across
+# the east accumulator column, which then carried 136 nets instead of 73,
+# and the global routes overflowed at the east edge (run 139).
 proc port_register {port} {
     set net [[[block] findBTerm $port] getNet]
     for {set step 0} {$step < 4} {incr step} {
@@ -144,48 +145,6 @@ proc port_register {port} {
     }
     return ""
 }
-
-set core_east [[[block] getCoreArea] xMax]
-set east_rows {}
-foreach row $rows {
-    if {abs([[$row getBBox] xMax] - $core_east) < [dbu 1.0]} { lappend east_rows $row }
-}
-set occupied [dict create]
-foreach row $east_rows { dict set occupied $row [row_spans $row] }
-set port_held 0
-foreach bterm [[block] getBTerms] {
-    if {![regexp {^(result_valid|result_data\[\d+\])$} [$bterm getName]]} continue
-    set flop [port_register [$bterm getName]]
-    if {$flop eq ""} {
-        error "global_place: no register drives [$bterm getName]"
-    }
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set width [[$flop getMaster] getWidth]
-    set ranked {}
-    foreach row $east_rows {
-        set box [$row getBBox]
-        lappend ranked [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
-    }
-    set placed 0
-    foreach item [lrange [lsort -integer -index 0 $ranked] 0 9] {
-        set row [lindex $item 1]
-        set box [$row getBBox]
-        set x [find_free [dict get $occupied $row] [expr {[$box xMax] - $width}] $width [$box xMin] [$box xMax] $site]
-        if {$x eq "" || [$box xMax] - $x > [dbu 30.0]} continue
-        dict lappend occupied $row [list $x [expr {$x + $width}]]
-        $flop setOrient [$row getOrient]
-        $flop setLocation $x [$box yMin]
-        $flop setPlacementStatus FIRM
-        set placed 1
-        incr port_held
-        break
-    }
-    if {!$placed} {
-        error "global_place: no room for [plain_name $flop] in front of [$bterm getName]"
-    }
-}
-puts "global_place: $port_held result port registers held at the east edge"
 
 # The strobe's port copy takes the compare from the correlator column at
 # the west edge and drives the pin at the east edge, 2.1 mm apart. It is

@@ -182,3 +182,19 @@ modes  = ["func"]
 from   = ["apb_presetn"]
 to     = ["u_apb_reset.u_stage0", "u_apb_reset.u_stage1"]
 reason = "Asynchronous APB-domain reset, asserted at once and released through the reset synchronizer."
+
+# The configuration copy stays qualified by the synchronized request, as
+# above. The APB-domain reset that can cut it also enters the symbol
+# domain, stretched by a reset synchronizer; its synchronizer after that
+# lies within the symbol domain, so no crossing entry names it.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_registers.apb_settled"]
+reason = "Level that the symbol side raises once it has left the handshake that an APB-domain reset cut; the APB side raises no request before it reads the level high through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_apb_reset.u_stage1"]
+to     = ["u_apb_reset_sym.u_stage0", "u_apb_reset_sym.u_stage1"]
+reason = "The APB domain's synchronized reset, the one that clears its registers, into the symbol domain, asserted at once and released through a reset synchronizer of its own, so that it lasts two symbol cycles there however short the port's pulse. Its output passes u_apb_registers.u_apb_running_sync as a level, and the configuration copy is committed only if that level stayed high for the three cycles from the copy, so a copy cut by the reset is never committed. The reset-domain crossing itself is tested in the bench (run reset_apb)."

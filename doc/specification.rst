@@ -689,6 +689,11 @@ WNS +0.549 ns and TNS 0 at ss with ideal clocks, scan flops, clock gates, 5% der
 freeze, and every testbench run passes at 10 ns. A later change of the RTL needs a reason from
 a report, a review or a failing test, and is listed here.
 
+One change followed. The accumulator's ``energy_sum`` was declared with the range ``[21:5]``
+inside an unpacked array, which sign-off's register check reads with its bits renumbered from
+0 while synthesis keeps the declared numbers, so the check paired every bit with the wrong
+one (run 141). The range now starts at 0, with the same bits stored.
+
 Appendix A: Unit interfaces
 ===========================
 

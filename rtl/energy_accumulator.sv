@@ -173,13 +173,14 @@ module energy_accumulator
     // ------------------------------------------------------------------------
 
     // The scaling shifts by at least ENERGY_SHIFT bits, so the low bits of
-    // the energy are not stored.
-    logic [21:0]            bin_energy [4];
-    logic [21:ENERGY_SHIFT] energy_sum [4];
-    logic                   sum_first;
-    logic                   sum_last;
-    logic [7:0]             sum_position;
-    logic [1:0]             sum_phase;
+    // the energy are not stored. The range starts at 0, so that the bits
+    // keep the same names in every tool that reads the RTL.
+    logic [21:0]              bin_energy [4];
+    logic [21-ENERGY_SHIFT:0] energy_sum [4];
+    logic                     sum_first;
+    logic                     sum_last;
+    logic [7:0]               sum_position;
+    logic [1:0]               sum_phase;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin

@@ -156,6 +156,7 @@ $(HANDOFF)/work/ihp_report.inputs: FORCE
 # ----------------------------------------------------------------------------
 .PHONY: views synth synth-ihp floorplan global-place place image ci-flow \
         check-floorplan check-floorplan-fails ci-checks ci-checks-fail equivalence equivalence-fails \
+        equivalence-routed equivalence-routed-fails \
         signoff-early clean-flow clock-tree global-route detailed-route finish eco \
         final clock-report clock-report-fails signoff-quick
 
@@ -359,6 +360,17 @@ equivalence: $(FLOW)/$(EQUIVALENCE_STAGE).odb
 equivalence-fails: $(FLOW)/$(EQUIVALENCE_STAGE).odb
 	$(call equivalence_fails,$(EQUIVALENCE_STAGE),apb_pready)
 
+# The routed netlist of the final views, from a reset of both domains, in
+# a folder of its own
+equivalence-routed equivalence-routed-fails: EQ_DIR = $(realpath $(BUILD))/flow/eq_routed
+equivalence-routed equivalence-routed-fails: EQ_JOB = tools/eqcheck_routed.yaml
+
+equivalence-routed: $(FLOW)/final.def
+	$(call equivalence,final)
+
+equivalence-routed-fails: $(FLOW)/final.def
+	$(call equivalence_fails,final,apb_pready)
+
 signoff-early: $(FLOW)/9_place.odb
 	$(SIGNOFF_EARLY) $(FLOW)/9_place.def
 
@@ -403,6 +415,7 @@ ci:
 own-checks: final
 	$(MAKE) clock-report clock-report-fails
 	$(MAKE) check-floorplan check-floorplan-fails equivalence equivalence-fails
+	$(MAKE) equivalence-routed equivalence-routed-fails
 	$(MAKE) port-compare PORT_RUNS=all
 	$(MAKE) port-compare-fails flop-count flop-count-fails
 	$(MAKE) scan-shift scan-shift-routed scan-shift-fails

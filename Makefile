@@ -393,6 +393,38 @@ signoff-quick: $(FLOW)/final.def
 	$(SIGNOFF_QUICK)
 
 # ----------------------------------------------------------------------------
+# Worst-path tables
+# ----------------------------------------------------------------------------
+# Every endpoint timed again on the inputs of the last whole sign-off run
+# (its DEF, its extracted parasitics of each corner and the constraints of
+# each mode), keeping the worst path of each pair of units. Shift-mode
+# setup is also read without the reset ports, which start every path there.
+PATHS         := $(BUILD)/paths
+SIGNOFF_OUT   := $(BUILD)/signoff/$(DESIGN_TOP)_100mhz
+PATH_LEF_LIST := $(VIEWS)/sky130_fd_sc_hd.tlef $(VIEWS)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+
+# $(1) table, $(2) corner, $(3) Liberty, $(4) mode, $(5) max or min, $(6) excluded starts
+define path_table
+	@mkdir -p $(PATHS)
+	@PATH_DEF=$(FLOW)/final.def PATH_LEFS="$(PATH_LEF_LIST)" PATH_LIBS="$(3) $(SRAM_LIB)" \
+	    PATH_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef PATH_SDC=constraints/$(DESIGN_TOP)_$(4).sdc \
+	    PATH_CHECK=$(5) PATH_ROWS=8 PATH_REPORT=$(PATHS)/$(1).rpt PATH_EXCLUDE="$(6)" \
+	    openroad -no_init -no_splash -exit -threads 2 flow/path_table.tcl > $(PATHS)/$(1).log 2>&1 \
+	    || { tail -5 $(PATHS)/$(1).log; exit 1; }
+	@echo "paths: $(1)"; head -4 $(PATHS)/$(1).log | grep -v "^\[" || true
+endef
+
+.PHONY: path-tables
+path-tables: $(FLOW)/final.def
+	$(call path_table,setup_func_ss,ss_100C_1v60,$(SLOW_LIB),func,max)
+	$(call path_table,setup_shift_ss,ss_100C_1v60,$(SLOW_LIB),shift,max)
+	$(call path_table,setup_shift_ss_no_reset,ss_100C_1v60,$(SLOW_LIB),shift,max,sym_rst_n apb_presetn)
+	$(call path_table,setup_func_tt,tt_025C_1v80,$(TYPICAL_LIB),func,max)
+	$(call path_table,hold_func_ff,ff_n40C_1v95,$(FAST_LIB),func,min)
+	$(call path_table,hold_shift_ff,ff_n40C_1v95,$(FAST_LIB),shift,min)
+	$(call path_table,hold_func_tt,tt_025C_1v80,$(TYPICAL_LIB),func,min)
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_100mhz.toml

@@ -16,6 +16,23 @@ fidenza_acq,setup_slack_ns,1.46355
 fidenza_acq,synth_cells,19578
 fidenza_acq,timed_endpoints,26185
 fidenza_acq,wire_length_um,1.71913e+06
+fidenza_acq_100mhz,bench_detect_latency_cycles,8
+fidenza_acq_100mhz,bench_format_latency_cycles,38
+fidenza_acq_100mhz,bench_window_cycles,1068
+fidenza_acq_100mhz,cell_area_um2,345351
+fidenza_acq_100mhz,core_area_um2,3.28101e+06
+fidenza_acq_100mhz,detect_latency_spread,0
+fidenza_acq_100mhz,die_area_um2,3.31853e+06
+fidenza_acq_100mhz,excepted_endpoints,1560
+fidenza_acq_100mhz,exceptions,10
+fidenza_acq_100mhz,hold_slack_ns,0.03934
+fidenza_acq_100mhz,max_delays_ns,10
+fidenza_acq_100mhz,period_ns,10
+fidenza_acq_100mhz,power_mw,204.537
+fidenza_acq_100mhz,setup_slack_ns,0.737233
+fidenza_acq_100mhz,synth_cells,20716
+fidenza_acq_100mhz,timed_endpoints,27145
+fidenza_acq_100mhz,wire_length_um,1.71007e+06
 fidenza_acq_eco1,bench_detect_latency_cycles,8
 fidenza_acq_eco1,bench_format_latency_cycles,38
 fidenza_acq_eco1,bench_window_cycles,1066

@@ -8,18 +8,19 @@ fidenza_acq Integration Notes
 fidenza_acq is delivered as one hardened sky130 block (sky130_fd_sc_hd cells and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) for the chip top. Its ports and their cycle
 behaviour are given in the interface document (fidenza_acq Interface), and its function in
-the specification (fidenza_acq Specification).
+the specification (fidenza_acq Specification). These notes describe release 2.0, the 100 MHz
+grade, which drops into the place of release 1.1: the same outline, block pins and met5
+supply pins, with the symbol clock at 10 ns. Releases 1.0 and 1.1 (75 MHz) build from their
+own commits, whose notes describe them.
 
 2 Hand-off views
 ================
 
-``make handoff`` builds the views of release 1.1 below from a clean checkout and checks that
+``make handoff`` builds the views of release 2.0 below from a clean checkout and checks that
 each one exists, is not empty and names the block. None of them is committed. The sky130
-views come from the routed database of ECO 1, the stage that carries the change of release
-1.1 into the release 1.0 layout, and the IHP views from the IHP SG13G2 reference synthesis of
-the same RTL, which is not laid out. ``make handoff-1.0`` builds the same views of release
-1.0 from its own last stage. Ports, pins, outline, abstract and clock tree are the same in
-both releases.
+views come from the routed database of the ECO stage, the last stage of the flow, and the IHP
+views from the IHP SG13G2 reference synthesis of the same RTL, which is not laid out. Ports,
+pins, outline and supply pins are those of release 1.1.
 
 The table below gives each view with the corner and mode at which it is written.
 
@@ -70,7 +71,7 @@ synthesis.
 are asynchronous. The symbol clock is shared with the frame synchronizer, and the block's
 insertion delay is balanced to it: the chip top must place its own symbol-clock sinks at the
 block's insertion delay, which the integration report of the sign-off run gives at each
-corner. The period is 13.333 ns at ss, 1.60 V, 100 C, and both clocks run at 40 ns in shift
+corner. The period is 10 ns at ss, 1.60 V, 100 C, and both clocks run at 40 ns in shift
 mode.
 
 4 Port timing
@@ -86,12 +87,28 @@ result_ready                        6.0 ns in   buf_2, the frame synchronizer
 result_valid, result_data           6.0 ns out  10 fF, the frame synchronizer's input flop
 detect_strobe                       6.0 ns out  10 fF
 apb_*                               10 ns       buf_4 and 20 fF, the APB fabric
-scan_in, scan_out                   5.333 ns    buf_4 and 20 fF (16 ns in shift mode)
+scan_in, scan_out                   4.0 ns      buf_4 and 20 fF (16 ns in shift mode)
 ==================================  ==========  =================================================
 
 The resampler abuts the west edge, so its wires to the sample pins are short. The strobe has a
 fixed latency of 8 cycles from the last SOSF symbol on the sample port, on both kits, and the
 frame synchronizer aligns its buffer to it.
+
+At 100 MHz an output leaves 3.6 ns after the mean clock arrival and ``result_ready`` must arrive
+6.0 ns after it, of the 10 ns cycle. Every result and strobe output leaves a register with no
+logic after it, and ``result_ready`` reaches only the enable of the record buffer's output clock
+gate and one flop. The table gives the worst port paths of the sign-off run of release 2.0
+(run 142) at ss, with the 0.4 ns uncertainty and 5% derates.
+
+==================================  =================================================  ========
+Path                                Worst endpoint                                     Slack
+==================================  =================================================  ========
+``result_ready`` in                 Enable of the output clock gate                    +0.890
+``detect_strobe`` out               From the strobe's port copy                        +1.518
+``result_data``, ``result_valid``   From the record buffer's output register           > +1.023
+out
+Port register skew, sym_clk         Against the mean arrival (at most 0.5 ns)          0.250 ns
+==================================  =================================================  ========
 
 5 Resets and bring-up
 =====================
@@ -115,7 +132,10 @@ side of its own net and ending on the nearest east-west strap of that net beyond
 The block's east-west met5 therefore crosses the macro columns only in the corridors above,
 between and below the macros, and the chip top joins its grid to the block's met5 pins
 there and over the channels. The static IR-drop limit of 3% per rail is the block's own
-share and counts 12 mW for each of the eight SRAMs.
+share and counts 16 mW for each of the eight SRAMs at 100 MHz (12 mW at 75 MHz, scaled with
+the clock). The sign-off run of release 2.0 (run 142) reads 16.2 mV (0.90%) on vssd1 and
+3.2 mV (0.18%) on vccd1, both at store macros, and the analysis below of release 1.0's grid,
+which release 2.0 keeps, holds for it.
 
 The sign-off run of release 1.0 (run 114) feeds each rail at its met5 pin shapes and adds
 the 12 mW to each SRAM's own power, which gives 16.2 mW for a store macro and 12.9 mW for
@@ -180,19 +200,20 @@ The grid stays as it is, since both figures of section 8 lie far under the 3% li
 every clock gate. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 6 are
 clocked by ``sym_clk`` and chain 7 by ``apb_pclk``. Their lengths are given in section 8.
 
-Release 1.1 adds nine registers, each a scan flop on the chain of its clock: three on chain
-5, four on chain 6 and two on chain 7.
+Every register of the RTL is a scan flop on the chain of its clock, the nine that release 1.1
+added and the 182 that release 2.0 added included.
 
 7.1 Spare cells
 ---------------
 
-Release 1.1 holds 16 sets of spare cells for a later change in metal only, 240 cells in all,
-spread over the height of every placeable column. The table gives the sets of each column.
+The placement stage adds 16 sets of spare cells for a later change in metal only, 240 cells in
+all, the share and spread of release 1.1, over the height of every placeable column. The
+table gives the sets of each column.
 
 ==================  ====  ===============================================================
 Column              Sets  Placement
 ==================  ====  ===============================================================
-correlator          4     West edge, one set in each quarter of the height
+correlator          4     Middle of the column, one set in each quarter of the height
 store_read          3     Read channel of the store macros, thirds of the height
 write_middle        3     Write channel between the macro pairs, thirds of the height
 accumulator_read    3     Read channel of the accumulator macros, thirds of the height

@@ -10,7 +10,7 @@ The block has the ports below. Inputs are sampled on the rising edge of the name
 =====================  ===  =====  ==========  =====================================
 Port                   Dir  Width  Clock       Function
 =====================  ===  =====  ==========  =====================================
-sym_clk                in   1      -           Symbol clock, 75 MHz
+sym_clk                in   1      -           Symbol clock, 100 MHz
 sym_rst_n              in   1      async       Symbol-domain reset, active low
 sample_valid           in   1      sym_clk     Sample qualifier
 sample_i               in   8      sym_clk     In-phase sample, two's complement
@@ -171,8 +171,8 @@ Bits     Field               Meaning
 =======  ==================  ===================================================================
 
 Bits 3 to 31 come from the symbol domain through the status handshake. With ``T_APB`` and
-``T_SYM`` the two clock periods, a value read is at most ``8 T_APB + 4 T_SYM`` old (213 ns at
-50 and 75 MHz), counted from the last symbol-clock edge at which it was current to the APB
+``T_SYM`` the two clock periods, a value read is at most ``8 T_APB + 4 T_SYM`` old (200 ns at
+50 and 100 MHz), counted from the last symbol-clock edge at which it was current to the APB
 edge that registers the read data. One status transfer takes
 at most ``3 T_APB`` from the symbol side to the APB copy and ``3 T_SYM`` back before the next
 value is taken, and that value takes at most ``3 T_APB`` to the copy. Each of the three
@@ -314,7 +314,8 @@ the APB domain is in reset.
 5.3 Clock ratios
 ----------------
 
-The block is timed for a symbol clock of up to 75 MHz and an APB clock of up to 50 MHz.
+The block is timed for a symbol clock of up to 100 MHz and an APB clock of up to 50 MHz
+(release 1.x: 75 MHz).
 Within these limits any ratio of the two is supported. Both handshakes wait for each edge
 of the other side, so their outcome does not depend on the ratio. Each synchronizer takes two
 periods of its clock, or three while its first flop resolves, so the delays below scale with
@@ -358,9 +359,14 @@ clock, from 0.5 ns after a symbol edge to 0.5 ns before the next.
 ====================================  ===========  ==============  ========================
 Clocks                                Least ``N``  Greatest ``N``  Greatest ``N``, silicon
 ====================================  ===========  ==============  ========================
+APB 50 MHz, symbol 100 MHz            7            7               9
 APB 50 MHz, symbol 75 MHz             8            8               10
 APB 50 MHz, symbol 15 MHz             21           24              29
 ====================================  ===========  ==============  ========================
+
+The rows at 75 and 15 MHz are measured. The row at 100 MHz is computed from the bounds above,
+because the run ``enable_disable`` sweeps its phases at 75 and 15 MHz whatever the symbol
+period of the rest of the run.
 
 An enable written on the first transfer after an APB-domain reset waits for the settled
 level. The testbench run ``reset_apb`` measures ``N`` of 10 at 75 MHz, and of 37 and 35 at

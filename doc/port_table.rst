@@ -10,31 +10,34 @@ sky130 and once for IHP SG13G2, with equal ports and equal cycle behaviour (fide
 Specification, section 2). The sky130 build is implemented to GDS, and the IHP build is the
 synthesized reference. The standard cells come from sky130_fd_sc_hd and from sg13g2_stdcell.
 
-The instances of each wrapper are given in the table below, as counted in the synthesized
-netlists of both kits.
+The instances of each wrapper in release 2.0 are given in the table below, as counted in the
+synthesized netlists of both kits.
 
 ==================  ===========  ==========================================================
 Wrapper             Instances    Use
 ==================  ===========  ==========================================================
 sram_512x32         8            Four in the segment store and four in the energy
                                  accumulator
-clock_gate          14           One in each of the eight correlator slices, two in the
+clock_gate          15           One in each of the eight correlator slices, two in the
                                  format despreader, and one each in the transform, the
-                                 energy accumulator, the peak search and the APB register
-                                 bank
-synchronizer        5 (1.1: 7)   Handshake and status crossings in the APB register unit,
+                                 energy accumulator, the peak search, the APB register
+                                 bank and, from release 2.0, the record buffer's output
+                                 register
+synchronizer        7            Handshake and status crossings in the APB register unit,
                                  three with ``RESET_VALUE = 1`` and two with
-                                 ``RESET_VALUE = 0``; release 1.1 adds the APB-domain reset
-                                 level on ``sym_clk`` and the settled level on ``apb_pclk``,
-                                 both with ``RESET_VALUE = 0``
-reset_synchronizer  2 (1.1: 3)   Release of ``sym_rst_n`` on ``sym_clk`` and of
-                                 ``apb_presetn`` on ``apb_pclk``; release 1.1 adds the APB
-                                 domain's synchronized reset on ``sym_clk``
+                                 ``RESET_VALUE = 0``, and the APB-domain reset level on
+                                 ``sym_clk`` and the settled level on ``apb_pclk``, both
+                                 with ``RESET_VALUE = 0``, which release 1.1 added
+reset_synchronizer  3            Release of ``sym_rst_n`` on ``sym_clk`` and of
+                                 ``apb_presetn`` on ``apb_pclk``, and the APB domain's
+                                 synchronized reset on ``sym_clk``, which release 1.1 added
 ==================  ===========  ==========================================================
 
-Release 1.1 uses the wrappers above for its configuration load (fidenza_acq Interface,
-section 5.2) and adds no remap register, so the flop count of both kits rises from 6,003 to
-6,012 with the same 64 listed remaps (run 126).
+Release 1.1 used the wrappers above for its configuration load (fidenza_acq Interface,
+section 5.2) and added no remap register, so the flop count of both kits rose from 6,003 to
+6,012 (run 126). Release 2.0 adds 182 registers and one clock gate for its changes at 10 ns
+(fidenza_acq Specification, section 11.4) and no remap register, so both kits count 6,194
+flops with the same 64 listed remaps (run 142).
 
 2 Memory wrapper
 ================
@@ -250,20 +253,21 @@ Pattern                  sky130 class      IHP class         Count  Reason
                                                                     complement
 =======================  ================  ================  =====  ===================================
 
-On the current netlists ``make flop-count`` reports 6,003 flops on each kit and 64 registers
-mapped differently, all of them listed. The counts by class are given in the table below.
+On the netlists of release 2.0 ``make flop-count`` reports 6,194 flops on each kit and 64
+registers mapped differently, all of them listed (run 142). The counts by class are given in
+the table below.
 
 ==========================  ======  ======
 Class                       sky130  IHP
 ==========================  ======  ======
-Logic plain                 5,392   5,392
-Logic reset                 275     333
+Logic plain                 5,500   5,500
+Logic reset                 352     410
 Logic set                   58      0
 Memory plain                264     264
-Synchronizer reset          8       8
+Synchronizer reset          14      14
 Synchronizer scan set       0       6
 Synchronizer set            6       0
-Total                       6,003   6,003
+Total                       6,194   6,194
 ==========================  ======  ======
 
 The registers that the two patterns match in that run are listed in the table below, with the

@@ -540,18 +540,21 @@ gates and 1.15 ns for the local tree, against the limit of 3.5 ns on insertion a
 skew.
 
 The tree's own design figures, after routing and the ECO stage, are given in the table
-below with the limit each is held to. The clock report measures them at every corner.
+below with the limit each is held to, for release 1.x and for release 2.0 (run 142). The clock
+report measures them at every corner.
 
-=====================================  ==========  ==========  ==================
-Figure (slow corner unless stated)     Limit       Design      Margin
-=====================================  ==========  ==========  ==================
-Skew, symbol domain                    0.7 ns      0.53 ns     0.17 ns
-Insertion delay, symbol domain         3.5 ns      3.27 ns     0.23 ns
-Read register before ``clk1``, fast    0.05 ns     0.075 ns    0.025 ns
-Read register before ``clk1``, slow    0.05 ns     0.20 ns     0.15 ns
-=====================================  ==========  ==========  ==================
+=====================================  ==========  ==========  ==========  ==================
+Figure (slow corner unless stated)     Limit       1.x         2.0         Margin of 2.0
+=====================================  ==========  ==========  ==========  ==================
+Skew, symbol domain                    0.7 ns      0.53 ns     0.67 ns     0.03 ns
+Insertion delay, symbol domain         3.5 ns      3.27 ns     3.29 ns     0.21 ns
+Read register before ``clk1``, fast    0.05 ns     0.075 ns    0.075 ns    0.025 ns
+Read register before ``clk1``, slow    0.05 ns     0.20 ns     0.20 ns     0.15 ns
+=====================================  ==========  ==========  ==========  ==================
 
-The read order at the fast corner is the tightest figure, because a lead of 0.4 ns at the
+In release 2.0 the skew at the slow corner is the tightest figure: the earliest sink is an
+input register of the accumulator (``beat_re[3][8]``) at 2.614 ns against the latest
+``clk1`` at 3.285 ns. The read order at the fast corner is the tightest figure of release 1.x, because a lead of 0.4 ns at the
 slow corner shrinks to about 0.15 ns at the fast one, and the derates of the constraints
 count on the part of the tree that the register and ``clk1`` do not share. A larger lead
 makes ``clk1`` the latest sink and spends skew margin (run record of the clock tree on the

@@ -93,3 +93,44 @@ The surviving mutants are an inverted write clock of an accumulator macro and an
 of the timing fraction, as in release 1.1, and a rounding bit of the transform's twiddle
 product stuck at 0 (``rtl/fft16.sv``, bit 7 of ``im_cos - re_sin`` ahead of the rounding add),
 which is new in the draw of release 2.0.
+
+5. Run 142: SIGNOFF PASS
+========================
+
+After the range of ``energy_sum`` was changed, every stage was built again from synthesis by
+``make final``. The global routes ended 28 edges over by at most 2 tracks, detailed routing
+ended clean, and the ECO stage ended at +0.465 ns setup and +0.114 ns hold in the flow's
+timing. ``signoff run signoff/fidenza_acq_100mhz.toml --record`` then passed every check:
+
+::
+
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fidenza_acq_100mhz: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+Its figures, against run 141:
+
+=================================  ==========  ==========
+Figure                             Run 141     Run 142
+=================================  ==========  ==========
+Setup, func, ss                    +0.690 ns   +0.737 ns
+Hold, ff                           +0.103 ns   +0.039 ns
+Cell area (sign-off)               347,135     345,351 um2
+Power, workload run                204.4 mW    204.5 mW
+Synthesis cells                    20,716      20,716
+=================================  ==========  ==========
+
+The worst hold path is ``sample_i[2]`` into its port register, whose minimum input delay of
+0 ns counts from the mean clock arrival (record "Run 142: worst timing paths of release 2.0").
+The clock report of run 142's layout passed at every corner with 0.671 ns of skew at ss,
+0.029 ns under the limit, its earliest sink an input register of the accumulator.
+
+6. Not checked
+==============
+
+Runs 139 to 142 were built in the working folder, not from a clean clone; the release run
+rebuilds from a commit.
+

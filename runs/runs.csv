@@ -137,3 +137,7 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 136,grade-100mhz-changes-margin-1-4,placement,-0.433,-2.806,0.280,2005,,340550
 137,grade-100mhz-changes-margin-1-8,placement,-1.443,-24.568,0.251,1820,,341671
 138,grade-100mhz-rtl-freeze-place,placement,0.549,0.00,0.282,375,,337217
+139,grade-100mhz-first-route-east-registers,global-route,0.500,0.00,0.101,288,,
+140,grade-100mhz-first-route,eco,0.774,0.00,0.110,27,0,
+141,grade-100mhz-first-signoff,signoff,0.690,0.00,0.103,27,0,347135
+142,grade-100mhz-signoff-pass,signoff,0.737,0.00,0.039,28,0,345351

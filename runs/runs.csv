@@ -141,3 +141,4 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 140,grade-100mhz-first-route,eco,0.774,0.00,0.110,27,0,
 141,grade-100mhz-first-signoff,signoff,0.690,0.00,0.103,27,0,347135
 142,grade-100mhz-signoff-pass,signoff,0.737,0.00,0.039,28,0,345351
+143,release-2-0-make-signoff,signoff,0.737,0.00,0.039,28,0,345351

@@ -7,73 +7,121 @@ a 256-hypothesis window, estimates timing and carrier frequency with a 16-point 
 accumulated over several superframes, reads the format indicator of the next superframe and
 sends the results on a 64-bit valid/ready stream. It is configured over APB3. This repository
 holds the sky130 build (sky130_fd_sc_hd, eight 512x32 SRAMs) and the IHP SG13G2 reference
-synthesis from the same RTL. Releases 1.0 and its functional ECO, release 1.1, run the symbol
-clock at 75 MHz (ss, 1.60 V, 100 C) and are signed off. The head is release 2.0 in progress:
-the function of release 1.1 with the symbol clock at 100 MHz, as a drop-in for release 1.1.
+synthesis from the same RTL. The head is release 2.0, the 100 MHz grade: the function of
+release 1.1 with the symbol clock at 100 MHz (ss, 1.60 V, 100 C), as a drop-in for release
+1.1. Releases 1.0 and its functional ECO, release 1.1, run the symbol clock at 75 MHz and
+build from their own commits. All three are signed off.
 
-![Routed layout of release 1.1, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
+![Routed layout of release 2.0, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make eco1-final` at commit fb887d4 (flow/layout_image.tcl) from the
-final DEF of the ECO layout of run 127, release 1.1; release 2.0 has no routed layout yet. Eight SRAM macros stand turned a quarter in two rows
-of four, with the correlator column at the west edge and the routing corridors between and
-beside the macro rows. The ECO changed no start cell's place, so the picture is that of
-release 1.0 but for 467 new cells in former fill sites.
+The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of release 2.0
+(run 143). Eight SRAM macros stand turned a quarter in two rows of four, with the correlator
+column at the west edge and the routing corridors between and beside the macro rows, as in
+release 1.1, whose outline and pins release 2.0 keeps.
 
 ## Status
 
-Release 1.1 (commit fb887d4) is the signed-off product; its section below gives its sign-off
-runs and open items. Release 2.0 is not signed off. Its work so far, on the head:
+Release 2.0 is signed off. `make signoff` from a clean clone of commit be9ae57 (run 143)
+built every stage from synthesis to the GDS, ran the own checks, the whole sign-off run and
+the release bars (`--release`), and both runs ended in `SIGNOFF PASS fidenza_acq_100mhz: 29
+passed`, in 44 minutes in all. Its final DEF and netlist are those of run 142 (SHA-256 ea777c586134... and 48a470f91efb...). Each own check (clock report,
+floorplan and drop-in check with the spare count, scan shift through every chain, four-state
+check after reset, equivalence of the placed and of the routed netlist, port comparison and
+flop count) passed and was also run on its planted bad input and failed there. `make handoff`
+built every view on run 142's build, and `.ci/run` passed on a clean clone of be9ae57 with an
+empty environment in 439 seconds. `tb/pending` holds no row.
 
-- Release 1.1's RTL and testbench are folded into `rtl/` and `tb/`. The grade's limits
-  (`signoff/fidenza_acq_100mhz.limits.toml`) and the testbench, equal to release 1.1's, are
-  locked. The locked testbench passes every run at 10 ns on the folded RTL, with strobe
-  latency 8 cycles, window 1,066 cycles and format record 38 cycles (run 129).
-- The floorplan is release 1.1's: its outline, every block pin drawn from a table generated
-  from its final DEF, and its spare cells, now added at placement. The floorplan check
-  compares outline, pins and supply pins with that table and fails on a moved pin.
-- First placement of the folded RTL at 10 ns on that floorplan (run 133): setup WNS
-  -0.487 ns, TNS -5.828 ns at ss with ideal clocks, utilization 46.1%. The failing classes
-  and the synthesis trials are in the record of runs 129 to 133.
-- `.ci/run` passed on a clean clone of commit 769df36 in about 10 minutes: function checks
-  with coverage and mutants at 10 ns, the flow through placement with its checks, equivalence
-  of the placed netlist and early sign-off on the placed DEF.
+Release 1.1 (commit fb887d4) stays buildable and signed off at 75 MHz; its section below gives
+its runs and open items.
 
-Nothing of release 2.0 has been routed or signed off yet. Open in release 2.0: every
-sign-off check past placement, the RTL changes for 10 ns and their port measurements, and the
-hand-off views.
+**Sizes.** Synthesis gives 20,716 cells and 6,194 flops at 10 ns (release 1.1: 19,768 and
+6,012), against the 19,500 planned and the ceiling of 39,000, and nothing was padded or cut
+to reach a size. The outline is release 1.1's, 2,155.56 x 1,539.52 um (3,318,528 um2, against
+the goal of 3,320,000 um2), and the placed cells fill 46.1% of its free core.
+
+Open items and weaknesses of release 2.0:
+
+- The skew of the symbol domain at ss is 0.671 ns against its limit of 0.7 ns (run 143's
+  clock report), with an input register of the accumulator as the earliest sink; release 1.1
+  kept 0.17 ns of margin. Hold at ff keeps +0.039 ns, on the sample port's minimum input delay.
+- Three mutants survive sign-off's draw (28 of 30 caught, and 19 of 20 control mutants). The
+  inverted write clock of an accumulator macro and the early copy of the timing fraction are
+  release 1.1's survivors, which no port-level test without delays can see. The third, a bit
+  of the transform's twiddle sum stuck at 0 ahead of the rounding, cannot change any result:
+  the rounding computes ``(value + 512) >>> 10``, whose bits depend only on bits 9 and up of
+  the value, and the mutant forces bit 8. These arguments rest on reading the RTL, not on a
+  proof, and the locked testbench cannot be changed to reach the first two.
+- The locked testbench sweeps the STATUS[2] latency at 75 and 15 MHz whatever the period of
+  the rest of its run, so the latency at 100 MHz (7 APB cycles in simulation) is computed from
+  the bounds of the interface document, not measured.
+- The result port registers are placed by the placer, beside the record buffer's logic west
+  of the east accumulator column, not at the east edge: held at the edge they doubled the nets
+  across that column and the routes overflowed (run 139). Their outputs keep more than 1 ns of
+  the 3.6 ns budget at ss.
+- Power, IR drop and every SRAM path rest on the SRAM's typical-only view and are estimates;
+  DRC and LVS take the kit's SRAM as a black box; density rules were not checked. The vssd1
+  figure (0.90%) carries the solver's join of the north-row straps that the integration notes
+  describe for release 1.x.
+- The reference and payload scrambler sequences and the SFFI code construction of
+  EN 302 307-2, Annex E, stand in from a stated construction (specification, section 10,
+  items O1 and O2).
+- The global routes end 28 gcell edges over the capacity cut for the detailed router, by at
+  most 2 tracks; detailed routing closes them with no violation.
 
 ## Targets
 
 Each figure names the run that made it (run table in `runs/runs.csv`, sign-off figures in
-`runs/signoff.csv`). The release 2.0 column gives the head's latest figures.
+`runs/signoff.csv`). Run 143 rebuilt run 142's layout exactly, so figures of either hold for
+release 2.0.
 
-| Target | Limit (2.0) | Release 2.0, latest | Release 1.1 (75 MHz) |
+| Target | Limit (2.0) | Release 2.0 | Release 1.1 (75 MHz) |
 |---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 10.0 ns (1.1: 13.333 ns) | setup WNS -0.487 ns at placement, ideal clocks (run 133) | +1.411 ns (run 127) |
-| Hold at ff, 1.95 V, -40 C | 0 ns | not routed | +0.039 ns (run 127) |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited (run 133) | as limited (run 127) |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | no clock tree yet | 0.528 ns at ss (run 127) |
-| Insertion delay, symbol domain | 3.5 ns | no clock tree yet | 3.266 ns at ss (run 127) |
-| Static IR drop per rail | 3% (16 mW per SRAM; 1.1: 12 mW) | not run | 0.68% vssd1, 0.13% vccd1, estimates (run 127) |
-| Strobe latency, fixed | 10 cycles, spread 0 | 8 cycles on every strobe (run 129) | 8 cycles (run 127) |
-| Window processing | 2,500 cycles | 1,066 cycles (run 129) | 1,066 cycles (run 127) |
-| Format record after the last SFFI symbol | 40 cycles | 38 cycles (run 129) | 38 cycles (run 127) |
-| Die area (goal) | 3,320,000 um2, release 1.1's outline | 3,318,528 um2, release 1.1's outline (run 133) | 3,318,528 um2 (run 127) |
-| Utilization | reported, not a target | 46.1% at placement (run 133) | 44.8% at placement (run 112) |
-| Cells | 39,000 | 20,833 by synthesis (run 129) | 19,760 by sign-off's count (run 127) |
-| Ports: same output sequences on IHP and sky130 | identical | not run | identical over 876,302 cycles (run 127) |
-| Ports: flop counts | equal apart from listed remaps | not run | 6,012 each, 64 listed remaps (run 127) |
+| Period at ss, 1.60 V, 100 C | 10.0 ns (1.1: 13.333 ns) | setup slack +0.737 ns, shift +2.519 ns (run 142) | +1.411 ns (run 127) |
+| Hold at ff, 1.95 V, -40 C | 0 ns | +0.039 ns (run 142) | +0.039 ns (run 127) |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes (run 142) | as limited (run 127) |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.671 ns (ss), 0.356 (tt), 0.257 (ff) (run 143) | 0.528 ns at ss (run 127) |
+| Insertion delay, symbol domain | 3.5 ns | 3.285 ns (ss), 1.784 (tt), 1.213 (ff) (run 143) | 3.266 ns at ss (run 127) |
+| SRAM read register clock ahead of its clk1 | 0.05 ns at least | 0.199 ns (ss), 0.111 (tt), 0.075 (ff) (run 143) | 0.202 ns at ss (run 127) |
+| Static IR drop per rail | 3% (16 mW per SRAM; 1.1: 12 mW) | 0.90% vssd1, 0.18% vccd1, estimates (run 142) | 0.68%, 0.13% (run 127) |
+| Strobe latency, fixed | 10 cycles, spread 0 | 8 cycles on every strobe (run 142) | 8 cycles (run 127) |
+| Window processing | 2,500 cycles | 1,068 cycles (run 142) | 1,066 cycles (run 127) |
+| Format record after the last SFFI symbol | 40 cycles | 38 cycles (run 142) | 38 cycles (run 127) |
+| Die area (goal) | 3,320,000 um2, release 1.1's outline | 3,318,528 um2, release 1.1's outline (run 142) | 3,318,528 um2 (run 127) |
+| Utilization | reported, not a target | 46.1% at placement (run 143) | 44.8% at placement (run 112) |
+| Cells | 39,000 | 20,706 by sign-off's count (run 142) | 19,760 (run 127) |
+| Ports: same output sequences on IHP and sky130 | identical | 821,621 cycles over all twelve runs at 10 ns, identical (run 143) | identical (run 127) |
+| Ports: flop counts | equal apart from listed remaps | 6,194 each, 64 listed remaps (run 143) | 6,012 each (run 127) |
 
-## Release 2.0 (in progress)
+The power of the workload run at 100 MHz is 204.5 mW, of which 154.9 mW in the SRAMs
+(sign-off, run 142, estimates; release 1.1 at 75 MHz: 153.1 mW).
 
-Release 2.0 is the 100 MHz grade: the function of release 1.1 with the symbol clock at
-10.0 ns at ss, one hypothesis per cycle, and the same outline, block pins and met5 supply pins
-as release 1.1, so that it drops into the chip in its place (specification, section 11). The
-port contract is the one that the locked testbench holds: the strobe exactly 8 cycles after
-the last SOSF symbol, records in order with the same contents, each estimate record within
-2,500 cycles of its window and each format record within 40 cycles of the last SFFI symbol.
-Its sign-off configuration is `signoff/fidenza_acq_100mhz.toml`, and its open items stand in
-`tb/pending`.
+## Release 2.0
+
+Release 2.0 is commit be9ae57; the commits after it change documents only. It is the 100 MHz
+grade: the function of release 1.1 with the symbol clock at 10.0 ns at ss, one hypothesis per
+cycle, and the same outline, block pins and met5 supply pins as release 1.1, so that it drops
+into the chip in its place (specification, section 11). The port contract is the one that the
+locked testbench holds: the strobe exactly 8 cycles after the last SOSF symbol, records in
+order with the same contents, each estimate record within 2,500 cycles of its window and each
+format record within 40 cycles of the last SFFI symbol. Its sign-off configuration is
+`signoff/fidenza_acq_100mhz.toml`, with the locked limits `fidenza_acq_100mhz.limits.toml`.
+
+Release 1.1's ECO was folded into `rtl/` and `tb/`, and its spare cells into the placement
+stage. The first placement at 10 ns missed by 1.6 ns in seven classes of path (record of runs
+129 to 133). Each class was fixed at its cause, in changes reviewed before their RTL was
+written (design review, sections 12 and 13; specification, section 11.4): registered record
+outputs behind a clock gate of their own, so that `result_ready` meets only its enable, a port
+copy of the strobe held halfway across the die, the transform's read address from a register,
+register stages after the twiddle rounding and after the bin energy, and a synthesis margin of
+1.4 ns that widens adders where placement needs it. Estimate records leave two cycles later
+than in release 1.1. The RTL was frozen at placement with +0.549 ns (run 138), and the routed
+layout passed sign-off in run 142.
+
+To rebuild it:
+
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout be9ae57
+    make signoff     # every stage, the own checks, sign-off and the release bars
+    make handoff     # the views of release 2.0
 
 ## Release 1.1
 

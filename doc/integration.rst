@@ -230,29 +230,30 @@ tied, so the spares are on no clock tree and no scan chain. A spare is named
 8 Measured figures
 ==================
 
-The figures below were measured in the release run (run 114), from a clean clone of the
-release commit; its layout is identical to that of run 112. The table gives each figure
-with the run that made it.
+The figures below were measured in the release run of release 2.0 (run 143), from a clean
+clone of the release commit; its layout is identical to that of run 142, whose sign-off run
+gives the power and IR figures. The table gives each figure with the run that made it.
 
 ==========================================  ============================================  ======
 Figure                                      Value                                         Run
 ==========================================  ============================================  ======
-Symbol clock insertion delay, ss / tt / ff  3.265 / 1.792 / 1.222 ns, latest register or  114
+Symbol clock insertion delay, ss / tt / ff  3.285 / 1.784 / 1.213 ns, latest register or  143
                                             SRAM clock pin, with the 5% late derate
-Symbol clock skew, ss / tt / ff             0.528 / 0.303 / 0.227 ns, SRAM clock pins     114
+Symbol clock skew, ss / tt / ff             0.671 / 0.356 / 0.257 ns, SRAM clock pins     143
                                             included
-Scan chain lengths, chains 0 to 7           838, 837, 838, 837, 838, 837, 838 and 140     114
+Scan chain lengths, chains 0 to 7           865, 864, 865, 864, 865, 864, 865 and 142     143
                                             flops
-APB to symbol clock ratio                   Any ratio, with ``sym_clk`` up to 75 MHz and  Design
-                                            ``apb_pclk`` up to 50 MHz (interface
+APB to symbol clock ratio                   Any ratio, with ``sym_clk`` up to 100 MHz     Design
+                                            and ``apb_pclk`` up to 50 MHz (interface
                                             document, section 5.3)
-Power of the workload run                   153.0 mW (estimate: typical SRAM view, 12 mW  114
-                                            for each SRAM)
-Static IR drop, vccd1 / vssd1               0.13% / 0.68% of 1.8 V (estimates), which     114
-                                            leaves the chip top 2.87% and 2.32%
-Signal pin layers                           met2 on the north and south edges, met3 on    114
-                                            the east and west edges
-Abstract obstructions                       met1 to met4 over the whole die; met5 over    114
+Power of the workload run at 100 MHz        204.5 mW, of which 154.9 mW in the SRAMs      142
+                                            (estimate: typical SRAM view, 16 mW for each
+                                            SRAM)
+Static IR drop, vccd1 / vssd1               0.18% / 0.90% of 1.8 V (estimates), which     142
+                                            leaves the chip top 2.82% and 2.10%
+Signal pin layers                           met2 on the north and south edges, met3 on    143
+                                            the east and west edges, as in release 1.1
+Abstract obstructions                       met1 to met4 over the whole die; met5 over    142
                                             the north-south straps above the macros
 ==========================================  ============================================  ======
 

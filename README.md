@@ -267,6 +267,7 @@ commits as their sections say.
     make final         # every stage to the routed GDS
     make own-checks    # the project's own checks of the routed block and both netlists
     make handoff       # hand-off views of the routed block and the IHP reference
+    make path-tables   # worst path of each pair of units on the last sign-off run's inputs
     make signoff       # every stage, the own checks, sign-off and the release bars
 
 `build/` holds everything that is built.

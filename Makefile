@@ -350,6 +350,8 @@ dropin-table:
 
 ci-checks-fail: $(FLOW)/8_scan_stitch.odb
 	$(call layout_check_fails,ci_checks,8_scan_stitch,FUNC_SDC=tests/cases/unmatched_constraints.sdc)
+	@grep -q "^check unconstrained_func: FAIL" $(FLOW)/ci_checks_8_scan_stitch_bad.log || \
+	    { echo "check: an output without a budget failed no constraint item"; exit 1; }
 
 # The netlist of global placement, scan flops and chains included, is
 # proved equal to the RTL with scan shift off.

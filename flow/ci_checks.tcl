@@ -64,7 +64,13 @@ foreach {mode sdc} $modes {
     set unconstrained {}
     set bounded {}
     foreach pin_name $endpoints {
-        set path [find_timing_paths -to [get_pins $pin_name] -path_delay max]
+        set endpoint [get_pins -quiet $pin_name]
+        if {![llength $endpoint]} { set endpoint [get_ports -quiet $pin_name] }
+        if {![llength $endpoint]} {
+            lappend unconstrained $pin_name
+            continue
+        }
+        set path [find_timing_paths -to $endpoint -path_delay max]
         if {[llength $path] && [get_property [lindex $path 0] slack] < 1e29} {
             lappend bounded $pin_name
         } else {

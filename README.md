@@ -28,8 +28,9 @@ passed`, in 44 minutes in all. Its final DEF and netlist are those of run 142 (S
 floorplan and drop-in check with the spare count, scan shift through every chain, four-state
 check after reset, equivalence of the placed and of the routed netlist, port comparison and
 flop count) passed and was also run on its planted bad input and failed there. `make handoff`
-built every view on run 142's build, and `.ci/run` passed on a clean clone of be9ae57 with an
-empty environment in 439 seconds. `tb/pending` holds no row.
+built every view on run 142's build, and `.ci/run` passed with an empty environment on clean
+clones of be9ae57 (439 seconds) and of 133254a (470 seconds), whose planted constraint fault
+now fails its own item. `tb/pending` holds no row.
 
 Release 1.1 (commit fb887d4) stays buildable and signed off at 75 MHz; its section below gives
 its runs and open items.
@@ -97,7 +98,9 @@ The power of the workload run at 100 MHz is 204.5 mW, of which 154.9 mW in the S
 
 ## Release 2.0
 
-Release 2.0 is commit be9ae57; the commits after it change documents only. It is the 100 MHz
+Release 2.0 is commit be9ae57. The commits after it change documents, and one CI check (commit
+133254a: the constraint check's planted failure now fails its own item, where it had ended in
+an error), which no stage of the build or sign-off reads. It is the 100 MHz
 grade: the function of release 1.1 with the symbol clock at 10.0 ns at ss, one hypothesis per
 cycle, and the same outline, block pins and met5 supply pins as release 1.1, so that it drops
 into the chip in its place (specification, section 11). The port contract is the one that the

@@ -402,7 +402,7 @@ signoff-quick: $(FLOW)/final.def
 # each mode), keeping the worst path of each pair of units. Shift-mode
 # setup is also read without the reset ports, which start every path there.
 PATHS         := $(BUILD)/paths
-SIGNOFF_OUT   := $(BUILD)/signoff/$(DESIGN_TOP)_100mhz
+SIGNOFF_OUT   := $(BUILD)/signoff/$(DESIGN_TOP)_100mhz_lp
 PATH_LEF_LIST := $(VIEWS)/sky130_fd_sc_hd.tlef $(VIEWS)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 
 # $(1) table, $(2) corner, $(3) Liberty, $(4) mode, $(5) max or min, $(6) excluded starts
@@ -426,10 +426,19 @@ path-tables: $(FLOW)/final.def
 	$(call path_table,hold_shift_ff,ff_n40C_1v95,$(FAST_LIB),shift,min)
 	$(call path_table,hold_func_tt,tt_025C_1v80,$(TYPICAL_LIB),func,min)
 
+# Power of the last power check by unit and kind
+POWER_DIR ?= $(SIGNOFF_OUT)/power
+
+.PHONY: power-table
+power-table:
+	@tclsh flow/power_table.tcl $(POWER_DIR)/instances.tsv
+
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_100mhz.toml
+# Release 2.1, the 100 MHz grade with its power recovered. Release 2.0's
+# configuration stays beside it and is run from its own commit.
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_100mhz_lp.toml
 export SIGNOFF_CONFIG
 
 # Function checks with coverage and mutants, the flow through placement

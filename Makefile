@@ -377,10 +377,12 @@ signoff-early: $(FLOW)/9_place.odb
 	$(SIGNOFF_EARLY) $(FLOW)/9_place.def
 
 # Skew and insertion delay of the symbol clock at every corner, on the
-# extracted wires of the last stage, against 0.7 ns and 3.5 ns, and the
-# lag of each SRAM read register behind its macro's clk1. The check must
-# fail on a clock tree that delays one SRAM clock pin by 1 ns, and on one
-# that delays one read register by 0.5 ns.
+# extracted wires of the last stage, against 0.7 ns and 3.5 ns, the lag of
+# each SRAM read register behind its macro's clk1, and the clock arrival at
+# the port registers of both clocks against release 2.0's, within 0.1 ns.
+# The check must fail on a clock tree that delays one SRAM clock pin by
+# 1 ns, on one that delays one read register by 0.5 ns, and on one that
+# delays the strobe's port register by 0.2 ns.
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
 	$(call layout_check,clock_report,$(CLOCK_STAGE))
 
@@ -389,6 +391,29 @@ clock-report-fails: $(FLOW)/$(CLOCK_STAGE).odb
 	$(call layout_check_fails,clock_report,$(CLOCK_STAGE),CHECK_DAMAGE=tests/cases/clock_read_register_late.tcl)
 	@grep -q "^check read_clock_.*FAIL" $(FLOW)/clock_report_$(CLOCK_STAGE)_bad.log || \
 	    { echo "check: a late read register failed no read clock item"; exit 1; }
+	$(call layout_check_fails,clock_report,$(CLOCK_STAGE),CHECK_DAMAGE=tests/cases/clock_port_register_late.tcl)
+	@grep -q "^check port_clock_.*FAIL" $(FLOW)/clock_report_$(CLOCK_STAGE)_bad.log || \
+	    { echo "check: a late port register failed no port clock item"; exit 1; }
+
+# Table of release 2.0's clock arrival at the port registers, which the
+# clock report holds the layout to, from the 14_eco database of the release
+# run named. The report runs on a copy in a folder of this build, where it
+# writes the extracted wires.
+RELEASE_ODB       ?=
+RELEASE_CLOCK_RUN ?= release 2.0, run 143
+RELEASE_CLOCK_DIR := $(FLOW)/release_clock
+
+.PHONY: port-clock-table
+port-clock-table: export FLOW_DIR := $(RELEASE_CLOCK_DIR)
+port-clock-table: export CHECK_STAGE := 14_eco
+port-clock-table: export PORT_CLOCK_TABLE := flow/release_2_0_port_clocks.txt
+port-clock-table: export PORT_CLOCK_RELEASE := $(RELEASE_CLOCK_RUN)
+port-clock-table: export PORT_CLOCK_SOURCE := $(RELEASE_ODB)
+port-clock-table: | $(VIEWS)/done
+	@test -f "$(RELEASE_ODB)" || { echo "port-clock-table: RELEASE_ODB must name the 14_eco database of $(RELEASE_CLOCK_RUN)"; exit 1; }
+	@mkdir -p $(RELEASE_CLOCK_DIR) && cp $(RELEASE_ODB) $(RELEASE_CLOCK_DIR)/14_eco.odb
+	$(call layout_stage,clock_report,release_clock/clock_report)
+	@grep -h "^check port\|^port_clock_table" $(RELEASE_CLOCK_DIR)/clock_report.log
 
 # Slack and electrical checks of sign-off on the final DEF, between layouts
 signoff-quick: $(FLOW)/final.def

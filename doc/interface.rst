@@ -352,9 +352,9 @@ simulation without delays lies within
 
 and depends only on the phase of the two clocks. A synchronizer that resolves late adds one
 cycle of its clock, so in silicon ``N`` can reach ``5 + ceil(7 r)`` but is never below the
-least. The table gives ``N`` at both ends of the clock ratio, as the testbench run
-``enable_disable`` measures it over 9 and 13 phases of the symbol clock against the APB
-clock, from 0.5 ns after a symbol edge to 0.5 ns before the next.
+least. The table gives ``N`` at three clock ratios, measured with the APB edge at which the
+request rises placed at evenly spaced phases of the symbol clock, from 0.5 ns after a symbol
+edge to 0.5 ns before the next. The silicon column is computed from the bound above.
 
 ====================================  ===========  ==============  ========================
 Clocks                                Least ``N``  Greatest ``N``  Greatest ``N``, silicon
@@ -364,9 +364,18 @@ APB 50 MHz, symbol 75 MHz             8            8               10
 APB 50 MHz, symbol 15 MHz             21           24              29
 ====================================  ===========  ==============  ========================
 
-The rows at 75 and 15 MHz are measured. The row at 100 MHz is computed from the bounds above,
-because the run ``enable_disable`` sweeps its phases at 75 and 15 MHz whatever the symbol
-period of the rest of the run.
+The testbench run ``enable_disable`` measures the rows at 75 and 15 MHz over 9 and 13 phases.
+It sweeps only these two ratios, whatever the symbol period of the rest of the run, so the row
+at 100 MHz is measured by the testbench ``status_latency_tb`` (``make sim-status-latency``),
+with the APB clock at 20 ns and the symbol clock at 10.0 ns, over 19 phases 0.5 ns apart
+(0.5 to 9.5 ns). ``N`` is 7 at every phase.
+
+The same run measures the fall of STATUS[2] after a disable written while the engine searches,
+counted from the access cycle of the disable write to the access cycle of the first STATUS
+read that returns STATUS[2] low. It is 6 APB cycles at every phase. A search stops at once,
+so the rows of the first table for a disable write and for an idle engine put the fall within
+``4 T_APB + 4 T_SYM`` of the access cycle, which bounds it at ``5 + ceil(4 r)``, 7 at
+100 MHz.
 
 An enable written on the first transfer after an APB-domain reset waits for the settled
 level. The testbench run ``reset_apb`` measures ``N`` of 10 at 75 MHz, and of 37 and 35 at

@@ -30,23 +30,31 @@ the discard of a window in capture (19,505 cells, 6,001 flops). Runs 58 to
 the clock report on the routed database at the slow corner, with maximum
 RC and the late derate; lag is the worst read register's.
 
-=====  ==============================================================  =========  =====  =======
-Run    Read clock structure                                            Insertion  Skew   Lag
-=====  ==============================================================  =========  =====  =======
-58     clk1 behind a clkbuf_2 on the latest of the registers' leaves   3.643      0.859  +0.006
-59     One clkbuf_8 leaf for the 32 registers, clk1 one clkbuf_2       3.936      1.060  -0.330
-       behind it
-60     Two leaves, fed two levels up or through gate copies            (placement estimate of clk1
-                                                                       up to 3.67 ns; not routed
-                                                                       further)
-61     Two buf_16 or gate-copy leaves hung on the tap's output         3.850      1.107  -0.212
-62     Four leaves of eight, delay cells ahead                          3.795      1.220  -0.182
-63     A tap of its own on the trunk, placed among the registers       3.717      1.260  -0.204
-64     The same tap placed beside the old tap                           3.369      0.754  -0.199
-65     A hub buffer among the registers feeding the four leaves        3.420      1.143  -0.202
-66     clk1 buffer on the leaf nearest the pin, delay cells barred     3.307      0.663  -0.169
-       after an overshoot
-=====  ==============================================================  =========  =====  =======
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| Run   | Read clock structure                                           | Insertion | Skew  | Lag     |
++=======+================================================================+===========+=======+=========+
+| 58    | clk1 behind a clkbuf_2 on the latest of the registers' leaves  | 3.643     | 0.859 | +0.006  |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 59    | One clkbuf_8 leaf for the 32 registers, clk1 one clkbuf_2      | 3.936     | 1.060 | -0.330  |
+|       | behind it                                                      |           |       |         |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 60    | Two leaves, fed two levels up or through gate copies           | (placement estimate of clk1 |
+|       |                                                                | up to 3.67 ns; not routed   |
+|       |                                                                | further)                    |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 61    | Two buf_16 or gate-copy leaves hung on the tap's output        | 3.850     | 1.107 | -0.212  |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 62    | Four leaves of eight, delay cells ahead                        | 3.795     | 1.220 | -0.182  |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 63    | A tap of its own on the trunk, placed among the registers      | 3.717     | 1.260 | -0.204  |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 64    | The same tap placed beside the old tap                         | 3.369     | 0.754 | -0.199  |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 65    | A hub buffer among the registers feeding the four leaves       | 3.420     | 1.143 | -0.202  |
++-------+----------------------------------------------------------------+-----------+-------+---------+
+| 66    | clk1 buffer on the leaf nearest the pin, delay cells barred    | 3.307     | 0.663 | -0.169  |
+|       | after an overshoot                                             |           |       |         |
++-------+----------------------------------------------------------------+-----------+-------+---------+
 
 A copy of the clock gate with 16 registers took 0.87 ns at the slow
 corner (run 61). Hung on a tap's output, the new leaves slowed every other

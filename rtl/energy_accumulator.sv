@@ -108,9 +108,40 @@ module energy_accumulator
     assign write_enable  = energy_valid && energy_phase[0];
     assign write_address = {energy_position, energy_phase[1]};
 
+    // Each port has a gate of its own on the free clock, open only in a
+    // cycle with an access. Both enables are terms of the unit gate's enable.
     for (genvar m = 0; m < 4; m++) begin : g_ram
+        logic write_clk;
+        logic read_clk;
+
+        clock_gate u_write_gate (
+            .clk         (clk),
+            .enable      (write_enable),
+            .test_enable (scan_en),
+            .gated_clk   (write_clk)
+        );
+
+        clock_gate u_read_gate (
+            .clk         (clk),
+            .enable      (read_enable),
+            .test_enable (scan_en),
+            .gated_clk   (read_clk)
+        );
+
+        // Port edges only with an access or in scan shift. The unknown
+        // edge of a gate before its first enable is not checked.
+        always_ff @(posedge write_clk) begin
+            assert ($isunknown(write_clk) || write_enable || scan_en);
+        end
+
+        always_ff @(posedge read_clk) begin
+            assert ($isunknown(read_clk) || read_enable || scan_en);
+        end
+
         sram_512x32 u_ram (
             .clk           (gated_clk),
+            .write_clk     (write_clk),
+            .read_clk      (read_clk),
             .write_enable  (write_enable),
             .write_address (write_address),
             .write_data    ({energy[m], energy_previous[m]}),

@@ -210,6 +210,7 @@ module fidenza_acq
 
     segment_store u_segment_store (
         .clk              (sym_clk),
+        .scan_en          (scan_en),
         .segment_i        (segment_i),
         .segment_q        (segment_q),
         .write_enable     (store_write_enable),

@@ -6,6 +6,7 @@ module segment_store
     import fidenza_pkg::*;
 (
     input  logic                            clk,
+    input  logic                            scan_en,
     input  logic signed [SEGMENT_WIDTH-1:0] segment_i [SEGMENTS],
     input  logic signed [SEGMENT_WIDTH-1:0] segment_q [SEGMENTS],
     input  logic                            write_enable,
@@ -36,8 +37,22 @@ module segment_store
     // Store words, edge 6
     // ------------------------------------------------------------------------
 
+    // The word and address registers load only with a write
+    logic word_clk;
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
     always_ff @(posedge clk) begin
-        store_enable  <= write_enable;
+        store_enable <= write_enable;
+    end
+
+    always_ff @(posedge word_clk) begin
+        assert ($isunknown(word_clk) || write_enable || scan_en);
         store_address <= write_address;
         for (int s = 0; s < SEGMENTS; s++) begin
             segment_word[s] <= {store_value(segment_q[s]), store_value(segment_i[s])};
@@ -48,8 +63,36 @@ module segment_store
     // Macros, segments 2m and 2m + 1 in macro m
     // ------------------------------------------------------------------------
 
+    // Each port is clocked only in a cycle with an access, because the
+    // macro's view charges every clock edge whatever its select says.
     for (genvar m = 0; m < 4; m++) begin : g_ram
         logic [31:0] write_data;
+        logic        write_clk;
+        logic        read_clk;
+
+        clock_gate u_write_gate (
+            .clk         (clk),
+            .enable      (store_enable),
+            .test_enable (scan_en),
+            .gated_clk   (write_clk)
+        );
+
+        clock_gate u_read_gate (
+            .clk         (clk),
+            .enable      (read_enable),
+            .test_enable (scan_en),
+            .gated_clk   (read_clk)
+        );
+
+        // Port edges only with an access or in scan shift. The unknown
+        // edge of a gate before its first enable is not checked.
+        always_ff @(posedge write_clk) begin
+            assert ($isunknown(write_clk) || store_enable || scan_en);
+        end
+
+        always_ff @(posedge read_clk) begin
+            assert ($isunknown(read_clk) || read_enable || scan_en);
+        end
 
         for (genvar h = 0; h < 2; h++) begin : g_half
             if (2 * m + h < SEGMENTS) begin : g_segment
@@ -61,6 +104,8 @@ module segment_store
 
         sram_512x32 u_ram (
             .clk           (clk),
+            .write_clk     (write_clk),
+            .read_clk      (read_clk),
             .write_enable  (store_enable),
             .write_address (store_address),
             .write_data    (write_data),

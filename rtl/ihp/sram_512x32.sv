@@ -4,6 +4,8 @@
 
 module sram_512x32 (
     input  logic        clk,
+    input  logic        write_clk,
+    input  logic        read_clk,
     input  logic        write_enable,
     input  logic [8:0]  write_address,
     input  logic [31:0] write_data,
@@ -17,7 +19,7 @@ module sram_512x32 (
 
     // Port A only writes and port B only reads, BIST port unused
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
-        .A_CLK       (clk),
+        .A_CLK       (write_clk),
         .A_MEN       (write_enable),
         .A_WEN       (write_enable),
         .A_REN       (1'b0),
@@ -34,7 +36,7 @@ module sram_512x32 (
         .A_BIST_ADDR (9'd0),
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
-        .B_CLK       (clk),
+        .B_CLK       (read_clk),
         .B_MEN       (read_enable),
         .B_WEN       (1'b0),
         .B_REN       (read_enable),

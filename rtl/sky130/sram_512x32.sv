@@ -4,6 +4,8 @@
 
 module sram_512x32 (
     input  logic        clk,
+    input  logic        write_clk,
+    input  logic        read_clk,
     input  logic        write_enable,
     input  logic [8:0]  write_address,
     input  logic [31:0] write_data,
@@ -17,14 +19,14 @@ module sram_512x32 (
 
     // Port 0 only writes and port 1 only reads
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (write_clk),
         .csb0   (~write_enable),
         .web0   (1'b0),
         .wmask0 (4'b1111),
         .addr0  (write_address),
         .din0   (write_data),
         .dout0  (),
-        .clk1   (clk),
+        .clk1   (read_clk),
         .csb1   (~read_enable),
         .addr1  (read_address),
         .dout1  (macro_read_data)

@@ -86,3 +86,58 @@ sim-xcheck-fault: $(SIM)/rtl.f
 	else \
 	    echo "FAIL  reset_xcheck passed without reset"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# STATUS[2] latency over the clock phase, at the design's two periods
+# ----------------------------------------------------------------------------
+SIM_APB_PERIOD = $(shell $(call SIM_JSON,print([c["period_ns"] for c in d["clocks"] if c["port"] == "apb_pclk"][0])))
+LATENCY_RUN    = $(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/rtl.f tb/status_latency_tb.sv --top status_latency_tb \
+                 +sym_period_ns=$(SIM_PERIOD) +apb_period_ns=$(SIM_APB_PERIOD)
+
+.PHONY: sim-status-latency sim-status-latency-fails
+
+sim-status-latency: $(SIM)/rtl.f
+	@set -o pipefail; \
+	$(LATENCY_RUN) 2>&1 | $(SIM_FILTER) > $(SIM)/status_latency.log; \
+	status=$$?; \
+	summary=$$(grep '^STATUS_LATENCY' $(SIM)/status_latency.log); \
+	if [ $$status -eq 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && echo "$$summary" | grep -q '^STATUS_LATENCY PASS'; then \
+	    echo "pass  $$summary"; \
+	else \
+	    grep -v warning $(SIM)/status_latency.log | tail -20; \
+	    echo "FAIL  status_latency (see $(SIM)/status_latency.log)"; exit 1; \
+	fi
+
+# The stated enable figures one cycle late and the disable bounds two
+# cycles early must both be reported as misses
+sim-status-latency-fails: $(SIM)/rtl.f
+	@set -o pipefail; \
+	$(LATENCY_RUN) +rise_shift=1 +fall_shift=-2 2>&1 | $(SIM_FILTER) > $(SIM)/status_latency_fails.log; \
+	status=$$?; \
+	summary=$$(grep '^STATUS_LATENCY' $(SIM)/status_latency_fails.log); \
+	if [ $$status -ne 0 ] && echo "$$summary" | grep -q '^STATUS_LATENCY FAIL .*missed: enable disable$$'; then \
+	    echo "pass  status_latency fails on shifted figures: $$summary"; \
+	else \
+	    echo "FAIL  status_latency did not fail on shifted figures (see $(SIM)/status_latency_fails.log)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Port clock assertions against a gate held open
+# ----------------------------------------------------------------------------
+# A copy of the RTL with the store's read port gates held open must stop
+# the workload run on the assertion that guards those edges.
+GATE_FAULT := $(SIM)/gate_fault
+
+.PHONY: sim-gate-fault
+sim-gate-fault: $(SIM)/bench.f
+	@rm -rf $(GATE_FAULT) && mkdir -p $(GATE_FAULT)
+	@cp -r rtl $(GATE_FAULT)/rtl
+	@patch -s -d $(GATE_FAULT) -p1 < tests/cases/read_gate_open.patch
+	@sed 's|^rtl/|$(GATE_FAULT)/rtl/|' $(SIM)/bench.f > $(GATE_FAULT)/bench.f
+	@$(POPPY) sim $(SIM_OPTIONS) -f $(GATE_FAULT)/bench.f --top $(SIM_TOP) +test=workload +seed=1 +period_ns=$(SIM_PERIOD) \
+	    2>&1 | $(SIM_FILTER) > $(GATE_FAULT)/bench.log; \
+	if grep -q 'segment_store.sv:[0-9]*: \[ProcAssertFail\]' $(GATE_FAULT)/bench.log; then \
+	    echo "pass  port clock assertion fires with the read gates held open: $$(grep -c ProcAssertFail $(GATE_FAULT)/bench.log) failures"; \
+	else \
+	    echo "FAIL  port clock assertion did not fire with the read gates held open"; exit 1; \
+	fi

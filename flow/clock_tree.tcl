@@ -120,6 +120,17 @@ proc serpentine {iterms} {
     return [lmap item $keyed {lindex $item 2}]
 }
 
+# A gate that drives an SRAM's clk1 is taken off the port net here and
+# hung below its macro's read registers further down. Left on the port
+# net meanwhile, the eight gates across the die loaded the root and put
+# every tap 1.2 ns late while the taps were balanced.
+proc drives_read_clock {inst} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock] && [[$load getMTerm] getName] eq "clk1"} { return 1 }
+    }
+    return 0
+}
+
 set region_sinks [dict create]
 set gated_nets {}
 set clones 0
@@ -127,6 +138,10 @@ foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {![is_clock_gate $inst]} {
         dict lappend region_sinks [region_of {*}[location $iterm]] $iterm
+        continue
+    }
+    if {[drives_read_clock $inst]} {
+        $iterm disconnect
         continue
     }
 
@@ -451,16 +466,14 @@ foreach net $tap_nets {
 # branch of that tap by 0.6 ns, and placed beside the registers, the new
 # taps' long branches slowed the trunk by 0.45 ns. A buffer at the middle
 # of the registers feeds the four leaves, which spread by 0.27 ns when fed
-# from afar. A free macro's clk1 hangs behind a clkbuf_2 at the pin on the
-# leaf nearest it, about 0.3 ns at the slow corner and 0.12 ns at the fast
-# one after its registers; with a buf_8 there the fast corner kept only
-# 0.008 ns over the order limit. A gated macro's clk1 gets a fifth gate
-# copy of its own at the pin, fed from the buffer: hung on a register
-# leaf, the wire to the pin put clk1 0.45 to 0.6 ns after the registers
-# and made them the earliest sinks. A copy of the gate with 16 registers
-# took 0.87 ns at the slow corner.
+# from afar. Each clk1 has a clock gate of its own, open only in a cycle
+# with a read. The gate stands at the pin. Where the read registers are
+# free, it hangs on the read leaf nearest the pin, so that clk1 comes one
+# gate delay after its registers. Where they are gated, it is fed from
+# the buffer, beside their leaves: hung on a register leaf, the wire to
+# the pin put clk1 0.45 to 0.6 ns after the registers and made them the
+# earliest sinks in release 2.0.
 set read_leaf_cell  sky130_fd_sc_hd__buf_16
-set read_clock_cell sky130_fd_sc_hd__clkbuf_2
 set read_lead       {free 0.25 gated 0.30}
 set gate_lead       0.40
 set read_leaves     4
@@ -554,20 +567,18 @@ foreach macro [sram_instances] {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
     }
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![is_clock_gate $driver]} {
+        error "clock_tree: clk1 of [plain_name $macro] is driven by [$driver getName], not by a clock gate"
+    }
+    set gate_clock [$driver findITerm CLK]
     if {$gate eq ""} {
-        set driver [odb::dbInst_create [block] [[ord::get_db] findMaster $read_clock_cell] ${name}_clk1]
-        set net [odb::dbNet_create [block] ${name}_net]
-        $net setSigType CLOCK
-        [$driver findITerm A] connect [[[lindex $nearest 1] getFirstOutput] getNet]
-        [$driver findITerm X] connect $net
-        $clock_pin disconnect
-        $clock_pin connect $net
-        place_at $driver {*}[location $clock_pin]
+        $gate_clock connect [[[lindex $nearest 1] getFirstOutput] getNet]
     } else {
-        set driver [read_leaf ${name}_clk1 $feed $gate [list $clock_pin]]
-        place_at $driver {*}[location $clock_pin]
+        $gate_clock connect $feed
         dict set read_gate_of $macro $driver
     }
+    place_at $driver {*}[location $clock_pin]
     lappend trunk_cells $head $hub {*}$leaves $driver
     lappend read_groups [list $macro $head $pins]
     dict set read_leaves_of $macro $leaves
@@ -675,6 +686,245 @@ foreach group $read_groups {
     puts [format "clock_tree: %s read registers %.3f to %.3f ns, clk1 %.3f ns" \
         [plain_name $macro] $early $late $clock_arrival]
 }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The chip top balances the frame synchronizer to the block's clock arrival
+# at the port registers, so these keep release 2.0's within 0.1 ns at each
+# corner (specification, section 12). Left on the leaves above, they came
+# up to 0.26 ns late at the slow corner (run 148). The registers of the
+# table generated from release 2.0 on one leaf, and within 0.06 ns of each
+# other there, get a copy of that leaf of their own, fed from the net
+# ahead of it. Split further by squares of 100 um, they overflowed the
+# global routes (run 157). Each copy is brought to the mean of its
+# registers' slow arrivals in the table, less 0.11 ns, by which the
+# placement's estimate read the port registers' clock early against the
+# routed wires of run 147 (0.07 to 0.16 ns), by its size and then by
+# delay cells.
+set port_table [file join [file dirname [info script]] release_2_0_port_clocks.txt]
+set port_offset 0.11
+set port_tolerance 0.03
+set port_bin 0.06
+set port_target [dict create]
+set channel [open $port_table]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^register\s+\S+\s+\S+\s+(\S+)\s+(\S+)} $line -> name slow]} {
+        regsub {\$_[A-Z0-9_]+_$} $name {} key
+        dict set port_target $key $slow
+    }
+}
+close $channel
+if {![dict size $port_target]} {
+    error "clock_tree: no port register in $port_table"
+}
+
+set port_groups [dict create]
+set port_found 0
+foreach inst [[block] getInsts] {
+    regsub {\$_[A-Z0-9_]+_$} [plain_name $inst] {} key
+    if {![dict exists $port_target $key]} continue
+    set pin [$inst findITerm CLK]
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    set bin [expr {int([dict get $port_target $key] / $port_bin)}]
+    dict lappend port_groups [list [$driver getName] $bin] [list $pin [dict get $port_target $key]]
+    incr port_found
+}
+if {$port_found != [dict size $port_target]} {
+    error "clock_tree: $port_found of [dict size $port_target] port registers of the table found"
+}
+
+# A clock buffer left without loads goes, and the buffers above it that
+# it leaves without loads
+set removed [dict create]
+proc remove_unloaded {inst} {
+    global removed
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} return
+    set net [$output getNet]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} return
+    }
+    if {[is_clock_gate $inst]} {
+        puts "clock_tree: [$inst getName] left without loads"
+        return
+    }
+    set feed [[clock_input $inst] getNet]
+    dict set removed $inst 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$feed eq "NULL" || [llength [$feed getBTerms]]} return
+    set above [$feed getFirstOutput]
+    if {$above ne "NULL" && ![string match clock_trunk_* [[$above getInst] getName]] && ![string match clock_tap_* [[$above getInst] getName]]} {
+        remove_unloaded [$above getInst]
+    }
+}
+
+# Sizes from fastest to slowest, for buffers and for gate copies
+set port_sizes {
+    buffer {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+            sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+    gate   {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
+set port_leaves {}
+set count 0
+dict for {group members} $port_groups {
+    set driver [[block] findInst [lindex $group 0]]
+    set feed [[clock_input $driver] getNet]
+    set name clock_port_[incr count]
+    if {[is_clock_gate $driver]} {
+        set kind gate
+        set leaf [odb::dbInst_create [block] [$driver getMaster] $name]
+        foreach pin {GATE SCE} { [$leaf findITerm $pin] connect [[$driver findITerm $pin] getNet] }
+    } else {
+        set kind buffer
+        set leaf [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] $name]
+    }
+    [clock_input $leaf] connect $feed
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$leaf getFirstOutput] connect $net
+    set pins [lmap member $members {lindex $member 0}]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    place_near $leaf $pins
+    remove_unloaded $driver
+    set targets [lmap member $members {lindex $member 1}]
+    set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets] - $port_offset}]
+    lappend port_leaves [list $leaf $kind $pins $target]
+}
+detailed_placement
+
+# Each leaf takes, of its sizes and of the net ahead of it or one or two
+# drivers further up, the one that brings it nearest its target, all
+# leaves tried together a setting at a time. A leaf still early then gets
+# delay cells ahead of it and its size is chosen again. Sizes and delay
+# cells stepped one at a time a round swung some leaves across their
+# target in every round (run 149). Tried together, the leaves change each
+# other's loads, so the leaves left off their targets are tried again
+# with the others held (run 151).
+proc feed_levels {leaf} {
+    set levels [list [[clock_input $leaf] getNet]]
+    set net [lindex $levels 0]
+    for {set level 1} {$level <= 2} {incr level} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} break
+        set above [$output getInst]
+        if {[regexp {^clock_(trunk|tap)_} [$above getName]]} break
+        set net [[clock_input $above] getNet]
+        lappend levels $net
+    }
+    return $levels
+}
+
+# Sizes whose slew at the registers passes 0.3 ns at the slow corner are
+# not taken (run 153)
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max])}]
+    }
+    return $worst
+}
+
+proc leaf_missing {entry} {
+    lassign $entry leaf kind pins target
+    lassign [arrival_range $pins] early late
+    return [expr {$target - ($early + $late) / 2.0}]
+}
+
+proc choose_settings {entries levels_of} {
+    global port_sizes
+    set best [dict create]
+    for {set level 0} {$level <= 2} {incr level} {
+        for {set size 0} {$size < 5} {incr size} {
+            set tried {}
+            foreach entry $entries {
+                lassign $entry leaf kind
+                set levels [dict get $levels_of [$leaf getName]]
+                set sizes [dict get $port_sizes $kind]
+                if {$level >= [llength $levels] || $size >= [llength $sizes]} continue
+                set input [clock_input $leaf]
+                $input disconnect
+                $input connect [lindex $levels $level]
+                $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+                lappend tried $entry
+            }
+            if {![llength $tried]} continue
+            estimate_parasitics -placement
+            foreach entry $tried {
+                set leaf [lindex $entry 0]
+                if {$size > 0 && [worst_slew [lindex $entry 2]] > 0.3} continue
+                set missing [leaf_missing $entry]
+                if {![dict exists $best [$leaf getName]] || abs($missing) < abs([lindex [dict get $best [$leaf getName]] 0])} {
+                    dict set best [$leaf getName] [list $missing $level $size]
+                }
+            }
+        }
+    }
+    foreach entry $entries {
+        lassign $entry leaf kind
+        lassign [dict get $best [$leaf getName]] missing level size
+        set input [clock_input $leaf]
+        $input disconnect
+        $input connect [lindex [dict get $levels_of [$leaf getName]] $level]
+        $leaf swapMaster [[ord::get_db] findMaster [lindex [dict get $port_sizes $kind] $size]]
+    }
+    return $best
+}
+
+set levels_of [dict create]
+foreach entry $port_leaves {
+    set leaf [lindex $entry 0]
+    dict set levels_of [$leaf getName] [feed_levels $leaf]
+}
+set best [choose_settings $port_leaves $levels_of]
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set off [lmap entry $port_leaves {
+        if {abs([leaf_missing $entry]) <= $port_tolerance} continue
+        set entry
+    }]
+    puts "clock_tree: port leaves round $round, [llength $off] of [llength $port_leaves] off their targets"
+    if {![llength $off]} break
+    set best [dict merge $best [choose_settings $off $levels_of]]
+}
+detailed_placement
+
+set early_leaves {}
+set entries [dict create]
+foreach entry $port_leaves {
+    lassign $entry leaf kind pins target
+    if {[lindex [dict get $best [$leaf getName]] 0] <= 0.09} continue
+    lappend early_leaves $entry
+    dict set entries [$leaf getName] [list $leaf [list list {*}$pins] $target]
+}
+set port_pads [dict create]
+if {[llength $early_leaves]} {
+    set port_pads [balance $entries $leaf_cells $port_tolerance 6]
+    foreach entry $early_leaves {
+        set leaf [lindex $entry 0]
+        dict set levels_of [$leaf getName] [list [[clock_input $leaf] getNet]]
+    }
+    choose_settings $early_leaves $levels_of
+    detailed_placement
+}
+
+estimate_parasitics -placement
+foreach entry $port_leaves {
+    lassign $entry leaf kind pins target
+    lassign [arrival_range $pins] early late
+    puts [format "clock_tree: %-16s %-28s %2d port registers %.3f to %.3f ns, target %.3f ns" \
+        [$leaf getName] [[$leaf getMaster] getName] [llength $pins] $early $late $target]
+    lappend trunk_cells $leaf
+}
+foreach {name chain} $port_pads { lappend trunk_cells {*}$chain }
+set trunk_cells [lmap inst $trunk_cells {
+    if {[dict exists $removed $inst]} continue
+    set inst
+}]
 
 # Repair keeps its hands off the trunk, the taps and their chains.
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]

@@ -35,25 +35,151 @@ set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
     || [dict get $before limits] > 0 || [dict get $before antennas] > 0}]
 
 # ----------------------------------------------------------------------------
-# SRAM clk1 buffers
+# Port register leaves
 # ----------------------------------------------------------------------------
-# Each clk1 buffer of a free macro stands at its pin, so the read leaf
-# that feeds it drives the wire to the pin. Where that leaf is a copy of
-# a clock gate, sign-off read 0.18 ns of slew at the typical corner on
-# the leaf's eight registers, against its 0.15 ns; such a buffer moves
-# beside its leaf and drives the wire itself. A gated macro's clk1 has a
-# gate copy of its own at the pin and stays.
-set moved 0
-set clock_moves {}
-foreach inst [[block] getInsts] {
-    if {![string match clock_read_*_clk1 [$inst getName]] || [$inst findITerm A] eq "NULL"} continue
-    set leaf [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-    if {![string match *__sdlclkp_* [[$leaf getMaster] getName]]} continue
-    lappend clock_moves $inst [$leaf getLocation]
-    incr moved
+# The tree stage balanced the port registers' leaves on the placement's
+# estimate, which read the clock there 0.07 to 0.16 ns early against the
+# routed wires (run 147). On the extracted wires each leaf takes the size
+# that brings every register's arrival at the slow corner nearest release
+# 2.0's in the clock report's table, judged by the largest miss, since a
+# leaf's middle on its mean target left one register 0.15 ns late (run
+# 156). A leaf still 0.06 ns or more early on the mean gets a delay cell
+# ahead of it and its size is chosen again, up to three times. A leaf
+# still 0.06 ns or more late is fed from the net ahead of its driver, up
+# to twice, and its size is chosen again; the timer then lacks the new branch's wire until the
+# routes are extracted again. The repair round places and routes what
+# changed, and a second round on its extracted wires sizes the leaves
+# again, since a leaf fed from further up came 0.12 ns late once routed
+# (run 155).
+set port_table [file join [file dirname [info script]] release_2_0_port_clocks.txt]
+set port_target [dict create]
+set channel [open $port_table]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^register\s+\S+\s+\S+\s+(\S+)\s+(\S+)} $line -> name slow]} {
+        regsub {\$_[A-Z0-9_]+_$} $name {} key
+        dict set port_target $key $slow
+    }
 }
-puts "eco: $moved clk1 buffers to stand beside their leaves"
-if {$moved} { set needed 1 }
+close $channel
+set port_sizes {
+    buffer {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+            sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+    gate   {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
+
+# Misses of a leaf's registers against their own targets: the mean, and
+# the largest in size
+proc misses {pins targets} {
+    set sum 0.0
+    set largest 0.0
+    foreach pin $pins target $targets {
+        set arrival [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+        set miss [expr {$target - $arrival}]
+        set sum [expr {$sum + $miss}]
+        if {abs($miss) > abs($largest)} { set largest $miss }
+    }
+    return [list [expr {$sum / [llength $pins]}] $largest]
+}
+
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max])}]
+    }
+    return $worst
+}
+
+# Size of a leaf that brings its registers nearest their targets, judged
+# by the largest miss, and the mean miss at that size. A size whose slew
+# at its registers passes 0.3 ns at the slow corner is not taken:
+# clkbuf_1 on ten registers gave 0.88 ns (run 153).
+proc best_size {leaf pins targets} {
+    global port_sizes
+    set kind [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? "gate" : "buffer"}]
+    set best ""
+    foreach size [dict get $port_sizes $kind] {
+        $leaf swapMaster [[ord::get_db] findMaster $size]
+        if {$best ne "" && [worst_slew $pins] > 0.3} continue
+        lassign [misses $pins $targets] mean largest
+        if {$best eq "" || abs($largest) < abs([lindex $best 1])} { set best [list $mean $largest $size] }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    return [lrange $best 0 1]
+}
+
+# Sizes, feeds and delay cells of every port leaf; returns the number of
+# changes and the worst miss
+set port_pad_count 0
+proc trim_port_leaves {{raise_late 1}} {
+    global port_target
+    set port_changes 0
+    set port_pads 0
+    set port_raised 0
+    set port_worst 0.0
+    foreach leaf [[block] getInsts] {
+        if {![regexp {^clock_port_\d+$} [$leaf getName]]} continue
+        set pins {}
+        set targets {}
+        foreach load [[[$leaf getFirstOutput] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            regsub {\$_[A-Z0-9_]+_$} [plain_name [$load getInst]] {} key
+            if {![dict exists $port_target $key]} continue
+            lappend pins $load
+            lappend targets [dict get $port_target $key]
+        }
+        if {![llength $pins]} continue
+        set before [[$leaf getMaster] getName]
+        $leaf setDoNotTouch 0
+        lassign [best_size $leaf $pins $targets] missing largest
+        set raised 0
+        while {$raise_late && $missing <= -0.06 && $raised < 2} {
+            set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
+            set output [[$input getNet] getFirstOutput]
+            if {$output eq "NULL" || [regexp {^clock_(trunk|tap)_} [[$output getInst] getName]]} break
+            set above [$output getInst]
+            set upper [[expr {[string match *__sdlclkp_* [[$above getMaster] getName]] ? [$above findITerm CLK] : [$above findITerm A]}] getNet]
+            if {$upper eq "NULL" || [llength [$upper getBTerms]]} break
+            set held [$upper isDoNotTouch]
+            $upper setDoNotTouch 0
+            $input disconnect
+            $input connect $upper
+            $upper setDoNotTouch $held
+            lassign [best_size $leaf $pins $targets] missing largest
+            incr raised
+            incr port_raised
+        }
+        set padded 0
+        while {$missing >= 0.06 && $padded < 3} {
+            set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
+            set pad [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] clock_port_delay_[incr ::port_pad_count]]
+            set net [odb::dbNet_create [block] clock_port_delay_${::port_pad_count}_net]
+            $net setSigType CLOCK
+            set feed [$input getNet]
+            set held [$feed isDoNotTouch]
+            $feed setDoNotTouch 0
+            [$pad findITerm A] connect $feed
+            $feed setDoNotTouch $held
+            [$pad findITerm X] connect $net
+            $input disconnect
+            $input connect $net
+            $pad setLocation {*}[$leaf getLocation]
+            $pad setPlacementStatus PLACED
+            $pad setDoNotTouch 1
+            lassign [best_size $leaf $pins $targets] missing largest
+            incr port_pads
+            incr padded
+        }
+        $leaf setDoNotTouch 1
+        if {[[$leaf getMaster] getName] ne $before} { incr port_changes }
+        if {abs($largest) > abs($port_worst)} { set port_worst $largest }
+    }
+    puts [format "eco: %d port leaves resized, %d fed from further up, %d delay cells added, worst %+.3f ns from release 2.0 at the slow corner" \
+        $port_changes $port_raised $port_pads $port_worst]
+    return [list [expr {$port_changes + $port_pads + $port_raised}] $port_worst]
+}
+
+lassign [trim_port_leaves] port_edits port_worst
+if {$port_edits} { set needed 1 }
 
 # ----------------------------------------------------------------------------
 # Cells that drive nothing
@@ -99,14 +225,11 @@ proc net_pins {} {
     return $pins
 }
 
-if {$needed} {
+proc repair_round {} {
+    global report_dir fill_cells antenna_options route_options
     remove_fillers
     set old_pins [net_pins]
     global_route -start_incremental
-    foreach {inst location} $clock_moves {
-        $inst setLocation {*}$location
-        $inst setPlacementStatus PLACED
-    }
     set removed 0
     while {[llength [set idle [idle_cells]]]} {
         foreach inst $idle {
@@ -138,6 +261,15 @@ if {$needed} {
     filler_placement $fill_cells
     global_connect
     puts "eco: $touched nets rerouted"
+}
+
+if {$needed} {
+    repair_round
+
+    # Second round of the port leaves on the wires just routed
+    extract_scenes 14_eco
+    lassign [trim_port_leaves 0] port_edits port_worst
+    if {$port_edits} { repair_round }
 } else {
     puts "eco: nothing to repair"
 }

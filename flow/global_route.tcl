@@ -84,12 +84,13 @@ proc cells_in {boxes} {
     return $found
 }
 
-# The capacities above are cut for the detailed router's losses. A few
-# gcell edges left one or two tracks over that cut closed in detailed
-# routing with no violation on this floorplan (run 100), so up to 40 such
-# edges pass; more edges, or an edge further over, get the spreading
-# rounds and then stop the flow. On this floorplan each spreading round
-# doubled the edges over (runs 100 and 110), so a passing route is kept.
+# The capacities above are cut for the detailed router's losses. Gcell
+# edges left a few tracks over that cut closed in detailed routing with no
+# violation on this floorplan: 40 edges by two tracks (run 100) and 99 by
+# three (run 147), so up to 120 such edges pass; more edges, or an edge
+# further over, get the spreading rounds and then stop the flow. On this
+# floorplan each spreading round added edges over (runs 100, 110 and 145),
+# so a passing route is kept.
 proc route_overflow {report} {
     set worst 0
     if {[file exists $report]} {
@@ -109,13 +110,13 @@ for {set round 1} {1} {incr round} {
     set boxes [congested_boxes $congestion [expr {15.0 * $round}]]
     set worst [route_overflow $congestion]
     puts "global_route: round $round, [llength $boxes] gcell edges over the cut capacity, by $worst tracks at most"
-    if {([llength $boxes] <= 40 && $worst <= 2) || $round == 3} break
+    if {([llength $boxes] <= 120 && $worst <= 3) || $round == 3} break
     set crowded [cells_in $boxes]
     set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
     detailed_placement
     puts "global_route: [llength $crowded] cells spread around the crowded gcells"
 }
-if {[llength $boxes] > 40 || $worst > 2} {
+if {[llength $boxes] > 120 || $worst > 3} {
     error "global_route: the routes overflow; see $congestion"
 }
 

@@ -469,31 +469,53 @@ export SIGNOFF_CONFIG
 # Function checks with coverage and mutants, the flow through placement
 # held to its constraints, macros, supplies and floorplan, each own check
 # against its planted failure, equivalence of the placed netlist with the
-# RTL, early sign-off on the placed DEF and the four-state reset check.
+# RTL, early sign-off on the placed DEF, the four-state reset check, the
+# port clock assertion against its planted fault and the STATUS[2] latency.
 .PHONY: ci signoff own-checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) ci-flow ci-checks-fail check-floorplan-fails
 	$(MAKE) equivalence equivalence-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
-	$(MAKE) sim-xcheck sim-xcheck-fault
+	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
 
 # The project's own checks of the routed block and both netlists, with
-# the floorplan check and the equivalence of the placed netlist
-own-checks: final
+# the floorplan check and the equivalence of the placed netlist. Each
+# group is a target of its own, so that make -k runs every group and
+# still fails when one fails.
+OWN_GROUPS := own-clock own-floorplan own-routed own-ports own-scan own-sim
+.PHONY: own-checks $(OWN_GROUPS)
+
+own-checks: $(OWN_GROUPS)
+
+own-clock: final
 	$(MAKE) clock-report clock-report-fails
+
+own-floorplan: final
 	$(MAKE) check-floorplan check-floorplan-fails equivalence equivalence-fails
+
+own-routed: final
 	$(MAKE) equivalence-routed equivalence-routed-fails
+
+own-ports: final
 	$(MAKE) port-compare PORT_RUNS=all
 	$(MAKE) port-compare-fails flop-count flop-count-fails
+
+own-scan: final
 	$(MAKE) scan-shift scan-shift-routed scan-shift-fails
-	$(MAKE) sim-xcheck sim-xcheck-fault
+
+own-sim: final
+	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
 
 # Every stage to GDS, the own checks, the whole sign-off run and the
-# release bars
-signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
+# release bars. A failing own check does not stop the sign-off runs, and
+# the target fails at the end.
+signoff:
+	@status=0; \
+	$(MAKE) -k own-checks || { status=1; echo "signoff: an own check failed"; }; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW) $(SYNTH) $(SYNTH_IHP)

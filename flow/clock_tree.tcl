@@ -696,12 +696,14 @@ foreach group $read_groups {
 # up to 0.26 ns late at the slow corner (run 148). The registers of the
 # table generated from release 2.0 on one leaf, and within 0.06 ns of each
 # other there, get a copy of that leaf of their own, fed from the net
-# ahead of it. Split further by squares of 100 um, they overflowed the
-# global routes (run 157). Each copy is brought to the mean of its
-# registers' slow arrivals in the table, less 0.11 ns, by which the
-# placement's estimate read the port registers' clock early against the
-# routed wires of run 147 (0.07 to 0.16 ns), by its size and then by
-# delay cells.
+# ahead of it; a leaf below a clock gate gets a copy of the gate. Split
+# further by squares of 100 um, into groups of at most eight or into
+# groups that span at most 150 um, they overflowed the global routes
+# (runs 157, 163 and 167). Each copy is brought to
+# the mean of its registers' slow arrivals in the table, less 0.11 ns, by
+# which the placement's estimate read the port registers' clock early
+# against the routed wires of run 147 (0.07 to 0.16 ns), by its size,
+# its feed and then by delay cells.
 set port_table [file join [file dirname [info script]] release_2_0_port_clocks.txt]
 set port_offset 0.11
 set port_tolerance 0.03
@@ -772,10 +774,20 @@ dict for {group members} $port_groups {
     set driver [[block] findInst [lindex $group 0]]
     set feed [[clock_input $driver] getNet]
     set name clock_port_[incr count]
+
+    # A leaf below a clock gate becomes a copy of that gate, fed ahead of
+    # it, so that it can be fed from further up and stay gated.
+    set gate ""
     if {[is_clock_gate $driver]} {
+        set gate $driver
+    } elseif {[$feed getFirstOutput] ne "NULL" && [is_clock_gate [[$feed getFirstOutput] getInst]]} {
+        set gate [[$feed getFirstOutput] getInst]
+        set feed [[clock_input $gate] getNet]
+    }
+    if {$gate ne ""} {
         set kind gate
-        set leaf [odb::dbInst_create [block] [$driver getMaster] $name]
-        foreach pin {GATE SCE} { [$leaf findITerm $pin] connect [[$driver findITerm $pin] getNet] }
+        set leaf [odb::dbInst_create [block] [$gate getMaster] $name]
+        foreach pin {GATE SCE} { [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet] }
     } else {
         set kind buffer
         set leaf [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] $name]
@@ -799,7 +811,10 @@ detailed_placement
 
 # Each leaf takes, of its sizes and of the net ahead of it or one or two
 # drivers further up, the one that brings it nearest its target, all
-# leaves tried together a setting at a time. A leaf still early then gets
+# leaves tried together a setting at a time. No leaf is fed from above a
+# clock gate, since its registers would then load in every cycle (run
+# 158); a leaf below a gate is a copy of that gate and climbs the free
+# tree above it. A leaf still early then gets
 # delay cells ahead of it and its size is chosen again. Sizes and delay
 # cells stepped one at a time a round swung some leaves across their
 # target in every round (run 149). Tried together, the leaves change each
@@ -812,15 +827,15 @@ proc feed_levels {leaf} {
         set output [$net getFirstOutput]
         if {$output eq "NULL"} break
         set above [$output getInst]
-        if {[regexp {^clock_(trunk|tap)_} [$above getName]]} break
+        if {[regexp {^clock_(trunk|tap)_} [$above getName]] || [is_clock_gate $above]} break
         set net [[clock_input $above] getNet]
         lappend levels $net
     }
     return $levels
 }
 
-# Sizes whose slew at the registers passes 0.3 ns at the slow corner are
-# not taken (run 153)
+# Sizes whose slew at the registers passes 0.25 ns at the slow corner are
+# not taken (runs 153 and 158)
 proc worst_slew {pins} {
     set worst 0.0
     foreach pin $pins {
@@ -856,7 +871,7 @@ proc choose_settings {entries levels_of} {
             estimate_parasitics -placement
             foreach entry $tried {
                 set leaf [lindex $entry 0]
-                if {$size > 0 && [worst_slew [lindex $entry 2]] > 0.3} continue
+                if {$size > 0 && [worst_slew [lindex $entry 2]] > 0.25} continue
                 set missing [leaf_missing $entry]
                 if {![dict exists $best [$leaf getName]] || abs($missing) < abs([lindex [dict get $best [$leaf getName]] 0])} {
                     dict set best [$leaf getName] [list $missing $level $size]

@@ -43,14 +43,17 @@ set needed [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0
 # that brings every register's arrival at the slow corner nearest release
 # 2.0's in the clock report's table, judged by the largest miss, since a
 # leaf's middle on its mean target left one register 0.15 ns late (run
-# 156). A leaf still 0.06 ns or more early on the mean gets a delay cell
-# ahead of it and its size is chosen again, up to three times. A leaf
-# still 0.06 ns or more late is fed from the net ahead of its driver, up
-# to twice, and its size is chosen again; the timer then lacks the new branch's wire until the
-# routes are extracted again. The repair round places and routes what
-# changed, and a second round on its extracted wires sizes the leaves
-# again, since a leaf fed from further up came 0.12 ns late once routed
-# (run 155).
+# 156). A leaf 0.06 ns or more early on the mean gets a delay cell ahead
+# of it, up to three, and its size is chosen again. A leaf 0.06 ns or
+# more late loses the delay cells of this stage ahead of it, which the
+# first round can leave late once routed (run 160), and is then fed from
+# the net ahead of its driver, up to twice and never above a clock gate,
+# since registers fed from above their gate load in every cycle (run
+# 158); its size is chosen again each time. The timer lacks a new
+# branch's wire until the routes are extracted again, so the repair round
+# places and routes what changed and a second round on its extracted
+# wires sizes the leaves again, since a leaf fed from further up came
+# 0.12 ns late once routed (run 155).
 set port_table [file join [file dirname [info script]] release_2_0_port_clocks.txt]
 set port_target [dict create]
 set channel [open $port_table]
@@ -89,21 +92,40 @@ proc worst_slew {pins} {
     return $worst
 }
 
-# Size of a leaf that brings its registers nearest their targets, judged
-# by the largest miss, and the mean miss at that size. A size whose slew
-# at its registers passes 0.3 ns at the slow corner is not taken:
-# clkbuf_1 on ten registers gave 0.88 ns (run 153).
+# Size of a leaf, and of the delay cell of this stage ahead of it if any,
+# that brings its registers nearest their targets, judged by the largest
+# miss, and the mean miss at that size. A delay cell of one size swung a
+# leaf from 0.15 ns early to 0.15 ns late (run 161). A size whose slew
+# at its registers passes 0.25 ns at the slow corner is not taken:
+# clkbuf_1 on ten registers gave 0.88 ns (run 153), and 0.3 ns let 11
+# registers pass sign-off's 0.15 ns at the typical corner (run 158).
 proc best_size {leaf pins targets} {
     global port_sizes
     set kind [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? "gate" : "buffer"}]
+    set input [expr {$kind eq "gate" ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
+    set output [[$input getNet] getFirstOutput]
+    set pad ""
+    set pad_sizes {""}
+    if {$output ne "NULL" && [string match clock_port_delay_* [[$output getInst] getName]]} {
+        set pad [$output getInst]
+        $pad setDoNotTouch 0
+        set pad_sizes [dict get $port_sizes buffer]
+    }
     set best ""
-    foreach size [dict get $port_sizes $kind] {
-        $leaf swapMaster [[ord::get_db] findMaster $size]
-        if {$best ne "" && [worst_slew $pins] > 0.3} continue
-        lassign [misses $pins $targets] mean largest
-        if {$best eq "" || abs($largest) < abs([lindex $best 1])} { set best [list $mean $largest $size] }
+    foreach pad_size $pad_sizes {
+        if {$pad ne ""} { $pad swapMaster [[ord::get_db] findMaster $pad_size] }
+        foreach size [dict get $port_sizes $kind] {
+            $leaf swapMaster [[ord::get_db] findMaster $size]
+            if {$best ne "" && [worst_slew $pins] > 0.25} continue
+            lassign [misses $pins $targets] mean largest
+            if {$best eq "" || abs($largest) < abs([lindex $best 1])} { set best [list $mean $largest $size $pad_size] }
+        }
     }
     $leaf swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    if {$pad ne ""} {
+        $pad swapMaster [[ord::get_db] findMaster [lindex $best 3]]
+        $pad setDoNotTouch 1
+    }
     return [lrange $best 0 1]
 }
 
@@ -115,9 +137,13 @@ proc trim_port_leaves {{raise_late 1}} {
     set port_changes 0
     set port_pads 0
     set port_raised 0
+    set port_removed 0
     set port_worst 0.0
-    foreach leaf [[block] getInsts] {
-        if {![regexp {^clock_port_\d+$} [$leaf getName]]} continue
+    set leaves [lmap inst [[block] getInsts] {
+        if {![regexp {^clock_port_\d+(_split_\d+)?$} [$inst getName]]} continue
+        set inst
+    }]
+    foreach leaf $leaves {
         set pins {}
         set targets {}
         foreach load [[[$leaf getFirstOutput] getNet] getITerms] {
@@ -131,12 +157,32 @@ proc trim_port_leaves {{raise_late 1}} {
         set before [[$leaf getMaster] getName]
         $leaf setDoNotTouch 0
         lassign [best_size $leaf $pins $targets] missing largest
+        while {$missing <= -0.06} {
+            set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
+            set output [[$input getNet] getFirstOutput]
+            if {$output eq "NULL" || ![string match clock_port_delay_* [[$output getInst] getName]]} break
+            if {[llength [[$input getNet] getITerms]] != 2} break
+            set pad [$output getInst]
+            set net [$input getNet]
+            set feed [[$pad findITerm A] getNet]
+            $input disconnect
+            $pad setDoNotTouch 0
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $net
+            set held [$feed isDoNotTouch]
+            $feed setDoNotTouch 0
+            $input connect $feed
+            $feed setDoNotTouch $held
+            lassign [best_size $leaf $pins $targets] missing largest
+            incr port_removed
+        }
         set raised 0
         while {$raise_late && $missing <= -0.06 && $raised < 2} {
             set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
             set output [[$input getNet] getFirstOutput]
             if {$output eq "NULL" || [regexp {^clock_(trunk|tap)_} [[$output getInst] getName]]} break
             set above [$output getInst]
+            if {[string match *__sdlclkp_* [[$above getMaster] getName]]} break
             set upper [[expr {[string match *__sdlclkp_* [[$above getMaster] getName]] ? [$above findITerm CLK] : [$above findITerm A]}] getNet]
             if {$upper eq "NULL" || [llength [$upper getBTerms]]} break
             set held [$upper isDoNotTouch]
@@ -173,10 +219,97 @@ proc trim_port_leaves {{raise_late 1}} {
         if {[[$leaf getMaster] getName] ne $before} { incr port_changes }
         if {abs($largest) > abs($port_worst)} { set port_worst $largest }
     }
-    puts [format "eco: %d port leaves resized, %d fed from further up, %d delay cells added, worst %+.3f ns from release 2.0 at the slow corner" \
-        $port_changes $port_raised $port_pads $port_worst]
-    return [list [expr {$port_changes + $port_pads + $port_raised}] $port_worst]
+    puts [format "eco: %d port leaves resized, %d fed from further up, %d delay cells added and %d removed, worst %+.3f ns from release 2.0 at the slow corner" \
+        $port_changes $port_raised $port_pads $port_removed $port_worst]
+    return [list [expr {$port_changes + $port_pads + $port_raised + $port_removed}] $port_worst]
 }
+
+# A leaf whose registers span more than 150 um, or whose slew at them
+# passes 0.25 ns at the slow corner, gets a copy for the half of them
+# furthest along its longer side, fed from its own feed, in both rounds,
+# and each of the two moves to the middle of its registers. A gate copy
+# drove a register 250 um from its ten others with 0.27 ns of slew at the
+# typical corner (run 164), and one split left 0.21 ns (run 168). Split in the tree stage, the leaves overflowed the global routes
+# (run 167).
+proc location_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set split_count 0
+proc split_wide_leaves {} {
+    global split_count
+    set port_splits 0
+    foreach leaf [lmap inst [[block] getInsts] {
+        if {![regexp {^clock_port_\d+(_split_\d+)?$} [$inst getName]]} continue
+        set inst
+    }] {
+        set loads [lmap load [[[$leaf getFirstOutput] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set load
+        }]
+        if {[llength $loads] < 2} continue
+        set xs [lmap load $loads {lindex [location_of $load] 0}]
+        set ys [lmap load $loads {lindex [location_of $load] 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($width, $height) <= 150.0 && [worst_slew $loads] <= 0.25} continue
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sorted [lsort -real -index 0 [lmap load $loads {list [lindex [location_of $load] $axis] $load}]]
+        set moved [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $item 1}]
+        set gate [string match *__sdlclkp_* [[$leaf getMaster] getName]]
+        regsub {_split_\d+$} [$leaf getName] {} base
+        set copy [odb::dbInst_create [block] [$leaf getMaster] ${base}_split_[incr split_count]]
+        if {$gate} {
+            foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$leaf findITerm $pin] getNet] }
+            set feed [[$leaf findITerm CLK] getNet]
+            set input [$copy findITerm CLK]
+        } else {
+            set feed [[$leaf findITerm A] getNet]
+            set input [$copy findITerm A]
+        }
+        set held [$feed isDoNotTouch]
+        $feed setDoNotTouch 0
+        $input connect $feed
+        $feed setDoNotTouch $held
+        set net [odb::dbNet_create [block] [$copy getName]_net]
+        $net setSigType CLOCK
+        [$copy getFirstOutput] connect $net
+        set leaf_net [[$leaf getFirstOutput] getNet]
+        set held [$leaf_net isDoNotTouch]
+        $leaf_net setDoNotTouch 0
+        foreach load $moved {
+            $load disconnect
+            $load connect $net
+        }
+        $leaf_net setDoNotTouch $held
+        set kept [lmap item [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] {lindex $item 1}]
+        foreach {cell group} [list $copy $moved $leaf $kept] {
+            set xs [lsort -real [lmap load $group {lindex [location_of $load] 0}]]
+            set ys [lsort -real [lmap load $group {lindex [location_of $load] 1}]]
+            set middle [expr {[llength $xs] / 2}]
+            $cell setDoNotTouch 0
+            $cell setLocation [dbu [lindex $xs $middle]] [dbu [lindex $ys $middle]]
+            $cell setPlacementStatus PLACED
+            $cell setDoNotTouch 1
+        }
+        incr port_splits
+    }
+    puts "eco: $port_splits port leaves split"
+    return $port_splits
+}
+
+# A half can still span too far, so the split repeats, up to four times
+proc split_all {} {
+    set total 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set splits [split_wide_leaves]
+        if {!$splits} break
+        incr total $splits
+    }
+    return $total
+}
+
+if {[split_all]} { set needed 1 }
 
 lassign [trim_port_leaves] port_edits port_worst
 if {$port_edits} { set needed 1 }
@@ -268,8 +401,9 @@ if {$needed} {
 
     # Second round of the port leaves on the wires just routed
     extract_scenes 14_eco
+    set port_splits [split_all]
     lassign [trim_port_leaves 0] port_edits port_worst
-    if {$port_edits} { repair_round }
+    if {$port_edits || $port_splits} { repair_round }
 } else {
     puts "eco: nothing to repair"
 }

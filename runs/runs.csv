@@ -142,3 +142,32 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 141,grade-100mhz-first-signoff,signoff,0.690,0.00,0.103,27,0,347135
 142,grade-100mhz-signoff-pass,signoff,0.737,0.00,0.039,28,0,345351
 143,release-2-0-make-signoff,signoff,0.737,0.00,0.039,28,0,345351
+144,release-2-0-power-check,power,,,,,,
+145,lp-port-gates-first,global-route,0.597,0.00,0.100,120,,
+146,lp-accumulator-mouth-blockage,global-route,-0.547,-0.547,0.281,118,,
+147,lp-route-limit-120-edges,eco,0.608,0.00,0.102,99,0,
+148,lp-read-gates-off-port-net,eco,0.656,0.00,0.100,99,0,
+149,lp-port-leaves-stepped,eco,0.464,0.00,0.118,,0,
+150,lp-port-leaves-chosen-unreported,eco,,,,,0,
+151,lp-port-leaves-chosen-held,eco,0.485,0.00,0.100,,0,
+152,lp-port-leaves-eco-sizes,eco,0.479,0.00,0.116,,0,
+153,lp-port-leaves-eco-feeds,eco,0.480,0.00,0.116,,0,
+154,lp-port-leaves-slew-guard,eco,0.725,0.00,0.116,,0,
+155,lp-port-leaves-eco-delay-cells,eco,0.725,0.00,0.116,,0,
+156,lp-port-leaves-eco-second-round,eco,0.725,0.00,0.116,,0,
+157,lp-port-leaves-by-area,global-route,,,,191,,
+158,lp-port-leaves-largest-miss-signoff,signoff,0.725,0.00,0.116,,0,
+159,lp-no-feed-above-gate,eco,0.512,0.00,0.118,,0,
+160,lp-port-gate-copies,eco,0.509,0.00,0.116,,0,
+161,lp-port-delay-cells-removed,eco,0.509,0.00,0.116,,0,
+162,lp-port-delay-cells-sized,eco,0.509,0.00,0.116,,0,
+163,lp-port-groups-of-eight,global-route,,,,140,,
+164,lp-port-delay-cells-sized-signoff,signoff,0.509,0.00,0.116,,0,
+165,lp-m2-clock-cells-kept,eco,0.332,0.00,0.115,,0,
+166,lp-m2-root-buffer,global-route,0.292,0.00,0.100,151,,
+167,lp-port-groups-by-span,global-route,,,,146,,
+168,lp-port-leaf-split-eco,eco,0.509,0.00,0.116,,0,
+169,lp-port-leaf-split-both-rounds,eco,0.509,0.00,0.116,,0,
+170,lp-port-leaf-split-moved,eco,0.509,0.00,0.116,,0,
+171,lp-port-leaf-split-repeated,eco,0.644,0.00,0.111,,0,
+172,lp-signoff-record,signoff,0.644,0.00,0.111,,0,349080

@@ -782,3 +782,107 @@ equal to C1 in each. The table lists the findings.
      - Fixed. The specification gives the gate's enable as the capture point of ``result_ready``
        (section 11.4).
      - Specification, section 11.4; sign-off port timing.
+
+14 Release 2.1 plan review
+==========================
+
+The power recovery of the 100 MHz grade (specification, section 12) was reviewed by one reader
+with the requirements, the plan, the grade's limits, the released RTL, constraints and
+documents, the SRAM view and sign-off's power figures of release 2.0. The table keeps the
+three findings with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Medium-high
+     - The goal does not close on the first list of measures. Gating both ports of the four
+       store macros saves about 17.7 mW and leaves 186.8 mW, since the view charges
+       13.81 pJ at every ``clk0`` and ``clk1`` edge and the store's read port is busy in 1,536 of
+       the workload's 29,642 cycles and its write port in about 10,500.
+     - Fixed. The accumulator's four macros get per-port gates too, hung on the free clock,
+       and the store's word registers load only with a write.
+     - Power record of release 2.1: 182.15 mW after the per-port gates (run 147), each
+       measure with its own figure from sign-off's power check on a routed layout.
+   * - P2
+     - Medium
+     - Macro clock gates spend skew that the grade lacks. Release 2.0 keeps 29 ps of the
+       0.7 ns skew limit at ss with a ``clk1`` as its latest sink, and a gate in place of the
+       ``clkbuf_2`` above each ``clk1`` adds delay there.
+     - Fixed. The per-port gates are accepted only with skew, insertion, clock slew and read
+       order within their limits at every corner. The read-order rule stands unchanged for
+       every macro (section 15, Q1).
+     - Clock report at every corner with its planted failures: skew 0.569, 0.312 and
+       0.231 ns at ss, tt and ff (run 158); sign-off's clock slew.
+   * - P3
+     - Medium
+     - Clock arrival moves under a drop-in. The chip top balances the frame synchronizer to
+       the block's insertion delay at each corner, and rebuilding the macro branches can
+       shift the port registers' arrival and with it every port budget at the chip.
+     - Fixed. The port registers keep release 2.0's clock arrival within 0.1 ns at ss, tt
+       and ff. The clock tree gives them leaves of their own, balanced to a table generated
+       from release 2.0's database, and the integration notes give the new figures.
+     - Clock report item ``port_clock`` with its planted failure (a strobe register 0.2 ns
+       late). Open: one APB register is 0.151 ns late at ss in run 158 (power record of
+       release 2.1, section 4).
+
+Wording was also fixed with no fault: equivalence proves the netlist equal to release 2.1's
+RTL, not that RTL equal to release 2.0's, so the claim that no port cycle changes rests on the
+locked testbench and the port comparison, and hold is checked at every corner.
+
+15 Review of the per-port clock gates
+=====================================
+
+The per-port clock gates on the eight macros, with the clock tree changes that hang them, were
+reviewed before their RTL was written by a reader with only the requirements, the plan and the
+proposal. The reader worked the store and accumulator ports cycle by cycle, the gates'
+enables against their clocks, scan shift, both kits and the expected power, and found the
+function sound in each. The table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - Medium
+     - A gate in place of the ``clkbuf_2`` above each store ``clk1`` is slower than that
+       buffer, and release 2.0 kept 29 ps of skew margin at ss with a ``clk1`` latest.
+     - Measured. Each ``clk1`` gate hangs on the read leaf nearest its pin and stands one
+       gate delay after its registers. Skew at ss is 0.569 ns against release 2.0's 0.671,
+       with an accumulator ``clk1`` the latest sink. The read-order rule is kept for every
+       macro, so no spacing assertion is needed for it.
+     - Clock report at every corner (run 158): read registers at least 0.091 ns ahead of
+       their ``clk1``, skew 0.569, 0.312 and 0.231 ns.
+   * - Q2
+     - Medium
+     - The gates' enables are checked at the gate's clock pin, earlier than the flops and
+       ``clk1`` that the same signals fed before: the word gate by its regional tree, the
+       store's read gate by 0.3 ns.
+     - Timed. Sign-off's clock gating checks time every enable with propagated clocks at
+       every corner, setup and hold.
+     - Sign-off slack in both modes and at every corner of the routed layout.
+   * - Q3
+     - Medium
+     - A gate enable held at 1 changes no port, because the read register loads only after a
+       read and the word registers are written only with ``store_enable``. Such a mutant
+       survives the locked testbench.
+     - Fixed. Each port gate's clock is asserted to rise only with its enable or in scan
+       shift, in every testbench run.
+     - ``make sim-gate-fault``: the store's read gates held open stop the workload run on
+       that assertion.
+   * - Q4
+     - Low
+     - The accumulator's saving is half its 4.70 mW, 2.35 mW, not 2.4 to 3 mW.
+     - Fixed in the plan of measures (specification, section 12).
+     - Power record: 2.90 mW measured (run 147).

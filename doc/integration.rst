@@ -261,6 +261,32 @@ The frame synchronizer, which shares ``sym_clk``, is balanced to the block's ins
 at each corner. The IR-drop figures are the block's own drop with its supply fed at its met5
 pins; the chip top's drop adds to them against the 3% limit.
 
+8.1 Release 2.1, in work
+------------------------
+
+The head is release 2.1, release 2.0 with its power recovered, which is not signed off. The
+chip top that balances the frame synchronizer to release 2.0's arrival must take the port
+registers' figures below into account, since one leaf of result registers is 0.147 ns later
+at ss than release 2.0's. The table gives release 2.1's figures that differ from release
+2.0's, from run 171's layout and the whole sign-off run of it (run 172).
+
+==========================================  ============================================  ======
+Figure                                      Value                                         Run
+==========================================  ============================================  ======
+Symbol clock insertion delay, ss / tt / ff  3.359 / 1.847 / 1.258 ns, latest register or  171
+                                            SRAM clock pin, with the 5% late derate
+Symbol clock skew, ss / tt / ff             0.561 / 0.321 / 0.235 ns, SRAM clock pins     171
+                                            included
+Port registers' arrival against release     symbol clock +0.147 ns at ss (one leaf of     171
+2.0, ss / tt / ff                           result registers), +0.065 ns at tt and
+                                            -0.046 ns at ff; APB clock within 0.067 ns
+                                            at every corner
+Power of the workload run at 100 MHz        182.3 mW, of which 134.4 mW in the SRAMs      172
+                                            (estimate: typical SRAM view, 16 mW for each
+                                            SRAM)
+Static IR drop, vccd1 / vssd1               0.14% / 0.72% of 1.8 V (estimates)            172
+==========================================  ============================================  ======
+
 9 Caveats
 =========
 

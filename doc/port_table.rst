@@ -10,7 +10,7 @@ sky130 and once for IHP SG13G2, with equal ports and equal cycle behaviour (fide
 Specification, section 2). The sky130 build is implemented to GDS, and the IHP build is the
 synthesized reference. The standard cells come from sky130_fd_sc_hd and from sg13g2_stdcell.
 
-The instances of each wrapper in release 2.0 are given in the table below, as counted in the
+The instances of each wrapper in release 2.1 are given in the table below, as counted in the
 synthesized netlists of both kits.
 
 ==================  ===========  ==========================================================
@@ -18,11 +18,14 @@ Wrapper             Instances    Use
 ==================  ===========  ==========================================================
 sram_512x32         8            Four in the segment store and four in the energy
                                  accumulator
-clock_gate          15           One in each of the eight correlator slices, two in the
+clock_gate          32           One in each of the eight correlator slices, two in the
                                  format despreader, and one each in the transform, the
                                  energy accumulator, the peak search, the APB register
                                  bank and, from release 2.0, the record buffer's output
-                                 register
+                                 register. From release 2.1, one for each port of the
+                                 eight macros, eight in the segment store and eight in
+                                 the energy accumulator, and one for the store's word
+                                 registers
 synchronizer        7            Handshake and status crossings in the APB register unit,
                                  three with ``RESET_VALUE = 1`` and two with
                                  ``RESET_VALUE = 0``, and the APB-domain reset level on
@@ -37,7 +40,8 @@ Release 1.1 used the wrappers above for its configuration load (fidenza_acq Inte
 section 5.2) and added no remap register, so the flop count of both kits rose from 6,003 to
 6,012 (run 126). Release 2.0 adds 182 registers and one clock gate for its changes at 10 ns
 (fidenza_acq Specification, section 11.4) and no remap register, so both kits count 6,194
-flops with the same 64 listed remaps (run 142).
+flops with the same 64 listed remaps (run 142). Release 2.1 adds 17 clock gates and no
+register (fidenza_acq Specification, section 12.4).
 
 2 Memory wrapper
 ================
@@ -52,7 +56,9 @@ Item                sky130                                  IHP SG13G2
 Macro               ``sky130_sram_2kbyte_1rw1r_32x512_8``,  ``RM_IHPSG13_2P_512x32_c2_bm_bist``,
                     one read-write and one read port        two read-write ports
 Macro size (LEF)    683.1 x 416.54 um                       685.49 x 219.77 um
-``clk``             ``clk0`` and ``clk1``                   ``A_CLK`` and ``B_CLK``
+``clk``             the read register                       the read register
+``write_clk``       ``clk0``                                ``A_CLK``
+``read_clk``        ``clk1``                                ``B_CLK``
 ``write_enable``    ``csb0``, inverted                      ``A_MEN`` and ``A_WEN``
 ``write_address``   ``addr0``                               ``A_ADDR``
 ``write_data``      ``din0``                                ``A_DIN``
@@ -104,9 +110,10 @@ On sky130 ``dout1`` is valid from the falling edge after a read until the next r
 the macro, and the read register loads on that rising edge. Its clock must therefore arrive
 no later than the macro's ``clk1`` at every corner, which static timing cannot see because the
 timing view launches ``dout1`` from the falling edge only. In the layout each macro's read
-registers have clock leaves of their own, a store macro's ``clk1`` is driven through a buffer
-from the read leaf nearest its pin, and an accumulator macro's ``clk1`` through a copy of the
-accumulator's clock gate of its own (fidenza_acq Specification, sections 7 and 9.4). The
+registers have clock leaves of their own. From release 2.1 each ``clk1`` is driven by its
+port's clock gate at the pin, hung on the read leaf nearest the pin for a store macro and on
+the buffer that feeds the read leaves for an accumulator macro (fidenza_acq Specification,
+sections 7, 9.4 and 12.5). The
 clock report requires the latest arrival at every read register to be at least 0.05 ns before
 the earliest arrival at ``clk1``. The IHP build is synthesized only, so it has no clock tree
 and no such condition.
@@ -143,8 +150,8 @@ Test enable         ``scan_en`` high passes every edge      Equal to sky130
 Drive               Strength 4                              Strength 1, the only size of the
                                                             kit's gate with a test enable
 Layout              Cloned to its registers by the clock    None, synthesized only
-                    tree, with a copy of its own for each
-                    accumulator macro's ``clk1``
+                    tree; a port gate stands at its
+                    macro's clock pin
 ==================  ======================================  ======================================
 
 The test enable of every instance is ``scan_en``. It is 0 in the ``func`` mode and 1 in the

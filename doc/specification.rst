@@ -697,6 +697,132 @@ inside an unpacked array, which sign-off's register check reads with its bits re
 0 while synthesis keeps the declared numbers, so the check paired every bit with the wrong
 one (run 141). The range now starts at 0, with the same bits stored.
 
+12 Release 2.1, power recovery of the 100 MHz grade
+===================================================
+
+12.1 Scope
+----------
+
+Release 2.1 is release 2.0 with its power recovered: the same function, the same port cycles,
+the 100 MHz grade with every limit of section 11, and a drop-in for release 2.0 with the same
+outline, block pins, supply pins and insertion delay cap. The chip top balances the frame
+synchronizer to the block's clock arrival at each corner, so the port registers of both clocks
+keep release 2.0's clock arrival within 0.1 ns at ss, tt and ff. Its sign-off configuration is
+``fidenza_acq_100mhz_lp``, whose limits fix the power workload to the testbench run
+``workload`` in functional mode at the typical corner and set a goal of at most 185 mW.
+
+12.2 Power of release 2.0
+-------------------------
+
+Sign-off's power check of release 2.0's layout gives 204.5 mW on the workload (29,642 cycles at
+10 ns, typical corner, run 144). Of it, 128.0 mW is the flat 16 mW per SRAM that the limits add
+for IR drop, and stays. The table sums the rest by unit from the check's instance table
+(``make power-table``), by kind of cell.
+
+=========================  ======  ======  ======  ======  ======
+Unit                       Macro   Clock   Flop    Logic   Total
+=========================  ======  ======  ======  ======  ======
+Segment store              22.17           1.44    0.12    23.73
+Segment correlators                1.09    17.89   4.34    23.32
+Clock tree (layout)                12.88                   12.88
+Energy accumulator         4.70    0.18    0.80    0.32    6.00
+Timing repair (layout)             0.59    0.01    4.09    4.69
+Other units                        0.37    3.99    1.56    5.92
+Total                      26.87   15.11   24.14   10.42   76.54
+=========================  ======  ======  ======  ======  ======
+
+The SRAM view charges 13.8 pJ at every edge of ``clk0`` and of ``clk1`` whatever ``csb0`` and
+``csb1`` say, so a port clocked every cycle costs 2.77 mW at 100 MHz and only a stopped clock
+saves it. In the workload the store's read port is busy in 1,536 cycles and its write port in
+about 10,500, and the accumulator's ports in about half the cycles of its unit gate.
+
+12.3 Measures
+-------------
+
+The measures were planned in this order, each with its expected saving, and each was judged on
+a routed layout by sign-off's power check and the clock report before the next. The table
+gives both.
+
+=====  =========================================================  =========  ==================
+No.    Measure                                                    Expected   Measured
+=====  =========================================================  =========  ==================
+M1     A clock gate for each port of the eight macros, and the    20.9 mW    22.4 mW (run 148)
+       store's word registers clocked only with a write
+M2     The clock tree sized to its loads                          3 mW       0.38 mW, not
+                                                                             adopted (run 165)
+M3     Clock gates on idle logic not yet gated                    small      not run
+M4     Downsizing and removal of repair buffers                   1 to 2 mW  not run
+=====  =========================================================  =========  ==================
+
+M1 alone met the goal. M2 cost 0.18 ns of setup margin for its 0.38 mW, and its larger step, a
+smaller root buffer for each gated branch, overflowed the global routes (run 166). The units
+that wait between windows were already gated in release 2.0, so M3 had little left, and M4 was
+not run. The record of runs 144 to 172 gives the figures of each.
+
+12.4 Per-port clock gates
+-------------------------
+
+Each SRAM port is clocked through a clock gate of its own, the kit's integrated gating cell
+behind the ``clock_gate`` wrapper on both kits, enabled by that port's access in the cycle.
+The memory wrapper takes three clocks: ``write_clk`` for port 0 (``clk0``; ``A_CLK`` on IHP),
+``read_clk`` for port 1 (``clk1``; ``B_CLK``) and ``clk`` for its read registers.
+
+==================  ==================  =========================================  =====
+Unit                Gate                Enable                                     Clock
+==================  ==================  =========================================  =====
+segment_store       ``u_write_gate``,   ``store_enable``, the registered write     free
+                    each macro          enable that ``csb0`` sees
+segment_store       ``u_read_gate``,    the transform's ``read_enable``            free
+                    each macro
+segment_store       ``u_word_gate``     ``write_enable``, for the word and         free
+                                        address registers
+energy_accumulator  ``u_write_gate``,   ``energy_valid`` with an odd phase         free
+                    each macro
+energy_accumulator  ``u_read_gate``,    a square beat of even phase, or a          free
+                    each macro          neighbour fetch
+==================  ==================  =========================================  =====
+
+Each macro still sees a rising edge with its select low in exactly the cycles of release 2.0.
+Only the edges with the select high are gone, so no cycle changes at a port. The
+accumulator's enables are terms of its unit gate's enable, so a port edge comes only while
+the unit gate is open, and the gates hang on the free clock rather than behind the unit
+gate. In scan shift every gate opens through ``scan_en``. The enables are timed by sign-off's
+clock gating checks at every corner.
+
+Every testbench run asserts that each port gate's clock rises only with its enable or in scan
+shift, since a gate held open changes no port: the read register loads only after a read and
+the word registers are written only with ``store_enable``. ``make sim-gate-fault`` holds the
+store's read gates open in a copy of the RTL and sees the workload run stop on that assertion.
+
+12.5 Clocks
+-----------
+
+The read-order rule of section 7 stands for every macro as stated: each read register is
+clocked at least 0.05 ns ahead of its macro's ``clk1`` at every corner. Each ``clk1`` gate
+stands at its pin, in place of the buffer and of the copy of the unit gate that section 7
+describes. The store's hangs on the read leaf nearest the pin, and the accumulator's on the
+buffer that feeds its read leaves, with delay cells ahead of it as in release 2.0. The
+accumulator's read registers stay behind the unit gate, and its ``clk1`` sees only the edges
+of a read. The store's
+read port is read once in four cycles, so its ``clk1`` never rises at the edge where its read
+register loads, and the rule could be restated for it with an assertion on the read spacing.
+The layout meets the rule as stated, so it is not restated.
+
+The port registers of both clocks get clock leaves of their own in the tree, balanced to the
+table of release 2.0's arrivals that the clock report also reads, and finished on the routed
+wires in the ECO stage. A leaf below a clock gate is a copy of that gate, so that no register
+loses its gating. One leaf of result registers stays 0.147 ns late at ss against the 0.1 ns
+allowed (run 171), which is listed as open.
+
+12.6 RTL freeze
+---------------
+
+The RTL of release 2.1 is frozen at commit e3439af, which holds every measure that changes
+RTL (M1). Its placement (run 145) has setup WNS +0.267 ns and TNS 0 at ss with ideal clocks,
+scan flops, clock gates, 5% derates and 0.4 ns of uncertainty, within the 0.5 ns that the plan
+sets for the freeze, and every testbench run passes at 10 ns. A later change of the RTL needs
+a reason from a report, a review or a failing test, and is listed here. None has followed.
+
 Appendix A: Unit interfaces
 ===========================
 

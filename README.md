@@ -7,10 +7,12 @@ a 256-hypothesis window, estimates timing and carrier frequency with a 16-point 
 accumulated over several superframes, reads the format indicator of the next superframe and
 sends the results on a 64-bit valid/ready stream. It is configured over APB3. This repository
 holds the sky130 build (sky130_fd_sc_hd, eight 512x32 SRAMs) and the IHP SG13G2 reference
-synthesis from the same RTL. The head is release 2.0, the 100 MHz grade: the function of
-release 1.1 with the symbol clock at 100 MHz (ss, 1.60 V, 100 C), as a drop-in for release
-1.1. Releases 1.0 and its functional ECO, release 1.1, run the symbol clock at 75 MHz and
-build from their own commits. All three are signed off.
+synthesis from the same RTL. The signed-off product is release 2.0 (commit be9ae57), the
+100 MHz grade: the function of release 1.1 with the symbol clock at 100 MHz (ss, 1.60 V,
+100 C), as a drop-in for release 1.1. Releases 1.0 and its functional ECO, release 1.1, run
+the symbol clock at 75 MHz and build from their own commits. All three are signed off. The
+head is release 2.1 in work, release 2.0 with its power recovered, which is not signed off
+(section "Release 2.1, in work").
 
 ![Routed layout of release 2.0, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
 
@@ -30,7 +32,7 @@ check after reset, equivalence of the placed and of the routed netlist, port com
 flop count) passed and was also run on its planted bad input and failed there. `make handoff`
 built every view on run 142's build, and `.ci/run` passed with an empty environment on clean
 clones of be9ae57 (439 seconds) and of 133254a (470 seconds), whose planted constraint fault
-now fails its own item. `tb/pending` holds no row.
+now fails its own item. `tb/pending` now lists the open items of release 2.1.
 
 Release 1.1 (commit fb887d4) stays buildable and signed off at 75 MHz; its section below gives
 its runs and open items.
@@ -95,6 +97,53 @@ release 2.0.
 
 The power of the workload run at 100 MHz is 204.5 mW, of which 154.9 mW in the SRAMs
 (sign-off, run 142, estimates; release 1.1 at 75 MHz: 153.1 mW).
+
+## Release 2.1, in work
+
+Release 2.1 is release 2.0 with its power recovered, as a drop-in for release 2.0
+(specification, section 12). Its sign-off configuration is
+`signoff/fidenza_acq_100mhz_lp.toml`, with the locked limits
+`fidenza_acq_100mhz_lp.limits.toml`: the grade's limits, the power workload fixed to the
+testbench run `workload` in functional mode at the typical corner, and a goal of 185 mW
+against release 2.0's 204.5 mW. CI runs this configuration. It is not signed off, and
+`make signoff` has not yet been run for it from a clean clone.
+
+Each port of the eight SRAMs now has a clock gate of its own, open only in a cycle with an
+access, since the SRAM's view charges every clock edge (measure M1), and the store's word
+registers load only with a write. The clock gate changes were reviewed before their RTL was
+written (design review, sections 14 and 15), and every testbench run asserts that a port clock
+rises only with its access. The RTL is frozen at e3439af (specification, section 12.6). The
+port registers of both clocks get clock leaves of their own, balanced to a table of release
+2.0's arrivals, so that the chip top's balance to the block's clock holds (record of runs 144
+to 172).
+
+The table gives release 2.1's figures where they differ from release 2.0's; every other row of
+the table above holds as measured for release 2.0 and was not measured again.
+
+| Figure | Limit or goal | Release 2.1 (head) | Release 2.0 |
+|---|---|---|---|
+| Power of the workload run at 100 MHz | 185 mW | 182.27 mW, of which 134.4 mW in the SRAMs (run 172, estimates) | 204.5 mW |
+| Setup slack, every mode at ss | 0 | +0.644 ns (run 172) | +0.737 ns |
+| Hold slack, every corner | 0 | +0.111 ns (run 172) | +0.039 ns |
+| Skew, symbol domain, ss / tt / ff | 0.7 ns | 0.561 / 0.321 / 0.235 ns (run 171) | 0.671 / 0.356 / 0.257 ns |
+| Insertion delay, ss / tt / ff | 3.5 ns | 3.359 / 1.847 / 1.258 ns (run 171) | 3.285 / 1.784 / 1.213 ns |
+| Port registers' clock arrival against release 2.0 | within 0.1 ns at ss, tt and ff | **missed**: +0.147 ns at ss on one leaf of result registers; within 0.065 ns at tt and ff (run 171) | the reference |
+| Static IR drop, vccd1 / vssd1 | 3% | 0.14% / 0.72% (run 172, estimates) | 0.18% / 0.90% |
+| Ports: same output sequences on IHP and sky130 | identical | 821,621 cycles over all twelve runs, identical (release 2.1's RTL) | identical |
+| Ports: flop counts | equal apart from listed remaps | 6,194 each, 64 listed remaps (release 2.1's RTL) | 6,194 each |
+
+The whole sign-off run of run 171's layout (run 172) passed every check except `goals`, which
+failed only because `tb/pending` still listed the power goal that the run met; the row is
+removed. The port comparison and flop count passed on release 2.1's netlists.
+
+Open, in `tb/pending` with its figure: the port registers' clock arrival at ss, missed by one
+leaf of result registers after nine approaches (record of runs 144 to 172, section 4), so the
+clock report, an own check, fails and release 2.1 is not signed off. Measures M2 to M4 of the
+plan were not adopted or not run (record, sections 6 and 8). No release run from a clean clone
+was made for release 2.1, and its hand-off views and worst-path tables were not built.
+
+To rebuild release 2.0, check out its commit as below; its configuration and limits also stay
+in the head.
 
 ## Release 2.0
 

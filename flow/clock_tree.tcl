@@ -775,14 +775,22 @@ dict for {group members} $port_groups {
     set feed [[clock_input $driver] getNet]
     set name clock_port_[incr count]
 
-    # A leaf below a clock gate becomes a copy of that gate, fed ahead of
-    # it, so that it can be fed from further up and stay gated.
+    # A leaf below a clock gate, directly or through the buffers of its
+    # tree, becomes a copy of that gate, fed ahead of it, so that it can be
+    # fed from further up and stay gated. A buffer leaf two levels below
+    # the output gate came 0.13 ns late (run 173).
     set gate ""
-    if {[is_clock_gate $driver]} {
-        set gate $driver
-    } elseif {[$feed getFirstOutput] ne "NULL" && [is_clock_gate [[$feed getFirstOutput] getInst]]} {
-        set gate [[$feed getFirstOutput] getInst]
-        set feed [[clock_input $gate] getNet]
+    set above $driver
+    for {set level 0} {$level < 4} {incr level} {
+        if {[is_clock_gate $above]} {
+            set gate $above
+            set feed [[clock_input $gate] getNet]
+            break
+        }
+        set output [[[clock_input $above] getNet] getFirstOutput]
+        if {$output eq "NULL"} break
+        set above [$output getInst]
+        if {[regexp {^clock_(trunk|tap)_} [$above getName]]} break
     }
     if {$gate ne ""} {
         set kind gate

@@ -92,6 +92,28 @@ proc worst_slew {pins} {
     return $worst
 }
 
+# The buffer that a gate copy may drive in place of its registers, and
+# the register clock pins below a leaf, through that buffer if any
+proc after_buffer {leaf} {
+    set loads [lmap load [[[$leaf getFirstOutput] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load
+    }]
+    if {[llength $loads] == 1 && [string match clock_port_after_* [[[lindex $loads 0] getInst] getName]]} {
+        return [[lindex $loads 0] getInst]
+    }
+    return ""
+}
+
+proc leaf_loads {leaf} {
+    set after [after_buffer $leaf]
+    set driver [expr {$after eq "" ? $leaf : $after}]
+    return [lmap load [[[$driver getFirstOutput] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load
+    }]
+}
+
 # Size of a leaf, and of the delay cell of this stage ahead of it if any,
 # that brings its registers nearest their targets, judged by the largest
 # miss, and the mean miss at that size. A delay cell of one size swung a
@@ -111,20 +133,35 @@ proc best_size {leaf pins targets} {
         $pad setDoNotTouch 0
         set pad_sizes [dict get $port_sizes buffer]
     }
+    set after [after_buffer $leaf]
+    set after_sizes {""}
+    if {$after ne ""} {
+        $after setDoNotTouch 0
+        set after_sizes [dict get $port_sizes buffer]
+    }
     set best ""
     foreach pad_size $pad_sizes {
         if {$pad ne ""} { $pad swapMaster [[ord::get_db] findMaster $pad_size] }
-        foreach size [dict get $port_sizes $kind] {
-            $leaf swapMaster [[ord::get_db] findMaster $size]
-            if {$best ne "" && [worst_slew $pins] > 0.25} continue
-            lassign [misses $pins $targets] mean largest
-            if {$best eq "" || abs($largest) < abs([lindex $best 1])} { set best [list $mean $largest $size $pad_size] }
+        foreach after_size $after_sizes {
+            if {$after ne ""} { $after swapMaster [[ord::get_db] findMaster $after_size] }
+            foreach size [dict get $port_sizes $kind] {
+                $leaf swapMaster [[ord::get_db] findMaster $size]
+                if {$best ne "" && [worst_slew $pins] > 0.25} continue
+                lassign [misses $pins $targets] mean largest
+                if {$best eq "" || abs($largest) < abs([lindex $best 1])} {
+                    set best [list $mean $largest $size $pad_size $after_size]
+                }
+            }
         }
     }
     $leaf swapMaster [[ord::get_db] findMaster [lindex $best 2]]
     if {$pad ne ""} {
         $pad swapMaster [[ord::get_db] findMaster [lindex $best 3]]
         $pad setDoNotTouch 1
+    }
+    if {$after ne ""} {
+        $after swapMaster [[ord::get_db] findMaster [lindex $best 4]]
+        $after setDoNotTouch 1
     }
     return [lrange $best 0 1]
 }
@@ -146,8 +183,7 @@ proc trim_port_leaves {{raise_late 1}} {
     foreach leaf $leaves {
         set pins {}
         set targets {}
-        foreach load [[[$leaf getFirstOutput] getNet] getITerms] {
-            if {![$load isInputSignal]} continue
+        foreach load [leaf_loads $leaf] {
             regsub {\$_[A-Z0-9_]+_$} [plain_name [$load getInst]] {} key
             if {![dict exists $port_target $key]} continue
             lappend pins $load
@@ -214,6 +250,48 @@ proc trim_port_leaves {{raise_late 1}} {
             lassign [best_size $leaf $pins $targets] missing largest
             incr port_pads
             incr padded
+        }
+
+        # A gate copy still off its target drives a buffer in place of its
+        # registers, without the delay cells ahead of it, and the sizes of
+        # all three are chosen again
+        if {abs($largest) > 0.06 && [string match *__sdlclkp_* [[$leaf getMaster] getName]] && [after_buffer $leaf] eq ""} {
+            set input [$leaf findITerm CLK]
+            while {1} {
+                set output [[$input getNet] getFirstOutput]
+                if {$output eq "NULL" || ![string match clock_port_delay_* [[$output getInst] getName]]} break
+                if {[llength [[$input getNet] getITerms]] != 2} break
+                set pad [$output getInst]
+                set net [$input getNet]
+                set feed [[$pad findITerm A] getNet]
+                $input disconnect
+                $pad setDoNotTouch 0
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $net
+                set held [$feed isDoNotTouch]
+                $feed setDoNotTouch 0
+                $input connect $feed
+                $feed setDoNotTouch $held
+                incr port_removed
+            }
+            set leaf_net [[$leaf getFirstOutput] getNet]
+            set held [$leaf_net isDoNotTouch]
+            $leaf_net setDoNotTouch 0
+            set after [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] clock_port_after_[incr ::port_pad_count]]
+            set net [odb::dbNet_create [block] [$after getName]_net]
+            $net setSigType CLOCK
+            [$after findITerm X] connect $net
+            foreach pin $pins {
+                $pin disconnect
+                $pin connect $net
+            }
+            [$after findITerm A] connect $leaf_net
+            $leaf_net setDoNotTouch $held
+            $after setLocation {*}[$leaf getLocation]
+            $after setPlacementStatus PLACED
+            $after setDoNotTouch 1
+            lassign [best_size $leaf $pins $targets] missing largest
+            incr port_pads
         }
         $leaf setDoNotTouch 1
         if {[[$leaf getMaster] getName] ne $before} { incr port_changes }

@@ -808,7 +808,7 @@ three findings with the runs that cover them.
        the workload's 29,642 cycles and its write port in about 10,500.
      - Fixed. The accumulator's four macros get per-port gates too, hung on the free clock,
        and the store's word registers load only with a write.
-     - Power record of release 2.1: 182.15 mW after the per-port gates (run 147), each
+     - Power record of release 2.1: 182.15 mW after the per-port gates (run 148), each
        measure with its own figure from sign-off's power check on a routed layout.
    * - P2
      - Medium
@@ -818,8 +818,8 @@ three findings with the runs that cover them.
      - Fixed. The per-port gates are accepted only with skew, insertion, clock slew and read
        order within their limits at every corner. The read-order rule stands unchanged for
        every macro (section 15, Q1).
-     - Clock report at every corner with its planted failures: skew 0.569, 0.312 and
-       0.231 ns at ss, tt and ff (run 158); sign-off's clock slew.
+     - Clock report at every corner with its planted failures: skew 0.567, 0.313 and
+       0.231 ns at ss, tt and ff (run 174); sign-off's clock slew.
    * - P3
      - Medium
      - Clock arrival moves under a drop-in. The chip top balances the frame synchronizer to
@@ -829,8 +829,8 @@ three findings with the runs that cover them.
        and ff. The clock tree gives them leaves of their own, balanced to a table generated
        from release 2.0's database, and the integration notes give the new figures.
      - Clock report item ``port_clock`` with its planted failure (a strobe register 0.2 ns
-       late). Open: one APB register is 0.151 ns late at ss in run 158 (power record of
-       release 2.1, section 4).
+       late): every port register within 0.088 ns at ss, 0.045 ns at tt and 0.040 ns at ff
+       (run 174).
 
 Wording was also fixed with no fault: equivalence proves the netlist equal to release 2.1's
 RTL, not that RTL equal to release 2.0's, so the claim that no port cycle changes rests on the
@@ -859,11 +859,11 @@ function sound in each. The table lists the findings.
      - A gate in place of the ``clkbuf_2`` above each store ``clk1`` is slower than that
        buffer, and release 2.0 kept 29 ps of skew margin at ss with a ``clk1`` latest.
      - Measured. Each ``clk1`` gate hangs on the read leaf nearest its pin and stands one
-       gate delay after its registers. Skew at ss is 0.569 ns against release 2.0's 0.671,
+       gate delay after its registers. Skew at ss is 0.567 ns against release 2.0's 0.671,
        with an accumulator ``clk1`` the latest sink. The read-order rule is kept for every
        macro, so no spacing assertion is needed for it.
-     - Clock report at every corner (run 158): read registers at least 0.091 ns ahead of
-       their ``clk1``, skew 0.569, 0.312 and 0.231 ns.
+     - Clock report at every corner (run 174): read registers at least 0.091 ns ahead of
+       their ``clk1``, skew 0.567, 0.313 and 0.231 ns.
    * - Q2
      - Medium
      - The gates' enables are checked at the gate's clock pin, earlier than the flops and
@@ -885,4 +885,4 @@ function sound in each. The table lists the findings.
      - Low
      - The accumulator's saving is half its 4.70 mW, 2.35 mW, not 2.4 to 3 mW.
      - Fixed in the plan of measures (specification, section 12).
-     - Power record: 2.90 mW measured (run 147).
+     - Power record: 2.90 mW measured (run 148).

@@ -810,9 +810,10 @@ The layout meets the rule as stated, so it is not restated.
 
 The port registers of both clocks get clock leaves of their own in the tree, balanced to the
 table of release 2.0's arrivals that the clock report also reads, and finished on the routed
-wires in the ECO stage. A leaf below a clock gate is a copy of that gate, so that no register
-loses its gating. One leaf of result registers stays 0.147 ns late at ss against the 0.1 ns
-allowed (run 171), which is listed as open.
+wires in the ECO stage. A leaf anywhere below a clock gate's tree is a copy of that gate, so
+that no register loses its gating, and a gate copy that stays off its target drives a buffer
+sized with it. Every port register of both clocks is within 0.1 ns of release 2.0's arrival at
+ss, tt and ff (run 174, worst +0.088 ns at ss).
 
 12.6 RTL freeze
 ---------------

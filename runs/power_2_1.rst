@@ -1,5 +1,5 @@
 ====================================================
-Runs 144 to 172: power recovery of the 100 MHz grade
+Runs 144 to 176: power recovery of the 100 MHz grade
 ====================================================
 
 1. Runs
@@ -8,9 +8,9 @@ Runs 144 to 172: power recovery of the 100 MHz grade
 These runs recover the power of release 2.0 (specification, section 12) on its floorplan and
 under the limits of ``signoff/fidenza_acq_100mhz_lp.toml``. Run 144 is sign-off's power check
 on release 2.0's layout. Runs 145 to 148 take the per-port clock gates of measure M1 through
-the flow by ``make final`` and the clock report, runs 149 to 164 and 167 to 171 hold the port
-registers' clock arrival to release 2.0's, runs 165 and 166 try measure M2, and run 172 is the
-whole sign-off of run 171's layout, with ``--record``. Each power figure comes from sign-off's power check on a
+the flow by ``make final`` and the clock report, runs 149 to 164 and 167 to 174 hold the port
+registers' clock arrival to release 2.0's, runs 165 and 166 try measure M2, run 172 is the
+whole sign-off of run 171's layout, and run 175 that of run 174's layout, with ``--record``. Each power figure comes from sign-off's power check on a
 routed layout (``--only power`` with an output folder of its own, or the whole run), tabled by
 ``make power-table``.
 
@@ -87,6 +87,9 @@ Run     Change                                                               sym
 163     groups of at most eight: the global routes overflowed                no route   no route
 167     groups that span at most 150 um: the global routes overflowed        no route   no route
 168     the ECO stage splits a leaf that spans more than 150 um              +0.145     +0.067
+171     and splits again while a half spans too far                          +0.147     +0.067
+173     a gate copy still off its target drives a buffer sized with it       +0.135     +0.067
+174     a leaf anywhere below a gate's tree becomes a copy of the gate       +0.088     +0.071
 ======  ===================================================================  =========  =========
 
 The placement's estimate read the port registers' clock 0.07 to 0.16 ns early against the
@@ -96,15 +99,28 @@ clkbuf_1 leaves driving ten registers at 0.88 ns. In runs 156 and 158 one APB le
 sat on its mean target while one register on it was 0.151 ns late, so the ECO stage now judges
 each leaf by the largest miss of its registers.
 
-From run 161 on, one leaf of the result registers stays 0.14 to 0.15 ns late at ss: a copy of
-the output clock gate on eleven registers, fed through one delay cell of the ECO stage, is that
-late, and without the cell it is about as early, whatever the sizes of both. Split finer in the
-tree stage, the added leaves overflowed the global routes (runs 163 and 167). Every other port
-register, and every register at tt and ff, is within 0.1 ns. The miss stands in
-``tb/pending`` with its figure.
+From run 161 to run 171 one leaf of the result registers stayed 0.14 to 0.15 ns late at ss:
+a copy of the output clock gate on eleven registers, fed through one delay cell of the ECO
+stage, was that late, and without the cell about as early, whatever the sizes of both. Split
+finer in the tree stage, the added leaves overflowed the global routes (runs 163 and 167). In
+run 173 such a gate copy drives a buffer in place of its registers, and the ECO stage sizes
+the gate, the buffer and any delay cell together; a buffer leaf two levels below the output
+gate, which could not be fed from above its gate, then came 0.135 ns late. In run 174 a leaf
+anywhere below a gate's tree becomes a copy of that gate, which can climb the free tree, and
+every port register of both clocks is within 0.1 ns of release 2.0 at every corner:
 
-5. Run 158: whole sign-off
-==========================
+::
+
+    check port_clock_slow: PASS worst difference +0.088 ns (limit 0.1) at u_result_stream.out_data[4]$_DFF_PN0_, 82 registers of sym_clk
+    check port_clock_slow: PASS worst difference +0.071 ns (limit 0.1) at u_apb_registers.gain[0]$_DFFE_PN0P_, 86 registers of apb_pclk
+    check port_clock_typical: PASS worst difference +0.045 ns (limit 0.1) at u_result_stream.out_data[39]$_DFF_PN0_, 82 registers of sym_clk
+    check port_clock_fast: PASS worst difference -0.040 ns (limit 0.1) at u_result_stream.out_data[17]$_DFF_PN0_, 82 registers of sym_clk
+
+Sign-off's clocks, slack, electrical and equivalence checks passed on run 174's layout, with
+setup at +0.450 ns (run 171: +0.644 ns).
+
+5. Runs 158, 164, 172 and 175: whole sign-off runs
+===================================================
 
 The whole sign-off of run 158's layout failed three checks:
 
@@ -143,6 +159,19 @@ early timing-fraction copy of release 2.0; the SRAM write clock survivor of rele
 longer among them. Skew is 0.561, 0.321 and 0.235 ns at ss, tt and ff, insertion 3.359 ns at
 ss, and every read register stands at least 0.091 ns ahead of its ``clk1``.
 
+Run 175, the whole sign-off of run 174's layout with ``--record``, passed every check:
+
+::
+
+    figures: ... power_mw=182.31 period_ns=10 setup_slack_ns=0.44985 hold_slack_ns=0.11162 ...
+    SIGNOFF PASS fidenza_acq_100mhz_lp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It ran in a copy of the working folder, where the lock has nothing to compare; the same two
+mutants survived, and the static drop is 0.14% on vccd1 and 0.72% on vssd1 (estimates). Its
+clock figures are those of run 174: skew 0.567, 0.313 and 0.231 ns at ss, tt and ff, insertion
+3.358, 1.835 and 1.252 ns, every read register at least 0.091 ns ahead of its ``clk1``, and
+every port register within 0.088 ns of release 2.0.
+
 6. Measure M2 (runs 165 and 166)
 ================================
 
@@ -158,27 +187,27 @@ leaf's power is the switching of its registers' clock pins and wires, which no s
 7. Power by unit
 ================
 
-The table compares release 2.0 (run 144) with release 2.1's layout (run 172), in mW, beside
+The table compares release 2.0 (run 144) with release 2.1's layout (run 175), in mW, beside
 the flat 128.0 mW of the SRAMs that both carry.
 
 =====================  =============  ==============  ==========
-Unit                   Release 2.0    Run 172         Change
+Unit                   Release 2.0    Run 175         Change
 =====================  =============  ==============  ==========
-Segment store          23.73          5.66            -18.07
-Segment correlators    23.32          23.31           -0.01
-Clock tree (layout)    12.88          13.09           +0.21
-Energy accumulator     6.00           3.12            -2.88
-Timing repair          4.69           3.24            -1.45
-Transform              1.48           1.49            +0.01
-Other units            4.44           4.36            -0.08
-Total                  76.54          54.27           -22.27
-Sign-off figure        204.54         182.27          -22.27
+Segment store          23.73          5.67            -18.06
+Segment correlators    23.32          23.30           -0.02
+Clock tree (layout)    12.88          13.11           +0.23
+Energy accumulator     6.00           3.11            -2.89
+Timing repair          4.69           3.27            -1.42
+Transform              1.48           1.50            +0.02
+Other units            4.44           4.35            -0.09
+Total                  76.54          54.31           -22.23
+Sign-off figure        204.54         182.31          -22.23
 =====================  =============  ==============  ==========
 
 The store's macros fell from 22.17 to 4.57 mW and the accumulator's from 4.70 to 1.80 mW,
 17.6 and 2.9 mW against the plan's 17.7 and 2.35 mW. The store's flops fell from 1.44 to
-0.89 mW with the word registers behind their gate. The repair cells fell by 1.45 mW with the
-other netlist, which no measure aimed at, and the port leaves added 0.21 mW to the clock tree.
+0.89 mW with the word registers behind their gate. The repair cells fell by 1.42 mW with the
+other netlist, which no measure aimed at, and the port leaves added 0.23 mW to the clock tree.
 The goal of 185 mW is met with 2.7 mW to spare.
 
 8. Not done or not checked
@@ -188,10 +217,8 @@ Measure M3 was not run. The units that wait between windows are gated in release
 transform, accumulator, peak search, despreader, result stream and APB bank), as the plan
 review found (design review, P1), and the segment correlators take a hypothesis every cycle;
 the capture control, coarse detector and sample input left ungated take 2 mW in all.
-Measure M4 was not run: M1 met the goal, and repair's cells fell by 1.45 mW with the new
+Measure M4 was not run: M1 met the goal, and repair's cells fell by 1.42 mW with the new
 netlist alone.
 
-The port registers' clock arrival at ss stays open (section 4). The own checks other than the
-clock report, the port comparison and flop count, the worst-path tables and a release run
-from a clean clone were run only as the README states. The power figures rest on the SRAM's
-typical-only view and the flat 16 mW per macro of the limits, and are estimates.
+The worst-path tables were read on run 172's inputs, not on run 175's. The power figures rest
+on the SRAM's typical-only view and the flat 16 mW per macro of the limits, and are estimates.

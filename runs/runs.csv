@@ -171,3 +171,6 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 170,lp-port-leaf-split-moved,eco,0.509,0.00,0.116,,0,
 171,lp-port-leaf-split-repeated,eco,0.644,0.00,0.111,,0,
 172,lp-signoff-record,signoff,0.644,0.00,0.111,,0,349080
+173,lp-port-gate-after-buffer,eco,0.509,0.00,0.116,,0,
+174,lp-port-gate-copy-through-tree,eco,0.450,0.00,0.112,,0,
+175,lp-signoff-pass-record,signoff,0.450,0.00,0.112,,0,349834

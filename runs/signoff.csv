@@ -36,20 +36,20 @@ fidenza_acq_100mhz,wire_length_um,1.71007e+06
 fidenza_acq_100mhz_lp,bench_detect_latency_cycles,8
 fidenza_acq_100mhz_lp,bench_format_latency_cycles,38
 fidenza_acq_100mhz_lp,bench_window_cycles,1068
-fidenza_acq_100mhz_lp,cell_area_um2,349080
+fidenza_acq_100mhz_lp,cell_area_um2,349834
 fidenza_acq_100mhz_lp,core_area_um2,3.28101e+06
 fidenza_acq_100mhz_lp,detect_latency_spread,0
 fidenza_acq_100mhz_lp,die_area_um2,3.31853e+06
-fidenza_acq_100mhz_lp,excepted_endpoints,1554
+fidenza_acq_100mhz_lp,excepted_endpoints,1528
 fidenza_acq_100mhz_lp,exceptions,10
-fidenza_acq_100mhz_lp,hold_slack_ns,0.110938
+fidenza_acq_100mhz_lp,hold_slack_ns,0.111615
 fidenza_acq_100mhz_lp,max_delays_ns,10
 fidenza_acq_100mhz_lp,period_ns,10
-fidenza_acq_100mhz_lp,power_mw,182.267
-fidenza_acq_100mhz_lp,setup_slack_ns,0.644187
+fidenza_acq_100mhz_lp,power_mw,182.314
+fidenza_acq_100mhz_lp,setup_slack_ns,0.449851
 fidenza_acq_100mhz_lp,synth_cells,21522
-fidenza_acq_100mhz_lp,timed_endpoints,27217
-fidenza_acq_100mhz_lp,wire_length_um,1.7622e+06
+fidenza_acq_100mhz_lp,timed_endpoints,27208
+fidenza_acq_100mhz_lp,wire_length_um,1.77587e+06
 fidenza_acq_eco1,bench_detect_latency_cycles,8
 fidenza_acq_eco1,bench_format_latency_cycles,38
 fidenza_acq_eco1,bench_window_cycles,1066

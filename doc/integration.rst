@@ -261,30 +261,28 @@ The frame synchronizer, which shares ``sym_clk``, is balanced to the block's ins
 at each corner. The IR-drop figures are the block's own drop with its supply fed at its met5
 pins; the chip top's drop adds to them against the 3% limit.
 
-8.1 Release 2.1, in work
-------------------------
+8.1 Release 2.1
+---------------
 
-The head is release 2.1, release 2.0 with its power recovered, which is not signed off. The
-chip top that balances the frame synchronizer to release 2.0's arrival must take the port
-registers' figures below into account, since one leaf of result registers is 0.147 ns later
-at ss than release 2.0's. The table gives release 2.1's figures that differ from release
-2.0's, from run 171's layout and the whole sign-off run of it (run 172).
+Release 2.1 is release 2.0 with its power recovered. Its port registers keep release 2.0's
+clock arrival within 0.1 ns at every corner, so a chip top balanced to release 2.0 holds. The
+table gives release 2.1's figures that differ from release 2.0's, from run 174's layout and
+the whole sign-off run of it (run 175).
 
 ==========================================  ============================================  ======
 Figure                                      Value                                         Run
 ==========================================  ============================================  ======
-Symbol clock insertion delay, ss / tt / ff  3.359 / 1.847 / 1.258 ns, latest register or  171
+Symbol clock insertion delay, ss / tt / ff  3.358 / 1.835 / 1.252 ns, latest register or  174
                                             SRAM clock pin, with the 5% late derate
-Symbol clock skew, ss / tt / ff             0.561 / 0.321 / 0.235 ns, SRAM clock pins     171
+Symbol clock skew, ss / tt / ff             0.567 / 0.313 / 0.231 ns, SRAM clock pins     174
                                             included
-Port registers' arrival against release     symbol clock +0.147 ns at ss (one leaf of     171
-2.0, ss / tt / ff                           result registers), +0.065 ns at tt and
-                                            -0.046 ns at ff; APB clock within 0.067 ns
-                                            at every corner
-Power of the workload run at 100 MHz        182.3 mW, of which 134.4 mW in the SRAMs      172
+Port registers' arrival against release     symbol clock +0.088 / +0.045 / -0.040 ns,     174
+2.0, worst at ss / tt / ff                  APB clock +0.071 / +0.037 / +0.028 ns
+Power of the workload run at 100 MHz        182.3 mW, of which 134.4 mW in the SRAMs      175
                                             (estimate: typical SRAM view, 16 mW for each
                                             SRAM)
-Static IR drop, vccd1 / vssd1               0.14% / 0.72% of 1.8 V (estimates)            172
+Static IR drop, vccd1 / vssd1               0.14% / 0.72% of 1.8 V (estimates), which     175
+                                            leaves the chip top 2.86% and 2.28%
 ==========================================  ============================================  ======
 
 9 Caveats

@@ -267,7 +267,8 @@ pins; the chip top's drop adds to them against the 3% limit.
 Release 2.1 is release 2.0 with its power recovered. Its port registers keep release 2.0's
 clock arrival within 0.1 ns at every corner, so a chip top balanced to release 2.0 holds. The
 table gives release 2.1's figures that differ from release 2.0's, from run 174's layout and
-the whole sign-off run of it (run 175).
+the whole sign-off run of it (run 175). The release run of release 2.1 (run 177) rebuilt that
+layout exactly from a clean clone of commit 3ab3246.
 
 ==========================================  ============================================  ======
 Figure                                      Value                                         Run

@@ -1,5 +1,5 @@
 ====================================================
-Runs 144 to 176: power recovery of the 100 MHz grade
+Runs 144 to 177: power recovery of the 100 MHz grade
 ====================================================
 
 1. Runs
@@ -10,7 +10,8 @@ under the limits of ``signoff/fidenza_acq_100mhz_lp.toml``. Run 144 is sign-off'
 on release 2.0's layout. Runs 145 to 148 take the per-port clock gates of measure M1 through
 the flow by ``make final`` and the clock report, runs 149 to 164 and 167 to 174 hold the port
 registers' clock arrival to release 2.0's, runs 165 and 166 try measure M2, run 172 is the
-whole sign-off of run 171's layout, and run 175 that of run 174's layout, with ``--record``. Each power figure comes from sign-off's power check on a
+whole sign-off of run 171's layout, run 175 that of run 174's layout, with ``--record``, and
+runs 176 and 177 are ``make signoff`` from clean clones. Each power figure comes from sign-off's power check on a
 routed layout (``--only power`` with an output folder of its own, or the whole run), tabled by
 ``make power-table``.
 
@@ -171,6 +172,33 @@ mutants survived, and the static drop is 0.14% on vccd1 and 0.72% on vssd1 (esti
 clock figures are those of run 174: skew 0.567, 0.313 and 0.231 ns at ss, tt and ff, insertion
 3.358, 1.835 and 1.252 ns, every read register at least 0.091 ns ahead of its ``clk1``, and
 every port register within 0.088 ns of release 2.0.
+
+Run 176, the first ``make signoff`` from a clean clone of commit a71804b, built the same final
+DEF and netlist as run 174 (SHA-256 d065cf1fd6e6... and 65ecb53f74d8...) and passed every own
+check but one planted failure: the port comparison passed its damaged netlist. The damage held
+the store's first read register loading in every cycle, which in release 2.0 took the unknown
+data that the macro drives after an edge without a read; with ``clk1`` gated the macro keeps
+its last read data, so the damage no longer reaches a port. The damage now holds that register
+from loading, and the comparison finds 20 differing cycles in the workload run. Run 176 was
+stopped during its sign-off run, and run 177 started from the fixed commit.
+
+Run 177, ``make signoff`` from a clean clone of commit 3ab3246, built every stage from
+synthesis to the GDS in 47 minutes, with the same final DEF and netlist as run 174. Every own
+check passed and failed on its planted input, and both sign-off runs passed:
+
+::
+
+    PORT PASS 821621 cycles compared, outputs identical on sky130 and ihp (workload, ...)
+    FLOPS PASS 6194 flops on each kit, 64 mapped differently, all listed
+    SCAN PASS 8 chains shift at 40 ns, 6194 of 6194 scan flops, each chain on its own clock alone
+    check clock: PASS at every corner
+    SIGNOFF PASS fidenza_acq_100mhz_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS fidenza_acq_100mhz_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The second is the run with the release bars (``--release``). The record check compared the
+figures with those of run 175 and passed. The lock is not applicable in a clone that stands
+alone; it passed in the working folder. ``make handoff`` then built every view of release 2.1
+on that build.
 
 6. Measure M2 (runs 165 and 166)
 ================================

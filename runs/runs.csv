@@ -174,3 +174,5 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 173,lp-port-gate-after-buffer,eco,0.509,0.00,0.116,,0,
 174,lp-port-gate-copy-through-tree,eco,0.450,0.00,0.112,,0,
 175,lp-signoff-pass-record,signoff,0.450,0.00,0.112,,0,349834
+176,release-2-1-make-signoff-first,own-checks,0.450,0.00,0.112,,0,
+177,release-2-1-make-signoff,signoff,0.450,0.00,0.112,,0,349834

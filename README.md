@@ -7,32 +7,35 @@ a 256-hypothesis window, estimates timing and carrier frequency with a 16-point 
 accumulated over several superframes, reads the format indicator of the next superframe and
 sends the results on a 64-bit valid/ready stream. It is configured over APB3. This repository
 holds the sky130 build (sky130_fd_sc_hd, eight 512x32 SRAMs) and the IHP SG13G2 reference
-synthesis from the same RTL. The signed-off product is release 2.0 (commit be9ae57), the
-100 MHz grade: the function of release 1.1 with the symbol clock at 100 MHz (ss, 1.60 V,
-100 C), as a drop-in for release 1.1. Releases 1.0 and its functional ECO, release 1.1, run
-the symbol clock at 75 MHz and build from their own commits. All three are signed off. The
-head is release 2.1 in work, release 2.0 with its power recovered, which is not signed off
-(section "Release 2.1, in work").
+synthesis from the same RTL. The head is release 2.1, the 100 MHz grade of release 2.0 with
+its power recovered: the same function with the symbol clock at 100 MHz (ss, 1.60 V, 100 C),
+22 mW less on the workload, as a drop-in for release 2.0. Release 2.0 (commit be9ae57), and
+releases 1.0 and its functional ECO, release 1.1, which run the symbol clock at 75 MHz, build
+from their own commits. All four are signed off.
 
-![Routed layout of release 2.0, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
+![Routed layout of release 2.1, 2,155.56 x 1,539.52 um](doc/images/fidenza_acq_layout.png)
 
-The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of release 2.0
-(run 143). Eight SRAM macros stand turned a quarter in two rows of four, with the correlator
+The picture is drawn by `make final` (flow/layout_image.tcl) from the final DEF of release 2.1
+(run 177). Eight SRAM macros stand turned a quarter in two rows of four, with the correlator
 column at the west edge and the routing corridors between and beside the macro rows, as in
-release 1.1, whose outline and pins release 2.0 keeps.
+release 1.1, whose outline and pins releases 2.0 and 2.1 keep.
 
 ## Status
 
-Release 2.0 is signed off. `make signoff` from a clean clone of commit be9ae57 (run 143)
+Release 2.1 is signed off. `make signoff` from a clean clone of commit 3ab3246 (run 177)
 built every stage from synthesis to the GDS, ran the own checks, the whole sign-off run and
-the release bars (`--release`), and both runs ended in `SIGNOFF PASS fidenza_acq_100mhz: 29
-passed`, in 44 minutes in all. Its final DEF and netlist are those of run 142 (SHA-256 ea777c586134... and 48a470f91efb...). Each own check (clock report,
-floorplan and drop-in check with the spare count, scan shift through every chain, four-state
-check after reset, equivalence of the placed and of the routed netlist, port comparison and
-flop count) passed and was also run on its planted bad input and failed there. `make handoff`
-built every view on run 142's build, and `.ci/run` passed with an empty environment on clean
-clones of be9ae57 (439 seconds) and of 133254a (470 seconds), whose planted constraint fault
-now fails its own item. `tb/pending` now lists the open items of release 2.1.
+the release bars (`--release`), and both runs ended in `SIGNOFF PASS fidenza_acq_100mhz_lp: 29
+passed`, in 47 minutes in all. Its final DEF and netlist are those of run 174 (SHA-256
+d065cf1fd6e6... and 65ecb53f74d8...). Each own check (clock report with the port registers'
+arrival against release 2.0, floorplan and drop-in check with the spare count, scan shift
+through every chain, four-state check after reset, the port clock assertion, the STATUS[2]
+latency, equivalence of the placed and of the routed netlist, port comparison and flop count)
+passed and was also run on its planted bad input and failed there. `make handoff` built every
+view of release 2.1, and `.ci/run` passed with an empty environment on clean clones of
+a71804b and of earlier commits of the release. `tb/pending` holds no row.
+
+Release 2.0 (commit be9ae57) stays buildable and signed off at 100 MHz without the power
+recovery; its section below gives its runs.
 
 Release 1.1 (commit fb887d4) stays buildable and signed off at 75 MHz; its section below gives
 its runs and open items.
@@ -74,39 +77,39 @@ Open items and weaknesses of release 2.0:
 ## Targets
 
 Each figure names the run that made it (run table in `runs/runs.csv`, sign-off figures in
-`runs/signoff.csv`). Run 143 rebuilt run 142's layout exactly, so figures of either hold for
-release 2.0.
+`runs/signoff.csv`). Runs 174 to 177 built the same layout, so figures of any of them hold for
+release 2.1, and run 143 rebuilt run 142's layout, so figures of either hold for release 2.0.
 
-| Target | Limit (2.0) | Release 2.0 | Release 1.1 (75 MHz) |
+| Target | Limit | Release 2.1 | Release 2.0 |
 |---|---|---|---|
-| Period at ss, 1.60 V, 100 C | 10.0 ns (1.1: 13.333 ns) | setup slack +0.737 ns, shift +2.519 ns (run 142) | +1.411 ns (run 127) |
-| Hold at ff, 1.95 V, -40 C | 0 ns | +0.039 ns (run 142) | +0.039 ns (run 127) |
-| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes (run 142) | as limited (run 127) |
-| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.671 ns (ss), 0.356 (tt), 0.257 (ff) (run 143) | 0.528 ns at ss (run 127) |
-| Insertion delay, symbol domain | 3.5 ns | 3.285 ns (ss), 1.784 (tt), 1.213 (ff) (run 143) | 3.266 ns at ss (run 127) |
-| SRAM read register clock ahead of its clk1 | 0.05 ns at least | 0.199 ns (ss), 0.111 (tt), 0.075 (ff) (run 143) | 0.202 ns at ss (run 127) |
-| Static IR drop per rail | 3% (16 mW per SRAM; 1.1: 12 mW) | 0.90% vssd1, 0.18% vccd1, estimates (run 142) | 0.68%, 0.13% (run 127) |
-| Strobe latency, fixed | 10 cycles, spread 0 | 8 cycles on every strobe (run 142) | 8 cycles (run 127) |
-| Window processing | 2,500 cycles | 1,068 cycles (run 142) | 1,066 cycles (run 127) |
-| Format record after the last SFFI symbol | 40 cycles | 38 cycles (run 142) | 38 cycles (run 127) |
-| Die area (goal) | 3,320,000 um2, release 1.1's outline | 3,318,528 um2, release 1.1's outline (run 142) | 3,318,528 um2 (run 127) |
-| Utilization | reported, not a target | 46.1% at placement (run 143) | 44.8% at placement (run 112) |
-| Cells | 39,000 | 20,706 by sign-off's count (run 142) | 19,760 (run 127) |
-| Ports: same output sequences on IHP and sky130 | identical | 821,621 cycles over all twelve runs at 10 ns, identical (run 143) | identical (run 127) |
-| Ports: flop counts | equal apart from listed remaps | 6,194 each, 64 listed remaps (run 143) | 6,012 each (run 127) |
+| Period at ss, 1.60 V, 100 C | 10.0 ns | setup slack +0.450 ns, shift +1.103 ns (run 175) | +0.737 ns, shift +2.519 ns (run 142) |
+| Hold at ff, 1.95 V, -40 C | 0 ns | +0.112 ns (run 175) | +0.039 ns (run 142) |
+| Setup and hold uncertainty | 0.4 and 0.05 ns | as limited, in both modes (run 175) | as limited (run 142) |
+| Skew, symbol domain, SRAM clock pins included | 0.7 ns | 0.567 ns (ss), 0.313 (tt), 0.231 (ff) (run 177) | 0.671, 0.356, 0.257 ns (run 143) |
+| Insertion delay, symbol domain | 3.5 ns | 3.358 ns (ss), 1.835 (tt), 1.252 (ff) (run 177) | 3.285, 1.784, 1.213 ns (run 143) |
+| Port registers' clock arrival against release 2.0 | within 0.1 ns at ss, tt and ff | +0.088, +0.045, -0.040 ns worst (run 177) | the reference |
+| SRAM read register clock ahead of its clk1 | 0.05 ns at least | 0.306 ns (ss), 0.147 (tt), 0.091 (ff) (run 177) | 0.199, 0.111, 0.075 ns (run 143) |
+| Power of the workload run at 100 MHz (goal) | 185 mW | 182.31 mW, 134.4 mW of it in the SRAMs, estimates (run 175) | 204.5 mW (run 142) |
+| Static IR drop per rail | 3% (16 mW per SRAM) | 0.72% vssd1, 0.14% vccd1, estimates (run 175) | 0.90%, 0.18% (run 142) |
+| Strobe latency, fixed | 10 cycles, spread 0 | 8 cycles on every strobe (run 175) | 8 cycles (run 142) |
+| Window processing | 2,500 cycles | 1,068 cycles (run 175) | 1,068 cycles (run 142) |
+| Format record after the last SFFI symbol | 40 cycles | 38 cycles (run 175) | 38 cycles (run 142) |
+| Die area (goal) | 3,320,000 um2, release 1.1's outline | 3,318,528 um2 (run 175) | 3,318,528 um2 (run 142) |
+| Utilization | reported, not a target | 46.5% at placement (run 177) | 46.1% (run 143) |
+| Cells | 39,000 | 21,512 by sign-off's count (run 175) | 20,706 (run 142) |
+| Ports: same output sequences on IHP and sky130 | identical | 821,621 cycles over all twelve runs at 10 ns, identical (run 177) | identical (run 143) |
+| Ports: flop counts | equal apart from listed remaps | 6,194 each, 64 listed remaps (run 177) | 6,194 each (run 143) |
 
-The power of the workload run at 100 MHz is 204.5 mW, of which 154.9 mW in the SRAMs
-(sign-off, run 142, estimates; release 1.1 at 75 MHz: 153.1 mW).
+Release 1.1's figures at 75 MHz are in its section and in the run table.
 
-## Release 2.1, in work
+## Release 2.1
 
 Release 2.1 is release 2.0 with its power recovered, as a drop-in for release 2.0
 (specification, section 12). Its sign-off configuration is
 `signoff/fidenza_acq_100mhz_lp.toml`, with the locked limits
 `fidenza_acq_100mhz_lp.limits.toml`: the grade's limits, the power workload fixed to the
 testbench run `workload` in functional mode at the typical corner, and a goal of 185 mW
-against release 2.0's 204.5 mW. CI runs this configuration. It is not signed off, and
-`make signoff` has not yet been run for it from a clean clone.
+against release 2.0's 204.5 mW. CI runs this configuration, and `make signoff` signs it off.
 
 Each port of the eight SRAMs now has a clock gate of its own, open only in a cycle with an
 access, since the SRAM's view charges every clock edge (measure M1), and the store's word
@@ -114,42 +117,31 @@ registers load only with a write. The clock gate changes were reviewed before th
 written (design review, sections 14 and 15), and every testbench run asserts that a port clock
 rises only with its access. The RTL is frozen at e3439af (specification, section 12.6). The
 port registers of both clocks get clock leaves of their own, balanced to a table of release
-2.0's arrivals, so that the chip top's balance to the block's clock holds (record of runs 144
-to 172).
+2.0's arrivals and finished on the routed wires, so that the chip top's balance to the block's
+clock holds (record of runs 144 to 177). Measure M2 gave 0.38 mW for 0.18 ns of setup margin
+and was not adopted; M3 and M4 were not run (record, sections 6 and 8).
 
-The table gives release 2.1's figures where they differ from release 2.0's; every other row of
-the table above holds as measured for release 2.0 and was not measured again.
+Its figures stand beside release 2.0's in the table of targets above. The power of the
+workload run fell from 204.5 to 182.3 mW (run 175, estimates); the table by unit is in the
+record of runs 144 to 177. Mutants leave two survivors, the twiddle rounding bit and the early
+timing-fraction copy (run 175).
 
-| Figure | Limit or goal | Release 2.1 (head) | Release 2.0 |
-|---|---|---|---|
-| Power of the workload run at 100 MHz | 185 mW | 182.27 mW, of which 134.4 mW in the SRAMs (run 172, estimates) | 204.5 mW |
-| Setup slack, every mode at ss | 0 | +0.644 ns (run 172) | +0.737 ns |
-| Hold slack, every corner | 0 | +0.111 ns (run 172) | +0.039 ns |
-| Skew, symbol domain, ss / tt / ff | 0.7 ns | 0.561 / 0.321 / 0.235 ns (run 171) | 0.671 / 0.356 / 0.257 ns |
-| Insertion delay, ss / tt / ff | 3.5 ns | 3.359 / 1.847 / 1.258 ns (run 171) | 3.285 / 1.784 / 1.213 ns |
-| Port registers' clock arrival against release 2.0 | within 0.1 ns at ss, tt and ff | **missed**: +0.147 ns at ss on one leaf of result registers; within 0.065 ns at tt and ff (run 171) | the reference |
-| Static IR drop, vccd1 / vssd1 | 3% | 0.14% / 0.72% (run 172, estimates) | 0.18% / 0.90% |
-| Ports: same output sequences on IHP and sky130 | identical | 821,621 cycles over all twelve runs, identical (release 2.1's RTL) | identical |
-| Ports: flop counts | equal apart from listed remaps | 6,194 each, 64 listed remaps (release 2.1's RTL) | 6,194 each |
+Release 2.1 is commit 3ab3246; the commits after it change documents only. The release run
+(run 177) is recorded in "Runs 144 to 177: power recovery of the 100 MHz grade", with the worst
+paths in "Run 175: worst timing paths of release 2.1". Open items: none. Measures M2 to M4 of
+the plan were not adopted or not run, with their reasons in that record.
 
-The whole sign-off run of run 171's layout (run 172) passed every check except `goals`, which
-failed only because `tb/pending` still listed the power goal that the run met; the row is
-removed. The port comparison and flop count passed on release 2.1's netlists.
+To rebuild it:
 
-Open, in `tb/pending` with its figure: the port registers' clock arrival at ss, missed by one
-leaf of result registers after nine approaches (record of runs 144 to 172, section 4), so the
-clock report, an own check, fails and release 2.1 is not signed off. Measures M2 to M4 of the
-plan were not adopted or not run (record, sections 6 and 8). No release run from a clean clone
-was made for release 2.1, and its hand-off views and worst-path tables were not built.
-
-To rebuild release 2.0, check out its commit as below; its configuration and limits also stay
-in the head.
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout 3ab3246
+    make signoff     # every stage, the own checks, sign-off and the release bars
+    make handoff     # the views of release 2.1
 
 ## Release 2.0
 
-Release 2.0 is commit be9ae57. The commits after it change documents, and one CI check (commit
-133254a: the constraint check's planted failure now fails its own item, where it had ended in
-an error), which no stage of the build or sign-off reads. It is the 100 MHz
+Release 2.0 is commit be9ae57. The commits after it up to 298143a change documents, and one
+CI check (commit 133254a: the constraint check's planted failure now fails its own item, where
+it had ended in an error), which no stage of the build or sign-off reads. It is the 100 MHz
 grade: the function of release 1.1 with the symbol clock at 10.0 ns at ss, one hypothesis per
 cycle, and the same outline, block pins and met5 supply pins as release 1.1, so that it drops
 into the chip in its place (specification, section 11). The port contract is the one that the
@@ -311,8 +303,8 @@ At commit fb887d4, `make handoff-1.0` builds the views of release 1.0.
 Tools needed: the installed `signoff` command (the project's sign-off), and the synthesis,
 layout, simulation and equivalence tools listed with their versions in `tools/README.rst`,
 plus KLayout and OpenROAD for the GDS merge and the pictures. The sky130A and ihp-sg13g2 PDKs
-are read from `$PDK_ROOT`. The head builds release 2.0; releases 1.0 and 1.1 build from their
-commits as their sections say.
+are read from `$PDK_ROOT`. The head builds release 2.1; releases 2.0, 1.1 and 1.0 build from
+their commits as their sections say.
 
     make ci            # the test command: function checks at 10 ns, flow through placement, equivalence
     make place         # synthesis and every layout stage through detailed placement
@@ -320,6 +312,7 @@ commits as their sections say.
     make own-checks    # the project's own checks of the routed block and both netlists
     make handoff       # hand-off views of the routed block and the IHP reference
     make path-tables   # worst path of each pair of units on the last sign-off run's inputs
+    make power-table   # power of the last sign-off run by unit and kind of cell
     make signoff       # every stage, the own checks, sign-off and the release bars
 
 `build/` holds everything that is built.
@@ -333,7 +326,7 @@ commits as their sections say.
 | `constraints/` | SDC by mode, and the periods of the grade |
 | `flow/` | One layout script per stage, floorplan figures, the drop-in pin table, checks |
 | `checks/` | Port comparison of the two netlists, flop count, scan shift |
-| `signoff/` | Locked limits of both grades and the sign-off configuration of release 2.0 |
+| `signoff/` | Locked limits of the releases and the sign-off configurations of releases 2.0 and 2.1 |
 | `doc/` | Specification, interface, integration notes, port table, design review |
 | `runs/` | Run table and run records |
 | `tools/` | Tool calls, synthesis scripts and tool notes |

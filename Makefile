@@ -451,6 +451,40 @@ path-tables: $(FLOW)/final.def
 	$(call path_table,hold_shift_ff,ff_n40C_1v95,$(FAST_LIB),shift,min)
 	$(call path_table,hold_func_tt,tt_025C_1v80,$(TYPICAL_LIB),func,min)
 
+# Worst setup path of each margin class of the plan's section 13, on the
+# inputs of a build's sign-off run, and the same start and end as another
+# layout's worst paths where MARGIN_SAME_DIR names that layout's output.
+# Release 2.0's build reads with its own constraints and sign-off folder.
+MARGIN_BUILD    ?= $(BUILD)
+MARGIN_SIGNOFF  ?= $(MARGIN_BUILD)/signoff/$(DESIGN_TOP)_100mhz_lp
+MARGIN_SDC_DIR  ?= constraints
+MARGIN_OUT      ?= $(BUILD)/margins
+MARGIN_SAME_DIR ?=
+MARGIN_VIEWS    := $(MARGIN_BUILD)/flow/views
+
+# $(1) mode
+define margin_paths
+	@mkdir -p $(MARGIN_OUT)
+	@PATH_DEF=$(MARGIN_BUILD)/flow/final.def \
+	    PATH_LEFS="$(MARGIN_VIEWS)/sky130_fd_sc_hd.tlef $(MARGIN_VIEWS)/sky130_fd_sc_hd_merged.lef $(MARGIN_VIEWS)/$(SRAM).lef" \
+	    PATH_LIBS="$(SLOW_LIB) $(MARGIN_VIEWS)/$(SRAM)_TT_1p8V_25C.lib" \
+	    PATH_SPEF=$(MARGIN_SIGNOFF)/parasitics/ss_100C_1v60.spef PATH_SDC=$(MARGIN_SDC_DIR)/$(DESIGN_TOP)_$(1).sdc \
+	    MARGIN_CLASSES=flow/margin_classes.txt MARGIN_MODE=$(1) MARGIN_OUT=$(MARGIN_OUT) \
+	    $(if $(MARGIN_SAME_DIR),MARGIN_SAME=$(MARGIN_SAME_DIR)/worst_$(1).txt) \
+	    openroad -no_init -no_splash -exit -threads 2 flow/margin_paths.tcl > $(MARGIN_OUT)/$(1).log 2>&1 \
+	    || { tail -5 $(MARGIN_OUT)/$(1).log; exit 1; }
+	@grep -h "^margin_paths:" $(MARGIN_OUT)/$(1).log
+endef
+
+.PHONY: margin-paths margin-table
+margin-paths:
+	$(call margin_paths,func)
+	$(call margin_paths,shift)
+
+# Release 2.1 beside release 2.0, from two margin-paths outputs
+margin-table:
+	@python3 flow/margin_table.py $(MARGIN_OUT) $(MARGIN_SAME_DIR)
+
 # Power of the last power check by unit and kind
 POWER_DIR ?= $(SIGNOFF_OUT)/power
 

@@ -2,11 +2,6 @@
 # path_table.tcl  Worst timing path between each pair of units
 # ============================================================================
 
-set def_file   $::env(PATH_DEF)
-set lef_files  $::env(PATH_LEFS)
-set lib_files  $::env(PATH_LIBS)
-set spef_file  $::env(PATH_SPEF)
-set sdc_file   $::env(PATH_SDC)
 set check      $::env(PATH_CHECK)
 set rows       [expr {[info exists ::env(PATH_ROWS)] ? $::env(PATH_ROWS) : 6}]
 set report     [expr {[info exists ::env(PATH_REPORT)] ? $::env(PATH_REPORT) : ""}]
@@ -16,28 +11,7 @@ if {$check ni {max min}} {
     error "path_table: PATH_CHECK is $check, not max or min"
 }
 
-# ----------------------------------------------------------------------------
-# Layout, views and parasitics
-# ----------------------------------------------------------------------------
-foreach lef $lef_files { read_lef $lef }
-read_def $def_file
-foreach lib $lib_files { read_liberty $lib }
-read_spef $spef_file
-
-# ----------------------------------------------------------------------------
-# Constraints as sign-off times them
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-source $sdc_file
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-
-# The port budgets ask for clock arrivals while the constraints are read,
-# which keeps the reduced wire models of that moment, so the parasitics are
-# read once more.
-read_spef $spef_file
+source [file join [file dirname [info script]] timing_inputs.tcl]
 
 # ----------------------------------------------------------------------------
 # Units

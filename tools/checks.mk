@@ -139,3 +139,119 @@ scan-shift-fails: $(FLOW)/$(SCAN_FAILS_STAGE).odb
 	fi
 	@grep -h -E "^scan: chain [0-9]+:|^SCAN FAIL" $(PORTS)/scan_damaged/check.log
 	@echo "check: scan shift failed as expected"
+
+# ----------------------------------------------------------------------------
+# Spare cells' free routing tracks
+# ----------------------------------------------------------------------------
+# Free met1 to met5 tracks around each spare set on a final DEF, read with
+# the LEF views of its build and judged on met2 V, met3 H and met4 V. No stage and
+# no sign-off run reads these targets. They have no prerequisites, so that
+# they read another build's database without remaking any of it, and they
+# write into SPARE_OUT alone.
+SPARE_DEF  ?= $(FLOW)/final.def
+SPARE_OUT  ?= $(BUILD)/spares
+SPARE_LEFS  = $(VIEWS)/sky130_fd_sc_hd.tlef $(VIEWS)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+SPARE_RUN   = SPARE_DEF=$(SPARE_DEF) SPARE_LEFS="$(SPARE_LEFS)" \
+                  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/spare_tracks.tcl
+
+# $(1) is the log, which starts with the DEF's digest
+define spare_inputs
+	@mkdir -p $(SPARE_OUT)
+	@for file in $(SPARE_DEF) $(SPARE_LEFS); do \
+	    test -f $$file || { echo "spare_tracks: FAIL no file $$file"; exit 1; }; \
+	done
+	@echo "spare_tracks: $(SPARE_DEF), SHA-256 $$(sha256sum $(SPARE_DEF) | cut -c1-64)" > $(1)
+endef
+
+.PHONY: spare-tracks spare-tracks-fails
+
+spare-tracks:
+	$(call spare_inputs,$(SPARE_OUT)/spare_tracks.log)
+	@start=$$(date +%s); $(SPARE_RUN) >> $(SPARE_OUT)/spare_tracks.log 2>&1; status=$$?; \
+	    grep -h "^spare_tracks\|^Error" $(SPARE_OUT)/spare_tracks.log; \
+	    echo "spare_tracks: took $$(( $$(date +%s) - start )) s, log $(SPARE_OUT)/spare_tracks.log"; \
+	    if [ $$status -eq 0 ] && ! grep -q "^spare_tracks: PASS" $(SPARE_OUT)/spare_tracks.log; then \
+	        echo "spare_tracks: FAIL the check ended without a verdict"; exit 1; \
+	    fi; \
+	    exit $$status
+
+# With met2 and met3 wires laid over accumulator_read_2 by
+# tests/cases/spare_tracks_blocked.tcl, that set must fail with no free track.
+spare-tracks-fails:
+	$(call spare_inputs,$(SPARE_OUT)/spare_tracks_bad.log)
+	@echo "check: spare_tracks with tests/cases/spare_tracks_blocked.tcl, expected to fail"
+	@if CHECK_DAMAGE=tests/cases/spare_tracks_blocked.tcl $(SPARE_RUN) >> $(SPARE_OUT)/spare_tracks_bad.log 2>&1; then \
+	    grep -h "^spare_tracks" $(SPARE_OUT)/spare_tracks_bad.log; \
+	    echo "check: spare_tracks passed a set under blocking wires"; exit 1; \
+	fi
+	@grep -h -E "^spare_tracks: accumulator_read_2 .* FAIL$$" $(SPARE_OUT)/spare_tracks_bad.log && \
+	    grep -h -E "^spare_tracks: FAIL .*accumulator_read_2 met2 V 0/[0-9]+, met3 H 0/[0-9]+" $(SPARE_OUT)/spare_tracks_bad.log || \
+	    { grep -h "^spare_tracks\|^Error" $(SPARE_OUT)/spare_tracks_bad.log; \
+	      echo "check: spare_tracks failed without the blocked set"; exit 1; }
+	@echo "check: spare_tracks failed as expected"
+
+# ----------------------------------------------------------------------------
+# Global route hot gcells
+# ----------------------------------------------------------------------------
+# Nets through the gcells over capacity in a window of one build's global
+# route, beside the same gcells of a reference build, and a picture of the
+# window. No stage and no sign-off run reads these targets. Like the spare
+# track targets, they have no prerequisites and write into HOT_OUT alone.
+HOT_BUILD             ?= $(BUILD)
+HOT_RELEASE           ?= measured
+HOT_REFERENCE_BUILD   ?=
+HOT_REFERENCE_RELEASE ?= reference
+HOT_WINDOW            ?= 1500 600 1720 800
+HOT_OUT               ?= $(BUILD)/route_hot_gcells
+HOT_IMAGE             ?= $(HOT_OUT)/route_hot_gcells.png
+HOT_IMAGE_TITLE       ?= Global route, release $(HOT_RELEASE) beside release $(HOT_REFERENCE_RELEASE)
+
+# $(1) build folder, $(2) release name, $(3) further settings, $(4) log
+HOT_RUN = HOT_BUILD=$(1) HOT_RELEASE=$(2) HOT_OUT=$(HOT_OUT) HOT_WINDOW="$(HOT_WINDOW)" $(3) \
+              $(LAYPNR) -exit flow/route_hot_gcells.tcl > $(4) 2>&1
+
+.PHONY: route-hot-gcells route-hot-gcells-fails
+
+route-hot-gcells:
+	@test -n "$(HOT_REFERENCE_BUILD)" || { echo "route_hot_gcells: FAIL HOT_REFERENCE_BUILD is not set"; exit 1; }
+	@test "$(HOT_RELEASE)" != "$(HOT_REFERENCE_RELEASE)" || { echo "route_hot_gcells: FAIL both releases are named $(HOT_RELEASE)"; exit 1; }
+	@rm -rf $(HOT_OUT)/$(HOT_RELEASE) $(HOT_OUT)/$(HOT_REFERENCE_RELEASE) $(HOT_OUT)/compare.txt && mkdir -p $(HOT_OUT)
+	@start=$$(date +%s); \
+	    $(call HOT_RUN,$(HOT_BUILD),$(HOT_RELEASE),,$(HOT_OUT)/$(HOT_RELEASE).log) || \
+	        { grep -h "^route_hot_gcells\|^Error" $(HOT_OUT)/$(HOT_RELEASE).log; exit 1; }; \
+	    $(call HOT_RUN,$(HOT_REFERENCE_BUILD),$(HOT_REFERENCE_RELEASE),HOT_BESIDE=$(HOT_OUT)/$(HOT_RELEASE),$(HOT_OUT)/$(HOT_REFERENCE_RELEASE).log) || \
+	        { grep -h "^route_hot_gcells\|^Error" $(HOT_OUT)/$(HOT_REFERENCE_RELEASE).log; exit 1; }; \
+	    echo "route_hot_gcells: took $$(( $$(date +%s) - start )) s"
+	@cat $(HOT_OUT)/compare.txt
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/route_hot_gcells_image.py -rd hot_dir=$(HOT_OUT) \
+	    -rd measured=$(HOT_RELEASE) -rd reference=$(HOT_REFERENCE_RELEASE) -rd image=$(HOT_IMAGE) \
+	    -rd scale=3 -rd title_text="$(HOT_IMAGE_TITLE)" > $(HOT_OUT)/image.log 2>&1 || \
+	    { cat $(HOT_OUT)/image.log; exit 1; }
+	@tail -1 $(HOT_OUT)/image.log
+
+# A copy of the build's congestion report with one line cut short must
+# stop the script on that line, and a build without its guide file must
+# stop it too.
+route-hot-gcells-fails:
+	@rm -rf $(HOT_OUT)/damaged && mkdir -p $(HOT_OUT)/damaged/cut/flow/reports $(HOT_OUT)/damaged/unguided/flow/reports
+	@for file in $(HOT_BUILD)/flow/11_global_route.odb $(HOT_BUILD)/flow/11_global_route.guide \
+	        $(HOT_BUILD)/flow/reports/global_route_congestion.rpt; do \
+	    test -f $$file || { echo "route_hot_gcells: FAIL no file $$file"; exit 1; }; \
+	done
+	@ln -s $(abspath $(HOT_BUILD))/flow/11_global_route.odb $(HOT_OUT)/damaged/cut/flow/
+	@ln -s $(abspath $(HOT_BUILD))/flow/11_global_route.guide $(HOT_OUT)/damaged/cut/flow/
+	@sed '3s/ congestion:[0-9]*$$//' $(HOT_BUILD)/flow/reports/global_route_congestion.rpt \
+	    > $(HOT_OUT)/damaged/cut/flow/reports/global_route_congestion.rpt
+	@ln -s $(abspath $(HOT_BUILD))/flow/11_global_route.odb $(HOT_OUT)/damaged/unguided/flow/
+	@ln -s $(abspath $(HOT_BUILD))/flow/reports/global_route_congestion.rpt $(HOT_OUT)/damaged/unguided/flow/reports/
+	@for case in cut unguided; do \
+	    echo "check: route_hot_gcells on the $$case build, expected to fail"; \
+	    if $(call HOT_RUN,$(HOT_OUT)/damaged/$$case,damaged_$$case,,$(HOT_OUT)/damaged/$$case.log); then \
+	        echo "check: route_hot_gcells passed a damaged build"; exit 1; \
+	    fi; \
+	done
+	@grep -h "^route_hot_gcells: FAIL unparsed line 3 " $(HOT_OUT)/damaged/cut.log && \
+	    grep -h "^route_hot_gcells: FAIL missing .*11_global_route.guide" $(HOT_OUT)/damaged/unguided.log || \
+	    { cat $(HOT_OUT)/damaged/cut.log $(HOT_OUT)/damaged/unguided.log; \
+	      echo "check: route_hot_gcells failed without naming the damage"; exit 1; }
+	@echo "check: route_hot_gcells failed as expected"

@@ -227,6 +227,72 @@ tie cell (low, and high on reset pins), every output is open, and the flops' clo
 tied, so the spares are on no clock tree and no scan chain. A spare is named
 ``spare_COLUMN_SET_INDEX_CELL``.
 
+A change in metal that rewires one spare gate needs four new nets. The largest spare gates,
+``mux2_2``, ``a21oi_2`` and ``o21ai_2``, have three inputs and one output, and a spare flop
+that is rewired needs D, CLK, RESET_B and Q, with its scan pins left tied. Every signal pin of
+the spare cells lies on li1, RESET_B of ``sdfrtp_1`` on met1 as well, and is reached from
+met1, and the kit's technology LEF gives met2 the vertical and met3 the horizontal direction.
+Each new net is taken to reach its pin over a vertical met2 track and a horizontal met3 track
+of its own near the set, so a set needs at least 4 free met2 V tracks and 4 free met3 H
+tracks. Clock nets are routed on met3 and met4 only, so a rewired flop's clock also needs one
+free met4 V track. Those three figures are judged, and the other layers and directions are
+reported only.
+
+The window of a set is the bounding box of its 15 cells grown on every side by one gcell of
+the global route grid, 6.9 um as the GCELLGRID of the final DEF gives it. A V track is a line
+of the DEF's TRACKS X of a layer, an H track a line of its TRACKS Y. A track is free when no
+shape on its layer comes closer to the track line, anywhere along the window, than the
+layer's minimum spacing plus half its minimum width, which is 0.21 um on met2 and 0.45 um on
+met3. The shapes read are the wires and vias of every net, the supply wires and their vias,
+the pin shapes and obstructions of every cell and macro, the block pins, routing blockages
+and metal fill. The free share is the part of all track length in the window that no shape
+comes that close to, a softer figure that is not judged.
+
+The table gives each set's window, its free met2 V and met3 H tracks against all tracks in
+the window, their free shares and the verdict on the final layout of release 2.1, with
+release 2.0's met2 V and met3 H figures and verdict beside them. Other layers gives the free
+tracks of met1 V/H, met2 H, met3 V, met4 V/H and met5 V/H, in that order; met4 V is the
+fourth figure.
+
+================  ===  ===========  ======  ======  ==========  ======================  =======  =====================
+Column            Set  Window, um   met2 V  met3 H  Free share  Other layers            Verdict  Release 2.0
+================  ===  ===========  ======  ======  ==========  ======================  =======  =====================
+correlator        0    46.5 x 41.0  5/101   10/60   71% / 74%   0/1, 0, 0, 33/0, 0/6    Pass     12/102, 9/48, pass
+correlator        1    45.1 x 41.0  5/98    7/60    66% / 78%   0/1, 0, 0, 23/0, 0/6    Pass     8/88, 1/56, fail
+correlator        2    42.3 x 46.4  4/92    10/68   77% / 73%   0/1, 0, 0, 23/0, 0/6    Pass     1/90, 9/72, fail
+correlator        3    45.1 x 35.6  12/98   3/52    66% / 79%   0/0, 0, 0, 31/0, 0/6    Fail     4/76, 17/60, pass
+store_read        0    37.3 x 32.8  0/81    1/48    57% / 49%   0/0, 0, 0, 5/0, 0/5     Fail     3/80, 1/48, fail
+store_read        1    36.3 x 38.3  0/79    0/56    49% / 42%   0/0, 0, 0, 0/0, 0/5     Fail     0/83, 0/60, fail
+store_read        2    35.9 x 32.8  3/78    9/48    65% / 74%   0/2, 0, 0, 10/0, 0/5    Fail     14/75, 9/48, pass
+write_middle      0    42.8 x 43.7  2/93    1/64    48% / 71%   0/0, 0, 0, 0/0, 0/6     Fail     8/78, 4/52, pass
+write_middle      1    37.3 x 32.8  15/81   0/48    74% / 47%   0/3, 0, 0, 1/0, 0/5     Fail     13/86, 0/52, fail
+write_middle      2    33.1 x 30.1  41/72   0/44    81% / 81%   0/39, 0, 4, 17/0, 0/4   Fail     1/74, 3/52, fail
+accumulator_read  0    32.7 x 38.3  2/71    4/56    56% / 71%   0/3, 0, 0, 0/0, 0/6     Fail     4/85, 7/44, fail
+accumulator_read  1    46.9 x 35.6  0/102   1/52    42% / 55%   0/0, 0, 0, 0/0, 0/5     Fail     0/89, 0/56, fail
+accumulator_read  2    43.2 x 35.6  5/94    17/52   63% / 85%   0/0, 0, 0, 14/0, 0/6    Pass     7/105, 13/56, pass
+write_east        0    32.7 x 32.8  23/71   6/48    59% / 72%   7/32, 0, 5, 9/0, 0/5    Pass     31/65, 10/48, pass
+write_east        1    32.2 x 35.6  1/70    7/52    56% / 71%   0/18, 0, 0, 0/0, 0/5    Fail     11/70, 0/52, fail
+write_east        2    32.7 x 30.1  30/71   12/44   67% / 88%   7/23, 0, 14, 10/0, 0/5  Pass     32/66, 14/48, pass
+================  ===  ===========  ======  ======  ==========  ======================  =======  =====================
+
+The figures of release 2.1 come from the final DEF of its release run 177 (SHA-256
+``d065cf1fd6e6d30b9a232357c706b692c79dc3549733b3ff6226405d82085534``), those of release 2.0
+from the final DEF of its release run 143 (SHA-256
+``ea777c5861346e3cf53b7a0b2185883888028ae54a1703cc528cbe3e976154e7``), each read with the LEF
+views of its own build by ``make spare-tracks BUILD=<build folder>``. No stage of the build and
+no sign-off run reads this check.
+
+Ten sets of release 2.1 stand below the minimum. They are store_read 0 (0 met2 V, 1 met3 H),
+store_read 1 (0 met2 V, 0 met3 H, 0 met4 V), store_read 2 (3 met2 V), write_middle 0 (2 met2
+V, 1 met3 H, 0 met4 V), write_middle 1 (0 met3 H), write_middle 2 (0 met3 H),
+accumulator_read 0 (2 met2 V, 0 met4 V), accumulator_read 1 (0 met2 V, 1 met3 H, 0 met4 V),
+write_east 1 (1 met2 V, 0 met4 V) and correlator 3 (3 met3 H). Seven of them, store_read 0 and
+1, write_middle 1 and 2, accumulator_read 0 and 1 and write_east 1, stand below it on release
+2.0 as well, which has nine such sets. In every one of them more than 40% of the judged track
+length in the window is free, so a change in metal there has to use tracks that are blocked
+over part of the window. These ten sets are a weakness of the hand-off, listed in the README.
+The layout of release 2.1 is not changed for them.
+
 8 Measured figures
 ==================
 

@@ -248,5 +248,6 @@ the capture control, coarse detector and sample input left ungated take 2 mW in 
 Measure M4 was not run: M1 met the goal, and repair's cells fell by 1.42 mW with the new
 netlist alone.
 
-The worst-path tables were read on run 172's inputs, not on run 175's. The power figures rest
+The worst-path tables were first read on run 172's inputs and read again on run 175's, the
+layout of the release (record "Run 175: worst timing paths of release 2.1"). The power figures rest
 on the SRAM's typical-only view and the flat 16 mW per macro of the limits, and are estimates.

@@ -157,7 +157,7 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 156,lp-port-leaves-eco-second-round,eco,0.725,0.00,0.116,,0,
 157,lp-port-leaves-by-area,global-route,,,,191,,
 158,lp-port-leaves-largest-miss-signoff,signoff,0.725,0.00,0.116,,0,
-159,lp-no-feed-above-gate,eco,0.512,0.00,0.118,,0,
+159,lp-no-feed-above-gate,eco,0.512,0.00,0.118,116,0,
 160,lp-port-gate-copies,eco,0.509,0.00,0.116,,0,
 161,lp-port-delay-cells-removed,eco,0.509,0.00,0.116,,0,
 162,lp-port-delay-cells-sized,eco,0.509,0.00,0.116,,0,
@@ -169,10 +169,14 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 168,lp-port-leaf-split-eco,eco,0.509,0.00,0.116,,0,
 169,lp-port-leaf-split-both-rounds,eco,0.509,0.00,0.116,,0,
 170,lp-port-leaf-split-moved,eco,0.509,0.00,0.116,,0,
-171,lp-port-leaf-split-repeated,eco,0.644,0.00,0.111,,0,
-172,lp-signoff-record,signoff,0.644,0.00,0.111,,0,349080
+171,lp-port-leaf-split-repeated,eco,0.644,0.00,0.111,118,0,
+172,lp-signoff-record,signoff,0.644,0.00,0.111,118,0,349080
 173,lp-port-gate-after-buffer,eco,0.509,0.00,0.116,,0,
-174,lp-port-gate-copy-through-tree,eco,0.450,0.00,0.112,,0,
-175,lp-signoff-pass-record,signoff,0.450,0.00,0.112,,0,349834
-176,release-2-1-make-signoff-first,own-checks,0.450,0.00,0.112,,0,
-177,release-2-1-make-signoff,signoff,0.450,0.00,0.112,,0,349834
+174,lp-port-gate-copy-through-tree,eco,0.450,0.00,0.112,116,0,
+175,lp-signoff-pass-record,signoff,0.450,0.00,0.112,116,0,349834
+176,release-2-1-make-signoff-first,own-checks,0.450,0.00,0.112,116,0,
+177,release-2-1-make-signoff,signoff,0.450,0.00,0.112,116,0,349834
+178,release-2-1-margin-classes,signoff,0.450,0.00,,,,
+179,release-2-1-hot-gcells,global route,,,,116,,
+180,release-2-1-spare-tracks,final,,,,,,
+181,trial-repair-setup-margin,eco,0.876,0.00,0.111,120,0,

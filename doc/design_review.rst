@@ -886,3 +886,118 @@ function sound in each. The table lists the findings.
      - The accumulator's saving is half its 4.70 mW, 2.35 mW, not 2.4 to 3 mW.
      - Fixed in the plan of measures (specification, section 12).
      - Power record: 2.90 mW measured (run 148).
+
+16 Review of the margin release not pursued
+===========================================
+
+A release 2.2 that would win back release 2.1's margins (the global route back to 40 edges by 2
+tracks, setup at ss of at least +0.60 ns, the reset port in scan shift at +2.0 ns, the
+port-register arrival aimed at 0.08 ns) was reviewed by one reader with the requirements, the
+plan, release 2.1's records, path tables and run table, the flow's scripts, and the global
+route log and congestion report of a rebuild of release 2.1's commit. The release was not
+planned. The table keeps the five findings, each with its decision and the record that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Decision
+     - Covered by
+   * - N1
+     - Critical
+     - The gate of 40 edges by 2 tracks cannot be reached by the levers named. Release 2.0
+       routed at 28 by 2, the per-port gates alone gave 99 by 3 (runs 147 and 148), and every
+       attempt to lower it raised it (runs 146, 157, 163, 166 and 167: 118 to 191). Of the 116
+       edges over in the rebuild, 105 lie at x 1,500 to 1,700 and y 600 to 800 um, and the seven
+       gcells 3 tracks over carry accumulator and peak search data, no clock net. Put back at 40
+       by 2, the stage stops and no routed database is produced.
+     - No gate change. The record gives the hot gcells' nets and the spare sets' free tracks. A
+       wider accumulator read channel is a floorplan change for a later release.
+     - Record of runs 178 to 181, section 3 (run 179): 50 nets on the seven hot edges against
+       37 in release 2.0, none a clock or a gate enable, one ``scan_en`` branch of release
+       2.1's cells; the squares placed in the window (535 accumulator cells against 136).
+   * - N2
+     - High
+     - Setup at +0.60 ns with the arrival met was never shown. Every correct leaf layout from
+       run 159 to 173 missed the arrival by 0.135 to 0.157 ns with setup from +0.509 to +0.644
+       ns, and run 174 met it at +0.450 ns. The ``result_ready`` class (+0.598, release 2.0
+       +0.890) is pinned by the arrival at its capture and by the 6.0 ns budget at its launch.
+     - No setup target. The record gives the cause of each class below +0.60 ns, clock or
+       data, on release 2.1's database.
+     - Record of runs 178 to 181, section 2 (run 178): every class is a data loss that the tree
+       stage's setup repair leaves; a trial with a setup margin of 0.6 ns on that repair gave
+       +0.876 ns with the arrival met (run 181, not adopted).
+   * - N3
+     - Medium-high
+     - The route count does not measure what a later change in metal needs. It is taken at
+       global route, before the ECO stage splits leaves, adds delay cells and repairs, and the
+       router's own line (136 edges, 160 tracks) differs from the stage's (116 by 3). Three
+       spare sets stand in the accumulator read channel about 50 um from the hot gcells.
+     - The stage's line is the figure. The free met2 and met3 tracks around each spare set are
+       measured on the final DEF.
+     - Integration notes, section 7.1, and record of runs 178 to 181, section 4 (run 180):
+       ten sets below the minimum, two of them in the accumulator read channel.
+   * - N4
+     - Medium
+     - The shift-mode reset target could not be missed. "At least +2.0 ns, or a reason for
+       less" passes every outcome, and sign-off's single setup figure is the functional one.
+       The bound is a 10 ns maximum delay from the reset ports, moved only by the cone from the
+       test bypass into the accumulator's gate enable, the cone of the +0.502 ns class.
+     - No target. The record reads that cone once for both modes.
+     - Record of runs 178 to 181, section 2.5: the shared cone from the bypass output takes
+       6.54 ns in release 2.1 against 5.29 ns in release 2.0.
+   * - N5
+     - High
+     - The rule of three attempts reached the locked limits and the drop-in. Read as written,
+       three layouts like run 171 (+0.644 ns, arrival 0.147 ns late) would have shipped a 2.2
+       that breaks every chip top balanced to release 2.0.
+     - Withdrawn with the release. For any later release the locked limits, the drop-in items
+       and the arrival are pass or fail, and such a rule applies to the plan's own targets only.
+     - Specification, section 12.7.
+
+17 Hand-off findings on release 2.1
+===================================
+
+Reading what landed up to the README of release 2.1 gave seven findings on the hand-off
+records. The table gives each with the record that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - ID
+     - Finding
+     - Closed by
+   * - H1
+     - The README's status gave release 2.0's sizes (20,716 cells, 46.1%) under the head.
+     - README, status section: 21,530 cells at synthesis, 21,512 by sign-off's count (run 175)
+       and 46.5% at placement (run 177).
+   * - H2
+     - Release 2.1's section said "Open items: none" while its closing list had weaknesses, and
+       release 2.0's list stood under the head.
+     - README: release 2.1's open items and weaknesses, release 2.0's list in its own section.
+   * - H3
+     - The records said that the cause of the setup loss (+0.737 to +0.450 ns) and of the
+       shift-mode reset loss (+2.519 to +1.103 ns) was not read.
+     - Record of runs 178 to 181, section 2; specification, section 12.7.
+   * - H4
+     - The route gate was raised to 120 edges by 3 with the release layout at 116 by 3, the hot
+       gcells' nets were not given, and the run table's overflow column was empty for runs 149
+       to 177.
+     - Record of runs 178 to 181, sections 3 and 5; run table rows 159, 171, 172 and 174 to
+       177.
+   * - H5
+     - Three spare sets stand in the accumulator read channel and no figure gave any set's free
+       tracks.
+     - Integration notes, section 7.1.
+   * - H6
+     - The record of runs 144 to 177 said the worst-path tables were read on run 172's inputs;
+       they were read again on run 175's.
+     - Record of runs 144 to 177, section 8.
+   * - H7
+     - The README named clean clones up to a71804b for the CI run, not the final head.
+     - README, the line on the CI run, with the clean clone of the final head of this work.

@@ -824,6 +824,49 @@ scan flops, clock gates, 5% derates and 0.4 ns of uncertainty, within the 0.5 ns
 sets for the freeze, and every testbench run passes at 10 ns. A later change of the RTL needs
 a reason from a report, a review or a failing test, and is listed here. None has followed.
 
+12.7 Margins and their causes
+-----------------------------
+
+Release 2.1 spent margin against release 2.0. A release that would win it back was reviewed and
+not planned (design review, section 16), so release 2.1 stays the product, and its margins
+are recorded with their causes (record "Runs 178 to 181: release 2.1's margins, hot gcells and
+spare tracks"). The table gives each margin and its cause.
+
+============================================  ===========  ===========  =========================================
+Margin at ss                                  Release 2.0  Release 2.1  Cause
+============================================  ===========  ===========  =========================================
+Setup, functional, worst                      +0.737 ns    +0.450 ns    Data delay: the tree stage's setup
+                                                                        repair leaves the accumulator's squares
+                                                                        with smaller cells (run 171's layout,
+                                                                        same netlist and placement: +0.644 ns)
+Synchronized symbol reset to the              +1.337 ns    +0.502 ns    Data delay: the reset net's buffers and
+accumulator's gate enable                                               the enable tree to the gate's 33 copies
+Transform                                     +0.857 ns    +0.546 ns    Data delay: ``fa_1`` where run 171 kept
+                                                                        ``fa_2``
+``result_ready`` to the output gate's enable  +0.890 ns    +0.598 ns    Data delay; capture pinned by the
+                                                                        port-register arrival, launch by the
+                                                                        port budget
+Reset port in scan shift, 10 ns bound         +2.519 ns    +1.103 ns    The reset cone of the second row, and
+                                                                        the synchronizer placed 400 um south
+Global route over the cut capacity            28 by 2      116 by 3     Accumulator and peak search data at the
+                                                                        accumulator's read faces, from the
+                                                                        squares' placement; no clock net
+Port-register arrival against release 2.0     reference    +0.088 ns    The port-register leaves of the tree
+                                                                        (section 12.5), 0.012 ns inside 0.1 ns
+============================================  ===========  ===========  =========================================
+
+Every setup class is a data loss: the clock arrivals at both ends stay within 0.03 ns of the
+same paths on run 171's layout. The tree stage's setup repair aims at no margin beyond a small
+allowance for the wires to come, so each class keeps what the repair happens to leave. Held to
+a setup margin of 0.6 ns at the tree and global route stages, in a trial on a copy of release
+2.1's build (run 181), it gave +0.876 ns at ss with the port-register arrival, power and area
+of release 2.1 and the global route at 120 edges by 3, the flow's gate. That setting is the fix
+for a later release, which must close and sign off on its own.
+
+Ten of the sixteen spare sets have fewer free tracks around them than rewiring one gate needs
+(integration notes, section 7.1), among them two of the three sets in the accumulator read
+channel next to the global route's hot gcells.
+
 Appendix A: Unit interfaces
 ===========================
 

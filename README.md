@@ -32,7 +32,14 @@ through every chain, four-state check after reset, the port clock assertion, the
 latency, equivalence of the placed and of the routed netlist, port comparison and flop count)
 passed and was also run on its planted bad input and failed there. `make handoff` built every
 view of release 2.1, and `.ci/run` passed with an empty environment on clean clones of
-a71804b and of earlier commits of the release. `tb/pending` holds no row.
+a71804b, of 60630b5 (the release's README) and of 6b44e6a (the records of runs 178 to 181,
+in 463 s). `tb/pending` holds no row.
+
+The commits after 3ab3246 add records of release 2.1 (the causes of its margins, the global
+route's hot gcells, the spare sets' free tracks), the measurement scripts that made them and
+the documents. No stage of the build or of `make signoff` reads them, and the worst-path
+tables, which now load their inputs through `flow/timing_inputs.tcl`, give the same figures on
+run 177's build.
 
 Release 2.0 (commit be9ae57) stays buildable and signed off at 100 MHz without the power
 recovery; its section below gives its runs.
@@ -40,39 +47,11 @@ recovery; its section below gives its runs.
 Release 1.1 (commit fb887d4) stays buildable and signed off at 75 MHz; its section below gives
 its runs and open items.
 
-**Sizes.** Synthesis gives 20,716 cells and 6,194 flops at 10 ns (release 1.1: 19,768 and
-6,012), against the 19,500 planned and the ceiling of 39,000, and nothing was padded or cut
-to reach a size. The outline is release 1.1's, 2,155.56 x 1,539.52 um (3,318,528 um2, against
-the goal of 3,320,000 um2), and the placed cells fill 46.1% of its free core.
-
-Open items and weaknesses of release 2.0:
-
-- The skew of the symbol domain at ss is 0.671 ns against its limit of 0.7 ns (run 143's
-  clock report), with an input register of the accumulator as the earliest sink; release 1.1
-  kept 0.17 ns of margin. Hold at ff keeps +0.039 ns, on the sample port's minimum input delay.
-- Three mutants survive sign-off's draw (28 of 30 caught, and 19 of 20 control mutants). The
-  inverted write clock of an accumulator macro and the early copy of the timing fraction are
-  release 1.1's survivors, which no port-level test without delays can see. The third, a bit
-  of the transform's twiddle sum stuck at 0 ahead of the rounding, cannot change any result:
-  the rounding computes ``(value + 512) >>> 10``, whose bits depend only on bits 9 and up of
-  the value, and the mutant forces bit 8. These arguments rest on reading the RTL, not on a
-  proof, and the locked testbench cannot be changed to reach the first two.
-- The locked testbench sweeps the STATUS[2] latency at 75 and 15 MHz whatever the period of
-  the rest of its run, so the latency at 100 MHz (7 APB cycles in simulation) is computed from
-  the bounds of the interface document, not measured.
-- The result port registers are placed by the placer, beside the record buffer's logic west
-  of the east accumulator column, not at the east edge: held at the edge they doubled the nets
-  across that column and the routes overflowed (run 139). Their outputs keep more than 1 ns of
-  the 3.6 ns budget at ss.
-- Power, IR drop and every SRAM path rest on the SRAM's typical-only view and are estimates;
-  DRC and LVS take the kit's SRAM as a black box; density rules were not checked. The vssd1
-  figure (0.90%) carries the solver's join of the north-row straps that the integration notes
-  describe for release 1.x.
-- The reference and payload scrambler sequences and the SFFI code construction of
-  EN 302 307-2, Annex E, stand in from a stated construction (specification, section 10,
-  items O1 and O2).
-- The global routes end 28 gcell edges over the capacity cut for the detailed router, by at
-  most 2 tracks; detailed routing closes them with no violation.
+**Sizes.** Synthesis gives 21,530 cells and 6,194 flops at 10 ns (release 2.0: 20,724 and
+6,194; release 1.1: 19,768 and 6,012), and sign-off counts 21,512 logic cells (run 175),
+against the 19,500 planned and the ceiling of 39,000. Nothing was padded or cut to reach a
+size. The outline is release 1.1's, 2,155.56 x 1,539.52 um (3,318,528 um2, against the goal of
+3,320,000 um2), and the placed cells fill 46.5% of its free core (run 177).
 
 ## Targets
 
@@ -126,10 +105,53 @@ workload run fell from 204.5 to 182.3 mW (run 175, estimates); the table by unit
 record of runs 144 to 177. Mutants leave two survivors, the twiddle rounding bit and the early
 timing-fraction copy (run 175).
 
-Release 2.1 is commit 3ab3246; the commits after it change documents only. The release run
-(run 177) is recorded in "Runs 144 to 177: power recovery of the 100 MHz grade", with the worst
-paths in "Run 175: worst timing paths of release 2.1". Open items: none. Measures M2 to M4 of
-the plan were not adopted or not run, with their reasons in that record.
+Release 2.1 is commit 3ab3246. The commits after it add records and measurement scripts that
+no stage of the build reads (status section). The release run (run 177) is recorded in "Runs
+144 to 177: power recovery of the 100 MHz grade", with the worst paths in "Run 175: worst
+timing paths of release 2.1", and its margins, hot gcells and spare tracks in "Runs 178 to
+181: release 2.1's margins, hot gcells and spare tracks".
+
+Open items and weaknesses of release 2.1:
+
+- Setup at ss fell from +0.737 ns (release 2.0) to +0.450 ns, inside the accumulator's
+  squares, and the classes below +0.60 ns are the synchronized symbol reset into the
+  accumulator's gate enable (+0.502), the transform (+0.546) and `result_ready` into the
+  output gate's enable (+0.598, release 2.0 +0.890). Each is a data loss: on run 171's layout,
+  with the same netlist and placement, the same paths kept +0.94 to +1.88 ns with the same
+  clock arrivals, and the tree stage's setup repair, which aims at no margin of its own, left
+  smaller cells and longer buffer chains on them in release 2.1 (run 178). In scan shift the
+  reset port's path into the accumulator's gate enable fell from +2.519 to +1.103 ns, through
+  the same reset cone. A setup margin of 0.6 ns on that repair gave +0.876 ns in a trial with
+  the arrival, power and area held (run 181); it is a flow change for a later release, not
+  part of release 2.1 (specification, section 12.7).
+- The global route's gate stands at 120 gcell edges by 3 tracks (release 2.0: 40 by 2), and
+  release 2.1 ends at 116 by 3, with 105 of the edges at the accumulator's read faces south of
+  the middle corridor. The seven edges 3 tracks over sum met2 and met4 and carry accumulator
+  and peak search data and their repair buffers, no clock net; the placement put the
+  accumulator's squares there (run 179). A detailed route closes them with no violation. A
+  wider accumulator read channel would be a floorplan change. In run 181 the count reached
+  the gate, 120 edges.
+- The port registers' clock arrival is +0.088 ns against release 2.0's at ss, within the
+  0.1 ns that the drop-in allows by 0.012 ns (run 177).
+- Ten of the sixteen spare sets have fewer free routing tracks around them than rewiring one
+  gate needs (4 met2 V, 4 met3 H and 1 met4 V over the set's window), among them two of the
+  three in the accumulator read channel; release 2.0 has nine such sets (integration notes,
+  section 7.1, run 180). In each of them more than 40% of the judged track length is free.
+- The store's read register loads only after a read, but no port shows it once `clk1` is
+  gated and the macro keeps its last data, so a mutant of that enable would survive the locked
+  testbench; the port comparison's planted fault was changed for this reason (run 176).
+- In run 158 the clock report and the ECO stage read one APB port register's clock 0.2 ns
+  apart. Later runs agree, and the cause was not found.
+- Synthesis gives 21,530 cells against release 2.0's 20,724, 3.9% more. Seventeen of them are
+  the new gates, and the largest growths lie in units whose RTL did not change (coarse
+  detector +142, transform +213 cells); the cell area grew by 0.16%.
+- Two mutants survive sign-off's draw: the twiddle rounding bit, which cannot change a result,
+  and the early copy of the timing fraction, which no port-level test without delays can see.
+  Both arguments rest on reading the RTL, not on a proof.
+- Power, IR drop and every SRAM path rest on the SRAM's typical-only view and are estimates;
+  DRC and LVS take the kit's SRAM as a black box; density rules were not checked. The
+  reference and payload scrambler sequences and the SFFI code construction stand in from a
+  stated construction (specification, section 10, items O1 and O2).
 
 To rebuild it:
 
@@ -166,6 +188,35 @@ To rebuild it:
     git clone <repository> fidenza_acq && cd fidenza_acq && git checkout be9ae57
     make signoff     # every stage, the own checks, sign-off and the release bars
     make handoff     # the views of release 2.0
+
+Open items and weaknesses of release 2.0, as released:
+
+- The skew of the symbol domain at ss is 0.671 ns against its limit of 0.7 ns (run 143's
+  clock report), with an input register of the accumulator as the earliest sink; release 1.1
+  kept 0.17 ns of margin. Hold at ff keeps +0.039 ns, on the sample port's minimum input delay.
+- Three mutants survive sign-off's draw (28 of 30 caught, and 19 of 20 control mutants). The
+  inverted write clock of an accumulator macro and the early copy of the timing fraction are
+  release 1.1's survivors, which no port-level test without delays can see. The third, a bit
+  of the transform's twiddle sum stuck at 0 ahead of the rounding, cannot change any result:
+  the rounding computes ``(value + 512) >>> 10``, whose bits depend only on bits 9 and up of
+  the value, and the mutant forces bit 8. These arguments rest on reading the RTL, not on a
+  proof, and the locked testbench cannot be changed to reach the first two.
+- The locked testbench sweeps the STATUS[2] latency at 75 and 15 MHz whatever the period of
+  the rest of its run, so the latency at 100 MHz (7 APB cycles in simulation) is computed from
+  the bounds of the interface document, not measured.
+- The result port registers are placed by the placer, beside the record buffer's logic west
+  of the east accumulator column, not at the east edge: held at the edge they doubled the nets
+  across that column and the routes overflowed (run 139). Their outputs keep more than 1 ns of
+  the 3.6 ns budget at ss.
+- Power, IR drop and every SRAM path rest on the SRAM's typical-only view and are estimates;
+  DRC and LVS take the kit's SRAM as a black box; density rules were not checked. The vssd1
+  figure (0.90%) carries the solver's join of the north-row straps that the integration notes
+  describe for release 1.x.
+- The reference and payload scrambler sequences and the SFFI code construction of
+  EN 302 307-2, Annex E, stand in from a stated construction (specification, section 10,
+  items O1 and O2).
+- The global routes end 28 gcell edges over the capacity cut for the detailed router, by at
+  most 2 tracks; detailed routing closes them with no violation.
 
 ## Release 1.1
 
@@ -313,9 +364,14 @@ their commits as their sections say.
     make handoff       # hand-off views of the routed block and the IHP reference
     make path-tables   # worst path of each pair of units on the last sign-off run's inputs
     make power-table   # power of the last sign-off run by unit and kind of cell
+    make margin-paths  # worst setup path of each margin class (MARGIN_BUILD, MARGIN_OUT)
+    make spare-tracks  # free routing tracks around each spare set on a final DEF
+    make route-hot-gcells HOT_REFERENCE_BUILD=DIR  # nets of the global route's hot gcells
     make signoff       # every stage, the own checks, sign-off and the release bars
 
-`build/` holds everything that is built.
+`build/` holds everything that is built. The last three targets read a build without
+remaking it and write into their own output folder; no stage and no sign-off run reads them,
+and `make spare-tracks` fails on release 2.1's layout (integration notes, section 7.1).
 
 ## Contents
 
@@ -324,7 +380,7 @@ their commits as their sections say.
 | `rtl/` | RTL, one module per file; `rtl/sky130/` and `rtl/ihp/` hold the kit wrappers |
 | `tb/` | Reference model and self-checking testbench (locked), own test benches, open items |
 | `constraints/` | SDC by mode, and the periods of the grade |
-| `flow/` | One layout script per stage, floorplan figures, the drop-in pin table, checks |
+| `flow/` | One layout script per stage, floorplan figures, the drop-in pin table, checks and measurement scripts |
 | `checks/` | Port comparison of the two netlists, flop count, scan shift |
 | `signoff/` | Locked limits of the releases and the sign-off configurations of releases 2.0 and 2.1 |
 | `doc/` | Specification, interface, integration notes, port table, design review |

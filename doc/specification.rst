@@ -860,7 +860,9 @@ same paths on run 171's layout. The tree stage's setup repair aims at no margin 
 allowance for the wires to come, so each class keeps what the repair happens to leave. Held to
 a setup margin of 0.6 ns at the tree and global route stages, in a trial on a copy of release
 2.1's build (run 181), it gave +0.876 ns at ss with the port-register arrival, power and area
-of release 2.1 and the global route at 120 edges by 3, the flow's gate. That setting is the fix
+of release 2.1, the global route at 120 edges by 3, the flow's gate, and the skew at 0.670 ns
+in sign-off's figure against 0.551 ns; its whole sign-off run passed every check but the one
+that holds it to release 2.1's recorded figures. That setting is the fix
 for a later release, which must close and sign off on its own.
 
 Ten of the sixteen spare sets have fewer free tracks around them than rewiring one gate needs

@@ -23,7 +23,8 @@ Run    Work
        DEF of run 177 and of run 143, and ``make spare-tracks-fails`` on its planted input
 181    Trial of the fix of section 2.6 in a scratch copy of run 177's build: the setup repair of
        the tree and global route stages held to a setup margin of 0.6 ns, with ``make final
-       clock-report`` and sign-off's ``--only slack,electrical,power``. Not adopted
+       clock-report``, sign-off's ``--only slack,electrical,power`` and then a whole sign-off
+       run of its layout. Not adopted
 =====  ============================================================================================
 
 Each script reads the inputs of the build that it is given and writes into an output folder of
@@ -215,27 +216,38 @@ Setup at ss, scan shift (sign-off)                 +1.103 ns       +1.588 ns
 Hold at ff (sign-off)                              +0.112 ns       +0.111 ns
 Port-register arrival against release 2.0, ss      +0.088 ns sym,  +0.089 ns sym,
                                                    +0.071 ns APB   +0.073 ns APB
-Power on the workload run (sign-off)               182.31 mW       182.3 mW
-Design area, macros included (ECO stage)           2,633,826 um2   2,633,226 um2
+Skew at ss, clock report (limit 0.7 ns)            0.567 ns        0.595 ns
+Skew figure of sign-off's clock check              0.551 ns        0.670 ns
+Power on the workload run (sign-off)               182.31 mW       182.30 mW
+Cell area (sign-off)                               349,834 um2     349,704 um2
 =================================================  ==============  ==============
 
 The classes of section 2.1 stand at +0.917 (squares), +2.834 (reset to gate enable), +0.940
 (transform), +0.946 (``result_ready``) and +3.297 ns (reset port in shift) in run 181. The
-scan-shift figure is now the reset port into the despreader's field gate. Sign-off's slack and
-electrical checks passed, and the clock report passed at every corner:
+scan-shift figure is now the reset port into the despreader's field gate. The clock report
+passed at every corner, and the whole sign-off run of the layout passed every check but
+``record``, which holds a layout to the figures recorded for release 2.1 (runs/signoff.csv)
+and so fails on the higher setup slack and the 72 more excepted endpoints of another layout:
 
 ::
 
     check port_clock_slow: PASS worst difference +0.089 ns (limit 0.1) at u_result_stream.out_data[1]$_DFF_PN0_, 82 registers of sym_clk
     check port_clock_slow: PASS worst difference +0.073 ns (limit 0.1) at u_apb_registers.gain[0]$_DFFE_PN0P_, 86 registers of apb_pclk
-    figures: power_mw=182.3 period_ns=10 setup_slack_ns=0.87621 hold_slack_ns=0.11136
-    SIGNOFF PARTIAL fidenza_acq_100mhz_lp (not signed off): 3 passed; not run: lock, design, ...
+    FAIL  record       17 of 19 items passed, 0 s
+            fail excepted_endpoints: 1600, recorded as 1528 (within 0.02)
+            fail setup_slack_ns: 0.87621, recorded as 0.44985 (within 0.2)
+    SIGNOFF FAIL fidenza_acq_100mhz_lp (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
 
-The fix costs the route its headroom: 120 edges is the stage's gate, where release 2.1 keeps
-4 edges in hand, and the hot gcells of section 3 stay. It cost no power, no arrival and no
-area in run 181. Run 181 is a trial: its whole sign-off, equivalence, scan shift, drop-in and
-port measurements were not run, and a release that takes the setting is a flow change that
-must close and sign off on its own.
+The fix costs the route its headroom and the clock tree some skew. The global route ends at
+120 edges, the stage's gate, where release 2.1 keeps 4 edges in hand, and the hot gcells of
+section 3 stay. The skew at ss rose to 0.595 ns in the clock report and to 0.670 ns in sign-off's
+figure, 0.03 ns inside the limit, as release 2.0 stood; the repair may change the clock tree
+where an end misses its aim by a few percent (tools page, section 5), and which cells moved
+the skew was not traced. Power, arrival and cell
+area held. The figures of run 181 were not recorded, and its own checks beyond the clock
+report (scan shift, drop-in, equivalence of the routed netlist, port measurements) were not
+run. A release that takes the setting is a flow change that must close and sign off on its
+own, and would try keeping the clock tree out of the repair first.
 
 3. Run 179: the global route's hot gcells
 =========================================
@@ -636,6 +648,7 @@ The causes rest on three layouts. Runs 149 to 174 ended between +0.464 and +0.72
 setup at the ECO stage (run table) with the same netlist, which fits a margin that the tree
 stage's repair leaves as it happens to end, but their layouts were not kept, so this was not
 read on them. The tree stage's repair was read from its table and its result, not traced step
-by step. Run 181 is a trial of one setting with no whole sign-off. The spare tracks are counted
+by step. Run 181 is a trial of one setting, whose figures were not recorded and whose own checks were
+not all run. The spare tracks are counted
 over the whole window, so they do not say from which side a set can be reached. The SRAM paths
 and the power rest on the macro's typical-only view.

@@ -179,4 +179,4 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 178,release-2-1-margin-classes,signoff,0.450,0.00,,,,
 179,release-2-1-hot-gcells,global route,,,,116,,
 180,release-2-1-spare-tracks,final,,,,,,
-181,trial-repair-setup-margin,eco,0.876,0.00,0.111,120,0,
+181,trial-repair-setup-margin,signoff,0.876,0.00,0.111,120,0,349704

@@ -122,8 +122,10 @@ Open items and weaknesses of release 2.1:
   smaller cells and longer buffer chains on them in release 2.1 (run 178). In scan shift the
   reset port's path into the accumulator's gate enable fell from +2.519 to +1.103 ns, through
   the same reset cone. A setup margin of 0.6 ns on that repair gave +0.876 ns in a trial with
-  the arrival, power and area held (run 181); it is a flow change for a later release, not
-  part of release 2.1 (specification, section 12.7).
+  the arrival, power and area held, the skew at 0.670 ns of 0.7 in sign-off's figure and the
+  route at its gate, and its whole sign-off passed all but the check against release 2.1's
+  recorded figures (run 181); it is a flow change for a later release, not part of release
+  2.1 (specification, section 12.7).
 - The global route's gate stands at 120 gcell edges by 3 tracks (release 2.0: 40 by 2), and
   release 2.1 ends at 116 by 3, with 105 of the edges at the accumulator's read faces south of
   the middle corridor. The seven edges 3 tracks over sum met2 and met4 and carry accumulator

@@ -95,8 +95,9 @@ Release 2.0 has no ``u_result_stream.u_output_gate.u_cell_12``, since the tree n
 copies anew, so its row is the worst path of the class (``u_cell_4``). Every class is a data
 loss. The clock arrivals at both ends stay within 0.03 ns of run 171's, and within 0.13 ns of
 release 2.0's but for two captures, which come later in release 2.1 and so gain slack: the
-reset class's by 0.31 ns and ``result_ready``'s by 0.27 ns. The data delays grew by 0.37 to 1.40 ns against run 171 and by 0.48 to 1.78 ns
-against release 2.0. An excerpt of the make target's output:
+reset class's by 0.31 ns and ``result_ready``'s by 0.27 ns. The data delays grew by 0.37 to
+1.40 ns against run 171 and by 0.48 to 1.78 ns against release 2.0. An excerpt of the make
+target's output:
 
 ::
 
@@ -112,16 +113,17 @@ against release 2.0. An excerpt of the make target's output:
 Run 171's layout and release 2.1 share the RTL, the netlist of synthesis and the placement:
 every logic cell of synthesis on the five paths stands at the same place in both, within 3 um,
 and only repair buffers and logic that the repair rebuilt differ. Between them only the tree
-stage changed (run 174: a leaf anywhere below a gate's tree becomes a copy of that gate), with
-the stages after it. The tree stage ends with a setup repair in both modes at ss and ff. In
-both layouts it starts from three ends that miss, the enables of the output gate's copies
+stage and the ECO stage changed (runs 173 and 174: a leaf anywhere below a gate's tree becomes
+a copy of that gate, and a gate copy still off its target drives a buffer sized with it), with
+the stages after the tree. The tree stage ends with a setup repair in both modes at ss and ff.
+In both layouts it starts from three ends that miss, the enables of the output gate's copies
 (-0.698 ns at ``u_cell_12`` in release 2.1), and then sizes, buffers and rebuilds logic over
 the whole block: it resized 4,975 cells (3,372 up and 1,603 down), removed 1,211 buffers and
-inserted 1,070 in release 2.1, and 4,513 cells, 1,581 and 1,371 in run 171. It aims at no
-setup margin of its own, only at a small allowance for the wires to come, and once no end
-misses it sizes cells down and takes buffers out where slack allows. Each end therefore keeps
-whatever slack the repair happens to leave it. The repair's table of both layouts is kept in
-the tools page, section 5.
+inserted 1,070 in release 2.1, and 4,513 cells, 1,581 and 1,371 in run 171. It aims at no setup
+margin of its own, only at a small allowance for the wires to come, and once no end misses it
+sizes cells down and takes buffers out where slack allows. Each end therefore keeps whatever
+slack the repair happens to leave it. The repair's table of both layouts is kept in the tools
+page, section 5.
 
 The stage's worst slack after the repair was 0.918 ns in release 2.0, 0.791 ns in run 171's
 rebuild and 0.537 ns in release 2.1; at sign-off these became +0.737, +0.644 and +0.450 ns.
@@ -151,23 +153,24 @@ and the data path runs 665 um from pin to pin against 178 um, from ``beat_im[3][
 
 Synchronized symbol reset into the accumulator's gate enable (+0.502 ns). A data loss of 1.40
 ns against run 171: 1.16 ns in the reset net's buffers before the enable logic (section 2.3)
-and 0.22 ns in a buffer added between the synchronizer and its bypass multiplexer. The clock arrivals are those of run 171. The path runs from
-the synchronizer (x 1,155, y 1,070 um) east to the gate's enable logic (x 1,642, y 450 um) and
-back west along the south edge (y 28 um) to a gate copy at x 668 um, 3,887 um from pin to pin;
-the enable tree of the unit gate's 33 copies takes 2.25 ns after the enable logic in release
-2.1 and in run 171, against 1.63 ns in release 2.0.
+and 0.22 ns in a buffer added between the synchronizer and its bypass multiplexer. The clock
+arrivals are those of run 171. The path runs from the synchronizer (x 1,155, y 1,070 um) east
+to the gate's enable logic (x 1,642, y 450 um) and back west along the south edge (y 28 um) to
+a gate copy at x 668 um, 3,887 um from pin to pin; the enable tree of the unit gate's 33 copies
+takes 2.25 ns after the enable logic in release 2.1 and in run 171, against 1.63 ns in release
+2.0.
 
 Transform (+0.546 ns). A data loss of 1.05 ns against run 171 on the same path, all of it in
 cell delay at equal wire length (329 and 331 um), 0.99 ns of it in the six ``fa_1`` full
-adders. The transform's
-RTL is that of release 2.0.
+adders. The transform's RTL is that of release 2.0.
 
 ``result_ready`` into the output gate's enable (+0.598 ns). The capture clock arrives within
-0.01 ns of run 171 and 0.27 ns later than release 2.0's nearest path, since the port
-registers' leaves hold release 2.0's arrival (the clock report, +0.088 ns worst at ss) and the
-output gate's copies stand on those leaves. The launch is the input delay, the budget of the
-port. The data delay grew by 0.37 ns against run 171, in the enable's ``or2_4``, 0.31 ns slower
-than the ``clkinv_16`` and ``nand2_8`` that run 171's repair built there. The class is pinned at both ends (design review, N2), so only the data delay can move.
+0.01 ns of run 171 and 0.27 ns later than release 2.0's nearest path, since the port registers'
+leaves hold release 2.0's arrival (the clock report, +0.088 ns worst at ss) and the output
+gate's copies stand on those leaves. The launch is the input delay, the budget of the port. The
+data delay grew by 0.37 ns against run 171, in the enable's ``or2_4``, 0.31 ns slower than the
+``clkinv_16`` and ``nand2_8`` that run 171's repair built there. The class is pinned at both
+ends (design review, N2), so only the data delay can move.
 
 Reset port in scan shift (+1.103 ns). Section 2.5.
 
@@ -192,8 +195,8 @@ Bypass output to the gate copy             5.286        5.320        6.536
 The shift path lost 1.78 ns against release 2.0's same path: 0.53 ns from the port to the
 synchronizer, which the placement moved 400 um south, 0.71 ns in the reset net's buffers and
 0.61 ns in the enable tree along the south edge, less 0.07 ns in the enable logic. The
-functional class loses the same 1.27 ns from the bypass output on. Both fall with the reset net's buffer tree, which the tree stage's
-repair rebuilds (section 2.3).
+functional class loses the same 1.27 ns from the bypass output on. Both fall with the reset
+net's buffer tree, which the tree stage's repair rebuilds (section 2.3).
 
 2.6 Fix for a later release
 ---------------------------
@@ -238,16 +241,16 @@ and so fails on the higher setup slack and the 72 more excepted endpoints of ano
             fail setup_slack_ns: 0.87621, recorded as 0.44985 (within 0.2)
     SIGNOFF FAIL fidenza_acq_100mhz_lp (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
 
-The fix costs the route its headroom and the clock tree some skew. The global route ends at
-120 edges, the stage's gate, where release 2.1 keeps 4 edges in hand, and the hot gcells of
-section 3 stay. The skew at ss rose to 0.595 ns in the clock report and to 0.670 ns in sign-off's
+The fix costs the route its headroom and the clock tree some skew. The global route ends at 120
+edges, the stage's gate, where release 2.1 keeps 4 edges in hand, and the hot gcells of section
+3 stay. The skew at ss rose to 0.595 ns in the clock report and to 0.670 ns in sign-off's
 figure, 0.03 ns inside the limit, as release 2.0 stood; the repair may change the clock tree
-where an end misses its aim by a few percent (tools page, section 5), and which cells moved
-the skew was not traced. Power, arrival and cell
-area held. The figures of run 181 were not recorded, and its own checks beyond the clock
-report (scan shift, drop-in, equivalence of the routed netlist, port measurements) were not
-run. A release that takes the setting is a flow change that must close and sign off on its
-own, and would try keeping the clock tree out of the repair first.
+where an end misses its aim by a few percent (tools page, section 5), and which cells moved the
+skew was not traced. Power, arrival and cell area held. The figures of run 181 were not
+recorded, and its own checks beyond the clock report (scan shift, drop-in, equivalence of the
+routed netlist, port measurements) were not run. A release that takes the setting is a flow
+change that must close and sign off on its own, and would try keeping the clock tree out of the
+repair first.
 
 3. Run 179: the global route's hot gcells
 =========================================
@@ -266,8 +269,8 @@ release run 177 and of release run 143, read by ``make route-hot-gcells`` (scrip
     make route-hot-gcells HOT_BUILD=<run 177 build> HOT_RELEASE=2.1 \
         HOT_REFERENCE_BUILD=<run 143 build> HOT_REFERENCE_RELEASE=2.0
 
-The two runs took 3 s and the picture 6 s more. ``make route-hot-gcells-fails`` stops the script on a
-report line cut short and on a build without its guide file, as expected.
+The two runs took 3 s and the picture 6 s more. ``make route-hot-gcells-fails`` stops the
+script on a report line cut short and on a build without its guide file, as expected.
 
 3.1 Method
 ----------
@@ -644,11 +647,10 @@ Runs 157, 163, 166 and 167 stopped at the global route, and runs 145 to 148 had 
 6. Not done or not checked
 ==========================
 
-The causes rest on three layouts. Runs 149 to 174 ended between +0.464 and +0.725 ns of
-setup at the ECO stage (run table) with the same netlist, which fits a margin that the tree
-stage's repair leaves as it happens to end, but their layouts were not kept, so this was not
-read on them. The tree stage's repair was read from its table and its result, not traced step
-by step. Run 181 is a trial of one setting, whose figures were not recorded and whose own checks were
-not all run. The spare tracks are counted
-over the whole window, so they do not say from which side a set can be reached. The SRAM paths
-and the power rest on the macro's typical-only view.
+The causes rest on three layouts. Runs 149 to 174 ended between +0.464 and +0.725 ns of setup
+at the ECO stage (run table) with the same netlist, which fits a margin that the tree stage's
+repair leaves as it happens to end, but their layouts were not kept, so this was not read on
+them. The tree stage's repair was read from its table and its result, not traced step by step.
+Run 181 is a trial of one setting, whose figures were not recorded and whose own checks were
+not all run. The spare tracks are counted over the whole window, so they do not say from which
+side a set can be reached. The SRAM paths and the power rest on the macro's typical-only view.

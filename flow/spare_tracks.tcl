@@ -342,12 +342,13 @@ puts "spare_tracks: shapes read near the windows, [join [lmap {kind count} $read
 # the part of all track lines in the window that no grown shape touches.
 # Returns free tracks, all tracks and free share in percent.
 proc free_tracks {key name direction} {
-    global window shapes clearance patterns
+    global window extent shapes clearance patterns
     lassign $window($key) wx0 wy0 wx1 wy1
+    lassign $extent($key) cx0 cy0 cx1 cy1
     if {$direction eq "V"} {
-        lassign [list $wx0 $wx1 $wy0 $wy1] across_low across_high along_low along_high
+        lassign [list $wx0 $wx1 $wy0 $wy1 $cy0 $cy1] across_low across_high along_low along_high cells_low cells_high
     } else {
-        lassign [list $wy0 $wy1 $wx0 $wx1] across_low across_high along_low along_high
+        lassign [list $wy0 $wy1 $wx0 $wx1 $cx0 $cx1] across_low across_high along_low along_high cells_low cells_high
     }
     set lines [track_lines $patterns($name,$direction) $across_low $across_high]
     set grow $clearance($name)
@@ -371,16 +372,33 @@ proc free_tracks {key name direction} {
         }
     }
 
-    # Blocked length by track
+    # Blocked length by track. A track reaches the set from one side when
+    # the margin between the window's edge and the cells is free on it.
     set length [expr {$along_high - $along_low}]
     set free 0
     set free_length 0
+    set from_low 0
+    set from_high 0
+    set from_either 0
     for {set index 0} {$index < [llength $lines]} {incr index} {
         if {![info exists blocked($index)]} {
             incr free
             incr free_length $length
+            incr from_low
+            incr from_high
+            incr from_either
             continue
         }
+        set low_free 1
+        set high_free 1
+        foreach span $blocked($index) {
+            lassign $span start end
+            if {$start < $cells_low && $end > $along_low} { set low_free 0 }
+            if {$start < $along_high && $end > $cells_high} { set high_free 0 }
+        }
+        incr from_low $low_free
+        incr from_high $high_free
+        if {$low_free || $high_free} { incr from_either }
         set covered 0
         set reached $along_low
         foreach span [lsort -integer -index 0 $blocked($index)] {
@@ -393,7 +411,7 @@ proc free_tracks {key name direction} {
     }
     set all [llength $lines]
     set share [expr {$all && $length > 0 ? 100.0 * $free_length / ($all * $length) : 0.0}]
-    return [list $free $all $share]
+    return [list $free $all $share $from_low $from_high $from_either]
 }
 
 # ----------------------------------------------------------------------------
@@ -416,7 +434,10 @@ foreach key $sets {
     set short {}
     foreach name $layers {
         foreach direction {V H} {
-            lassign [free_tracks $key $name $direction] free all share
+            lassign [free_tracks $key $name $direction] free all share from_low from_high from_either
+            if {[dict exists $minimum "$name $direction"]} {
+                lappend sides($key) "$name $direction [expr {$direction eq {V} ? {S/N} : {W/E}}] $from_low/$from_high, either $from_either/$all"
+            }
             append line [format "  %3d/%-3d %3.0f%%  " $free $all $share]
             if {[dict exists $minimum "$name $direction"]} {
                 if {$free < [dict get $minimum "$name $direction"]} { lappend short "$name $direction $free/$all" }
@@ -429,6 +450,11 @@ foreach key $sets {
     if {$cells($key) != $set_size} { lappend short "$cells($key) cells, $set_size expected" }
     if {[llength $short]} { lappend below "$key [join $short {, }]" }
     puts "spare_tracks: $line  [expr {[llength $short] ? {FAIL} : {PASS}}]"
+}
+
+# Tracks that reach each set from one side, reported and not judged
+foreach key $sets {
+    puts [format "spare_tracks: from a side %-20s %s" $key [join $sides($key) {; }]]
 }
 
 # Verdict

@@ -293,6 +293,37 @@ length in the window is free, so a change in metal there has to use tracks that 
 over part of the window. These ten sets are a weakness of the hand-off, listed in the README.
 The layout of release 2.1 is not changed for them.
 
+The check also reports, without judging it, how many tracks reach a set from one side: a track
+counts when the one-gcell margin between the window's edge and the set's cells is free on it,
+to the south or north for a V track and to the west or east for an H track. It says that a new
+wire can come up to the set's edge, not that the last stretch over the cells to a pin is free.
+The table gives these tracks of release 2.1 on either side, against all tracks of the window.
+
+================  ===  ============  ============  ============
+Column            Set  met2 V        met3 H        met4 V
+================  ===  ============  ============  ============
+correlator        0    64/101        53/60         39/51
+correlator        1    57/98         50/60         33/49
+correlator        2    64/92         55/68         29/47
+correlator        3    59/98         48/52         39/50
+store_read        0    36/81         27/48         20/41
+store_read        1    24/79         15/56         14/40
+store_read        2    33/78         30/48         18/39
+write_middle      0    33/93         42/64         4/47
+write_middle      1    53/81         19/48         25/41
+write_middle      2    48/72         34/44         21/36
+accumulator_read  0    29/71         29/56         10/36
+accumulator_read  1    35/102        18/52         8/52
+accumulator_read  2    45/94         44/52         20/47
+write_east        0    32/71         36/48         10/36
+write_east        1    33/70         24/52         17/35
+write_east        2    38/71         34/44         13/36
+================  ===  ============  ============  ============
+
+Every set is reached from some side by at least 24 met2 V, 15 met3 H and 4 met4 V tracks, the
+fewest at store_read 1 (met2 V, met3 H) and write_middle 0 (met4 V), so by this softer figure
+every set stands above the minimum at its edge.
+
 8 Measured figures
 ==================
 

@@ -865,9 +865,10 @@ in sign-off's figure against 0.551 ns; its whole sign-off run passed every check
 that holds it to release 2.1's recorded figures. That setting is the fix
 for a later release, which must close and sign off on its own.
 
-Ten of the sixteen spare sets have fewer free tracks around them than rewiring one gate needs
-(integration notes, section 7.1), among them two of the three sets in the accumulator read
-channel next to the global route's hot gcells.
+Ten of the sixteen spare sets have fewer tracks free over their whole window than rewiring one
+gate needs (integration notes, section 7.1), among them two of the three sets in the
+accumulator read channel next to the global route's hot gcells. Counted from one side to the
+set's edge, every set has more than the minimum.
 
 Appendix A: Unit interfaces
 ===========================

@@ -608,6 +608,10 @@ length is free, so a change in metal there uses tracks that are blocked over par
 
     spare_tracks: FAIL 10 of 16 sets below the minimum (4 met2 V, 4 met3 H, 1 met4 V) or short of cells: accumulator_read_0 met2 V 2/71, met4 V 0/36; accumulator_read_1 met2 V 0/102, met3 H 1/52, met4 V 0/52; ...
 
+The check also reports the tracks that reach each set from one side across the one-gcell
+margin: every set has at least 24 met2 V, 15 met3 H and 4 met4 V of them (integration notes,
+section 7.1), so new wires reach each set's edge, though not always over the whole window.
+
 Of the three sets in the accumulator read channel next to the hot gcells, set 1 has no free
 met2 V or met4 V track and one met3 H, set 0 two met2 V and no met4 V, and set 2 passes. The
 planted input, ``tests/cases/spare_tracks_blocked.tcl``, lays a met2 wire on every vertical and
@@ -652,5 +656,6 @@ at the ECO stage (run table) with the same netlist, which fits a margin that the
 repair leaves as it happens to end, but their layouts were not kept, so this was not read on
 them. The tree stage's repair was read from its table and its result, not traced step by step.
 Run 181 is a trial of one setting, whose figures were not recorded and whose own checks were
-not all run. The spare tracks are counted over the whole window, so they do not say from which
-side a set can be reached. The SRAM paths and the power rest on the macro's typical-only view.
+not all run. The spare tracks reached from a side stop at the set's edge and say nothing of the
+last stretch over its cells to a pin. The SRAM paths and the power rest on the macro's
+typical-only view.

@@ -138,7 +138,10 @@ Open items and weaknesses of release 2.1:
 - Ten of the sixteen spare sets have fewer free routing tracks around them than rewiring one
   gate needs (4 met2 V, 4 met3 H and 1 met4 V over the set's window), among them two of the
   three in the accumulator read channel; release 2.0 has nine such sets (integration notes,
-  section 7.1, run 180). In each of them more than 40% of the judged track length is free.
+  section 7.1, run 180). The count is strict, a track free over the whole window. In each of
+  them more than 40% of the judged track length is free, and every set is reached from some
+  side by at least 24 met2 V, 15 met3 H and 4 met4 V tracks, which says that new wires reach
+  its edge, not that they reach its pins.
 - The store's read register loads only after a read, but no port shows it once `clk1` is
   gated and the macro keeps its last data, so a mutant of that enable would survive the locked
   testbench; the port comparison's planted fault was changed for this reason (run 176).

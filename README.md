@@ -32,8 +32,9 @@ through every chain, four-state check after reset, the port clock assertion, the
 latency, equivalence of the placed and of the routed netlist, port comparison and flop count)
 passed and was also run on its planted bad input and failed there. `make handoff` built every
 view of release 2.1, and `.ci/run` passed with an empty environment on clean clones of
-a71804b, of 60630b5 (the release's README) and of 6b44e6a (the records of runs 178 to 181,
-in 463 s). `tb/pending` holds no row.
+a71804b, of 60630b5 (the release's README), and of 6b44e6a and f80a5a1 (the records of runs
+178 to 181, in 463 and 361 s), whose tree the head keeps but for this line. `tb/pending` holds
+no row.
 
 The commits after 3ab3246 add records of release 2.1 (the causes of its margins, the global
 route's hot gcells, the spare sets' free tracks), the measurement scripts that made them and

@@ -1001,3 +1001,80 @@ records. The table gives each with the record that closes it.
    * - H7
      - The README named clean clones up to a71804b for the CI run, not the final head.
      - README, the line on the CI run, with the clean clone of the final head of this work.
+
+18 Release 2.2 plan review
+==========================
+
+The plan of release 2.2 (specification, section 13), the ID register's version changed from
+0x01 to 0x22 in metal only on release 2.1's routed database, was reviewed by one reader with
+the requirements, the plan, the locked limits of the grade, the project at release 2.1 with
+the ECO files of release 1.1, and the documentation of the sign-off command. The table keeps
+the four findings with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - High
+     - The floorplan check fails a correct ECO. Its item ``spare_pins`` fails on any spare
+       input not driven by a tie cell and on any spare output that drives a net. The ECO
+       wires at least two spare gates of one set to functional nets and into the next-state
+       logic of ``apb_prdata[1]`` and ``apb_prdata[5]``, so ``make signoff`` fails on a
+       correct layout, and its planted untied spare then fails for the wrong reason.
+     - Fixed. The floorplan check of the ECO layout takes the plan's list of used spares,
+       which must connect exactly as planned, while every other spare stays tied with its
+       output open. Its planted failures are an unlisted spare connected and a listed one
+       left tied.
+     - The ECO's floorplan check with the list of used spares (specification, section 13.7)
+       and its two planted failures, in ``make signoff``.
+   * - E2
+     - High
+     - The router moves neighbours and clock wires that the [frozen] table does not see.
+       Release 1.1's stage logged 416 nets rerouted and sign-off counted 687, so the router
+       changed 271 neighbours, and a goal of at most the planned count, about six nets,
+       fails. The clock tree item compares cells, places and sinks, not wires, while the port
+       registers' clock arrival keeps only 0.012 ns (symbol clock) and 0.029 ns (APB clock)
+       of its 0.1 ns at ss, and clock wires of both clocks pass near the APB logic.
+     - Fixed. The stage routes in a scratch session read from the DEF with every other net
+       held as special wiring, routes only the planned nets and splices their wiring into the
+       patched DEF. A comparison of the DEFs before sign-off shows that only the planned nets
+       and no clock wire changed, and the goal on ``nets_rerouted`` is exactly the planned
+       count, 7 (specification, section 13.5).
+     - The DEF comparison before sign-off in the record "Release 2.2: the ID register's
+       version in metal", sign-off's ``nets_rerouted`` goal, and the clock report on the ECO
+       layout at ss, tt and ff.
+   * - E3
+     - Medium
+     - The 0.02 ns rule fails on a shared ID decode. The value 0x46444101 sets bits 0, 8, 14,
+       18, 22, 25, 26 and 30 from one ID read. Where synthesis shares one decode net, a branch
+       of 150 to 200 um from it to a store read spare set adds about 36 to 48 fF at maximum
+       RC to a driver that cannot be resized, and seven endpoints outside the three changed
+       cones lose more than 0.02 ns.
+     - Fixed. A path through a net whose connections, load or wiring changed counts as
+       changed. It keeps at least 1.0 ns of setup at ss and meets hold at ff, and the 0.02 ns
+       limit holds for every other path. A term that feeds the changed bits alone is
+       preferred. Release 2.1's netlist has none, so the paths of bits 8, 14, 18, 22, 25, 26
+       and 30 through ``net6736`` and ``u_apb_registers._0101_`` count as changed
+       (specification, sections 13.6 and 13.8).
+     - The before-and-after path table in the record "Release 2.2: the ID register's version
+       in metal", with every changed path and the worst unchanged path at each corner.
+   * - E4
+     - Low
+     - The motive overstated what the new ID tells. Releases 1.0 to 2.1 all read 0x01, and
+       parts already built keep that value, so they cannot be told apart.
+     - Fixed. The fix serves release 2.2 and later. The interface document lists 0x01 for
+       releases 1.0 to 2.1 and says that software reading it must assume release 1.0's
+       behaviour on a reset of the APB domain alone.
+     - The version table of the interface document (fidenza_acq Interface, section 4.1).
+
+The reader found the rest sound. The change from 0x01 to 0x22 moves bits 0, 1 and 5 alone, on
+the input side of the registered read data, with no crossing, scan chain or flop added. Only
+two testbenches expect the ID, and the reference model does not hold it. Equivalence against
+a synthesis of the patched RTL follows the method of release 1.1, and one spare set's gates
+and tie cell can build both new terms.

@@ -125,7 +125,7 @@ The registers are 32 bits wide at the byte addresses below. Fields not listed re
 =======  ============  ======  ===========  ======================================================
 Address  Register      Access  Reset        Fields
 =======  ============  ======  ===========  ======================================================
-0x00     ID            RO      0x46444101   Block identifier and version
+0x00     ID            RO      0x46444122   Block code and release number
 0x04     CONTROL       RW      0x00000000   [0] enable
 0x08     THRESHOLD     RWL     0x0000FFFF   [15:0] detection threshold
 0x0C     WINDOW        RWL     0x00000080   [7:0] pre-trigger count P, field value clamped to 2..253
@@ -143,6 +143,38 @@ an access to an unmapped address also ends with ``apb_pslverr`` high, reads 0 an
 nothing. The reset value of SUPERFRAME is 612,540 symbols. Clamps apply to the field bits
 alone, so writing 0x180 to WINDOW reads back 128 and writing 0x100000 to SUPERFRAME reads
 back 3,072.
+
+The ID register is constant and has the fields below. The values are those of release 2.2.
+
+=======  =======  ========  ======================================================
+Bits     Field    Value     Meaning
+=======  =======  ========  ======================================================
+31:8     block    0x464441  Block code, ASCII "FDA"
+7:4      major    0x2       Major release number
+3:0      minor    0x2       Minor release number
+=======  =======  ========  ======================================================
+
+The table gives the value that each release reads and what changed for software in it.
+
+=======  ==========  ==============================================================
+Release  ID          Change seen by software
+=======  ==========  ==============================================================
+1.0      0x46444101  First release, symbol clock 75 MHz
+1.1      0x46444101  A load takes three more symbol cycles, and a load cut by an
+                     APB-domain reset is never committed (section 5.2)
+2.0      0x46444101  Symbol clock 100 MHz. Each estimate record leaves two cycles
+                     later than in release 1.1
+2.1      0x46444101  None. The power is recovered with the same port cycles
+2.2      0x46444122  The release number in ID[7:0]
+=======  ==========  ==============================================================
+
+Bits 7 to 0 read 0x01 in releases 1.0 to 2.1, so parts of these releases cannot be told
+apart by the ID. Software that reads 0x01 must assume release 1.0's behaviour on a reset of
+the APB domain alone. In release 1.0 a load that such a reset cuts can be committed with the
+reset values of the RWL registers, or in silicon with a mix of old and reset fields, and the
+engine runs on that configuration until it sees the request low (fidenza_acq Specification,
+section 8). The outcomes of section 5.2 hold for release 1.1 and later, and software can rely
+on them only on a part whose ID[7:0] gives release 2.2 or later.
 
 4.2 Transfers
 -------------

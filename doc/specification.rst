@@ -870,6 +870,194 @@ gate needs (integration notes, section 7.1), among them two of the three sets in
 accumulator read channel next to the global route's hot gcells. Counted from one side to the
 set's edge, every set has more than the minimum.
 
+13 Release 2.2, the block version in the ID register
+=====================================================
+
+13.1 Scope
+----------
+
+Release 2.2 is release 2.1 with one functional fix, made in metal only, so that the ID
+register gives the release number. The function, the port cycles, the 100 MHz grade with every limit of
+section 11, the power goal of section 12 and the drop-in for release 2.0, and so for release
+1.1, are release 2.1's. Release 2.1's RTL, testbench, constraints, flow and sign-off
+configuration stay as they are, so its database is still rebuilt from them. The RTL and
+testbench change is the patch ``eco/eco2.patch``, which the build applies to a copy, and the
+layout change is one scripted stage on release 2.1's final database. The sign-off
+configuration of release 2.2 is ``fidenza_acq_100mhz_lp_eco2``, which includes the locked
+limits of release 2.1.
+
+13.2 The fault
+--------------
+
+The ID register (address 0x00) reads 0x46444101 in releases 1.0 to 2.1. Its bits 7 to 0 are
+the block's version, yet two releases changed what software sees and the value stayed the
+same. Release 1.1 changed the configuration load (section 8), so that a load takes three more
+symbol cycles and a load that a reset of the APB domain alone cuts is never committed. Release 2.0
+sends each estimate record two cycles later than release 1.1 (section 11.4). A driver
+therefore cannot tell whether the part under it has release 1.1's load or release 2.0's
+record timing. The fault was found by reading the register map (fidenza_acq Interface,
+section 4.1) against the release records.
+
+In the failing case, software reads the ID of a release 2.1 part and gets 0x46444101, the
+value of a release 1.0 part. Parts already built keep that value, so the fix serves release
+2.2 and later. Software that reads 0x01 must assume release 1.0's behaviour on a reset of
+the APB domain alone, and the interface document lists the value of each release
+(fidenza_acq Interface, section 4.1).
+
+13.3 Encoding
+-------------
+
+ID[31:8] keeps the block code 0x464441 (ASCII "FDA"). ID[7:4] gives the release's major number
+and ID[3:0] its minor number, so release 2.2 reads 0x46444122. From 0x01 to 0x22 three bits
+move, bit 0 from 1 to 0 and bits 1 and 5 from 0 to 1. Read data is registered, so the change lies in the
+next state of ``apb_prdata[0]``, ``apb_prdata[1]`` and ``apb_prdata[5]`` when the ID is read,
+and nowhere else. No register, crossing or scan chain is added.
+
+The patch changes ``BLOCK_ID`` in ``apb_registers`` and the expected ID of the two testbenches
+that read it, ``fidenza_acq_tb`` and ``status_latency_tb``. The testbench stays locked in its
+release 2.1 form. Its patched copy, which the bench of release 2.2 runs, differs from it in the
+expected ID alone, and the reference model does not hold the ID. Sign-off's equivalence
+compares the netlist of the ECO layout with a synthesis of the patched RTL, and the IHP
+reference is synthesized from the patched RTL for both port measurements.
+
+13.4 Why metal only
+-------------------
+
+Release 2.1's base layers stand. Its placement holds 240 spare cells in 16 sets, placed for a
+later change in metal only (integration notes, section 7.1), and the fix needs two spare gates
+and a tie connection. A change in metal only keeps every cell, its place and its size, the
+clock tree, the scan chains and the fill, so release 2.1's timing, power and clock arrival
+carry over to every path that no changed net touches. No timing or power change is sought. A
+rebuild from the patched RTL would synthesize and place the block anew, and would have to win
+the power goal, the port-register arrival and every margin of release 2.1 again.
+
+Synthesis folded the ID constant into the read multiplexer and into the input logic of the
+read data registers, so bits 1 and 5 have no ID term in release 2.1's netlist to reconnect.
+The new terms are built from spare gates. No diode or buffer can be added, so each new net
+must meet the antenna rule, slew and capacitance as it is routed.
+
+13.5 Frozen set and goals
+-------------------------
+
+The sign-off configuration adds a [frozen] table that compares the ECO layout with release
+2.1's final DEF. The table gives the items that it keeps and the goals on its figures, which
+come from the ECO plan.
+
+==============  ====  ==============================================================
+Item            Kind  Held or goal
+==============  ====  ==============================================================
+base_layers     Keep  The same cells in the same places, fill included
+ports           Keep  The same ports
+pins            Keep  The same pin shapes
+pin_order       Keep  The same edge and order of the pins
+outline         Keep  The same die and core
+clock_tree      Keep  The same clock cells, places and sinks
+cells_added     Goal  0
+cells_removed   Goal  0
+cells_moved     Goal  0
+cells_resized   Goal  0
+nets_rerouted   Goal  Exactly 7, the nets of section 13.8
+==============  ====  ==============================================================
+
+The router moves neighbouring nets and clock trunks on a routed database whatever their wire
+type, and release 1.1's ECO rerouted 271 nets beyond the 416 that its stage routed (record
+"Runs 116 to 128: release 1.1, ECO 1"). The clock tree item compares cells, places and sinks,
+not wires. The stage therefore routes in a scratch session read from the DEF, in which every
+other net is held as special wiring, routes only the planned nets on met1 to met4, and splices
+their wiring into the patched DEF, which becomes the ECO database. Before sign-off, a
+comparison of the two DEFs must show that only the planned nets changed their connections or
+wiring and that no clock net's wiring changed.
+
+13.6 Targets
+------------
+
+A path through a net whose connections, load or wiring changed counts as a changed path. The
+table gives the targets of release 2.2 on the ECO layout.
+
+========================================  =======================================================
+Target                                    Limit
+========================================  =======================================================
+Setup and hold                            0 ns or better in both modes at every corner
+Changed paths                             At least 1.0 ns of setup at ss, and hold met at ff
+Every other path                          At most 0.02 ns of slack lost against release 2.1 at
+                                          any corner
+Power and locked limits                   The goal of at most 185 mW on the locked workload, and
+                                          every locked limit of the grade, as for release 2.1
+Outline, pins and met5 supply shapes      Equal to release 2.1's
+Port registers' clock arrival             Within 0.1 ns of release 2.0's at ss, tt and ff
+========================================  =======================================================
+
+In release 2.1 the D pins of ``apb_prdata`` keep at least 5.2 ns of setup at ss (run 177),
+so the changed paths start far above their target. The port registers' clock arrival keeps
+only 0.012 ns (symbol clock) and 0.029 ns (APB clock) of its 0.1 ns at ss (integration notes,
+section 8.1), so no clock wire may move. The locked limits, the drop-in items and the arrival
+are pass or fail. Any other target that three different, well-founded attempts miss is listed
+as pending with its best figure and cause, and release 2.2 is then not signed off. The same
+holds if no spare set can be reached with a clean route. In either case release 2.1 stays the
+product. The figures of the ECO layout against these targets are given in the record
+"Release 2.2: the ID register's version in metal", whose first section is the ECO plan,
+written before the first ECO run.
+
+13.7 Spare set and cells
+------------------------
+
+The APB registers sit at the north end of the store read channel (section 9.2). Measured from
+the centre of each set on release 2.1's final layout (run 177), the spare set
+``spare_store_read_2``, centred at x 638 um and y 1,278 um, lies within 190 um of every cell
+that it joins, and the next nearest sets, ``spare_write_middle_2``, ``spare_correlator_3`` and
+``spare_store_read_1``, lie at least 490 um from them. Distance decides, because every new
+wire loads a driver that cannot be resized and no buffer can be added. The set fails the strict
+free-track count of integration notes, section 7.1, with 3 free met2 V tracks where one
+rewired gate needs 4. It is still the best of the three store read sets on that count (9 met3
+H tracks free), and 33 met2 V and 30 met3 H tracks reach it from one side.
+
+The table gives the cells of the set that are used. Every other spare of the 16 sets stays
+tied, with its output open.
+
+=================================  ==========================================================
+Cell                               Use
+=================================  ==========================================================
+``spare_store_read_2_6_and2_2``    Bit 1's term, ``net3092`` AND NOT(ID read)
+``spare_store_read_2_9_mux2_2``    Bit 5's term, ``u_apb_registers._0058_`` AND NOT(ID
+                                   read), with A0 left on the tie-low net
+``spare_store_read_2_tie``         Its low output takes bit 0's ID input in place of the ID
+                                   decode
+=================================  ==========================================================
+
+13.8 Edits
+----------
+
+The read strobe of ``apb_registers`` is ``u_apb_registers._0036_``. Bits 1 and 5 each end in
+an AOI gate that takes the strobe's complement on B1, so its output is 0 outside a read. The ID
+decode without the strobe is ``net6736``, and ``u_apb_registers._0101_`` is NOT(ID read), the
+output of a NAND of the decode and the strobe. The netlist has no ID term that feeds bits 0, 1
+and 5 alone, so the new terms take ``u_apb_registers._0101_``. Bit 1's final gate
+``u_apb_registers._0403_`` then sees ``net3092`` AND NOT(ID read) on A2, and bit 5's
+``u_apb_registers._0419_`` sees ``u_apb_registers._0058_`` AND NOT(ID read), so an ID read
+gives 1 on both. Bit 0 loses its ID term, which enters on B1 of ``u_apb_registers._0384_``
+and is tied low at the set's tie cell instead. The table gives each changed connection.
+
+=================================  ====  ==========================  ==========================
+Instance                           Pin   Release 2.1 net             Release 2.2 net
+=================================  ====  ==========================  ==========================
+``spare_store_read_2_6_and2_2``    A     ``spare_store_read_2_low``  ``net3092``
+``spare_store_read_2_6_and2_2``    B     ``spare_store_read_2_low``  ``u_apb_registers._0101_``
+``spare_store_read_2_6_and2_2``    X     none                        ``eco2_id_bit1``
+``u_apb_registers._0403_``         A2    ``net3092``                 ``eco2_id_bit1``
+``spare_store_read_2_9_mux2_2``    A1    ``spare_store_read_2_low``  ``u_apb_registers._0058_``
+``spare_store_read_2_9_mux2_2``    S     ``spare_store_read_2_low``  ``u_apb_registers._0101_``
+``spare_store_read_2_9_mux2_2``    X     none                        ``eco2_id_bit5``
+``u_apb_registers._0419_``         A2    ``u_apb_registers._0058_``  ``eco2_id_bit5``
+``u_apb_registers._0384_``         B1    ``net6736``                 ``spare_store_read_2_low``
+=================================  ====  ==========================  ==========================
+
+Seven nets change their connections and wiring: ``net3092``, ``u_apb_registers._0101_``,
+``u_apb_registers._0058_``, ``net6736``, ``spare_store_read_2_low`` and the new
+``eco2_id_bit1`` and ``eco2_id_bit5``. Every other net, the fill, the clock tree and the scan
+chains are held. The decode ``net6736`` also feeds the ID terms of bits 8 and 14, and
+``u_apb_registers._0101_`` those of bits 18, 22, 25, 26 and 30, so the paths of these bits
+count as changed (section 13.6) together with those of bits 0, 1 and 5.
+
 Appendix A: Unit interfaces
 ===========================
 

@@ -493,6 +493,147 @@ power-table:
 	@tclsh flow/power_table.tcl $(POWER_DIR)/instances.tsv
 
 # ----------------------------------------------------------------------------
+# Release 2.2: metal-only ECO on the release 2.1 database
+# ----------------------------------------------------------------------------
+# Release 2.1's sources, scripts and database stay as they are. The ECO's
+# RTL and testbench are the release's with eco/eco2.patch applied to a
+# copy; the patched design is synthesized for both kits as the reference of
+# the checks, and one scripted stage rewires spare gates and tie
+# connections of the routed release database as flow/eco2_edits.txt lists.
+ECO2_DIR       := $(BUILD)/eco2
+ECO2_SRC       := $(ECO2_DIR)/src
+ECO2_PATCH     := eco/eco2.patch
+ECO2_JSON      := $(ECO2_DIR)/design.json
+ECO2_SYNTH     := $(ECO2_DIR)/synth
+ECO2_SYNTH_IHP := $(ECO2_DIR)/synth_ihp
+ECO2_FLOW      := $(ECO2_DIR)/flow
+ECO2_EDITS     := flow/eco2_edits.txt
+ECO2_CONFIG    := signoff/$(DESIGN_TOP)_100mhz_lp_eco2.toml
+RELEASE_FLOW   := $(BUILD)/flow
+RELEASE_JSON   := design.json
+ECO2_SOURCES   := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+                      print(" ".join(d["files"] + d["bench"]["files"]))' $(RELEASE_JSON)) \
+                  $(wildcard rtl/ihp/*.sv) $(wildcard tb/*_tb.sv)
+
+$(ECO2_SRC)/patch.inputs: FORCE
+	$(call stamp,$(ECO2_SOURCES) $(ECO2_PATCH),)
+
+# Patched copy of rtl/ and tb/, and a design description that names it,
+# made from the release's own description also when make runs again with
+# DESIGN_JSON set to the ECO's
+$(ECO2_JSON): $(ECO2_SRC)/patch.inputs
+	@echo "eco2: applying $(ECO2_PATCH)"
+	@rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb && cp -r rtl tb $(ECO2_SRC)/
+	@patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); src = sys.argv[2]; \
+	    d["files"] = [src + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+	    d["model"] = src + "/" + d["model"]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(ECO2_SRC) $@
+
+ECO2_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SYNTH=$(ECO2_SYNTH) SYNTH_IHP=$(ECO2_SYNTH_IHP)
+ECO2_SIM  = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SIM=$(ECO2_DIR)/sim
+
+.PHONY: eco2-source eco2-synth eco2-plan eco2-stage eco2-final eco2-checks eco2-signoff
+eco2-source: $(ECO2_JSON)
+
+eco2-synth: $(ECO2_JSON) $(VIEWS)/done
+	@$(ECO2_MAKE) synth synth-ihp
+
+# The ECO stage: the edits on the release's routed database, the planned
+# nets routed in a scratch session that holds every other net, and their
+# wiring spliced into the patched DEF, which becomes the ECO database
+ECO2_STAGE_FILES := flow/eco2_stage.tcl flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_load.tcl $(ECO2_EDITS)
+
+$(ECO2_FLOW)/15_eco2.inputs: $(FLOW)/14_eco.inputs FORCE
+	$(call stamp,$(ECO2_STAGE_FILES) $(FLOW_COMMON) $(RELEASE_FLOW)/14_eco.inputs,$(ROUTE_SETTINGS))
+
+$(ECO2_FLOW)/15_eco2.odb: FLOW := $(ECO2_FLOW)
+$(ECO2_FLOW)/15_eco2.odb: export FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/15_eco2.odb: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
+$(ECO2_FLOW)/15_eco2.odb: export ECO2_EDITS_FILE := $(ECO2_EDITS)
+$(ECO2_FLOW)/15_eco2.odb: $(ECO2_FLOW)/15_eco2.inputs | $(FLOW)/14_eco.odb
+	@mkdir -p $(ECO2_FLOW)/reports
+	@tclsh flow/sram_views.tcl $(ECO2_FLOW)/views
+	$(call layout_stage,eco2_stage,15_eco2_edit)
+	$(call layout_stage,eco2_route,15_eco2_route)
+	@python3 flow/eco2_splice.py $(ECO2_FLOW)/15_eco2_patched.def $(ECO2_FLOW)/15_eco2_scratch.def \
+	    $(ECO2_FLOW)/reports/eco2_nets.txt $(ECO2_FLOW)/15_eco2.def
+	$(call layout_stage,eco2_load,15_eco2)
+
+eco2-stage: $(ECO2_FLOW)/15_eco2.odb
+
+# The plan alone: the edits held to the release database, the three
+# registers' next-state cones and the spare sets by distance
+eco2-plan: FLOW := $(ECO2_FLOW)
+eco2-plan: export FLOW_DIR := $(ECO2_FLOW)
+eco2-plan: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
+eco2-plan: export ECO2_EDITS_FILE := $(ECO2_EDITS)
+eco2-plan: export ECO2_PLAN_ONLY := 1
+eco2-plan: | $(FLOW)/14_eco.odb
+	@mkdir -p $(ECO2_FLOW)/reports
+	$(call layout_stage,eco2_stage,eco2_plan)
+	@cat $(ECO2_FLOW)/reports/eco2_edits.rpt
+
+# The checks below run make again with FLOW set to the ECO's folder, where
+# these views already stand and the release's rules name the same files.
+ifneq ($(FLOW),$(ECO2_FLOW))
+$(ECO2_FLOW)/final.inputs: $(ECO2_FLOW)/15_eco2.inputs FORCE
+	$(call stamp,flow/eco2_views.tcl flow/merge_gds.py flow/layout_image.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS) $(CELL_GDS) $(SRAM_GDS))
+
+$(ECO2_FLOW)/final.def: FLOW := $(ECO2_FLOW)
+$(ECO2_FLOW)/final.def: export FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/final.def: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
+$(ECO2_FLOW)/final.def: $(ECO2_FLOW)/final.inputs | $(ECO2_FLOW)/15_eco2.odb $(FLOW)/final.def
+	$(call layout_stage,eco2_views,final_views)
+
+$(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.def
+	@echo "gds: $@"
+	@cd $(ECO2_FLOW) && klayout -zz -r $(CURDIR)/flow/merge_gds.py \
+	    -rd technology_file=views/fidenza_acq.lyt -rd design_def=final.def \
+	    -rd cell_layouts="$(CELL_GDS) $(SRAM_GDS)" -rd output_gds=final.gds > merge_gds.log 2>&1 \
+	    || { tail -20 merge_gds.log; exit 1; }
+	@tail -1 $(ECO2_FLOW)/merge_gds.log
+
+$(ECO2_FLOW)/final.png: $(ECO2_FLOW)/final.def
+	@IMAGE_DEF=$(ECO2_FLOW)/final.def IMAGE_FILE=$@ IMAGE_POWER=false IMAGE_RESOLUTION=2.85 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(ECO2_FLOW)/final_image.log 2>&1
+	@echo "image: $@"
+endif
+
+eco2-final: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/final.png
+
+# The own checks on the ECO layout and on both patched netlists. Each
+# named database already stands, so the checks' own rules are told not
+# to remake it.
+ECO2_CHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SYNTH=$(ECO2_SYNTH) SYNTH_IHP=$(ECO2_SYNTH_IHP) \
+                 FLOW=$(ECO2_FLOW) PORTS=$(ECO2_DIR)/ports SIM=$(ECO2_DIR)/sim EQ_DIR=$(realpath $(BUILD))/eco2/eq \
+                 -o $(ECO2_FLOW)/15_eco2.odb -o $(ECO2_FLOW)/final.gds -o $(ECO2_FLOW)/final.def \
+                 -o $(ECO2_SYNTH)/$(DESIGN_TOP).v -o $(ECO2_SYNTH_IHP)/$(DESIGN_TOP).v
+
+ECO2_GROUPS := eco2-clock eco2-routed eco2-ports eco2-scan
+.PHONY: $(ECO2_GROUPS)
+
+eco2-checks: $(ECO2_GROUPS)
+
+eco2-clock: eco2-final
+	$(ECO2_CHECK) clock-report clock-report-fails CLOCK_STAGE=15_eco2
+
+eco2-routed: eco2-final eco2-synth
+	$(ECO2_CHECK) equivalence equivalence-fails EQUIVALENCE_STAGE=15_eco2 EQ_JOB=tools/eqcheck_routed.yaml
+
+eco2-ports: eco2-final eco2-synth
+	$(ECO2_CHECK) port-compare PORT_RUNS=all
+	$(ECO2_CHECK) port-compare-fails flop-count flop-count-fails
+
+eco2-scan: eco2-final
+	$(ECO2_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco2
+
+eco2-signoff: eco2-checks
+	signoff run $(ECO2_CONFIG)
+	signoff run $(ECO2_CONFIG) --release --out $(BUILD)/signoff/eco2_release
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 # Release 2.1, the 100 MHz grade with its power recovered. Release 2.0's

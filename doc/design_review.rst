@@ -1060,8 +1060,8 @@ the four findings with the test or run that covers each.
        changed. It keeps at least 1.0 ns of setup at ss and meets hold at ff, and the 0.02 ns
        limit holds for every other path. A term that feeds the changed bits alone is
        preferred. Release 2.1's netlist has none, so the paths of bits 8, 14, 18, 22, 25, 26
-       and 30 through ``net6736`` and ``u_apb_registers._0101_`` count as changed
-       (specification, sections 13.6 and 13.8).
+       and 30 through the ID decode ``net6736``, which the new terms load, count as
+       changed (specification, sections 13.6 and 13.8).
      - The before-and-after path table in the record "Release 2.2: the ID register's version
        in metal", with every changed path and the worst unchanged path at each corner.
    * - E4

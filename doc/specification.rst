@@ -924,7 +924,7 @@ reference is synthesized from the patched RTL for both port measurements.
 -------------------
 
 Release 2.1's base layers stand. Its placement holds 240 spare cells in 16 sets, placed for a
-later change in metal only (integration notes, section 7.1), and the fix needs two spare gates
+later change in metal only (integration notes, section 7.1), and the fix needs three spare gates
 and a tie connection. A change in metal only keeps every cell, its place and its size, the
 clock tree, the scan chains and the fill, so release 2.1's timing, power and clock arrival
 carry over to every path that no changed net touches. No timing or power change is sought. A
@@ -1017,9 +1017,10 @@ tied, with its output open.
 =================================  ==========================================================
 Cell                               Use
 =================================  ==========================================================
-``spare_store_read_2_6_and2_2``    Bit 1's term, ``net3092`` AND NOT(ID read)
-``spare_store_read_2_9_mux2_2``    Bit 5's term, ``u_apb_registers._0058_`` AND NOT(ID
-                                   read), with A0 left on the tie-low net
+``spare_store_read_2_5_inv_2``     NOT ``net3092``, for bit 1's term
+``spare_store_read_2_3_nor2_2``    Bit 1's term, ``net3092`` AND NOT(ID decode)
+``spare_store_read_2_9_mux2_2``    Bit 5's term, ``u_apb_registers._0057_`` AND NOT(ID
+                                   decode), with A1 left on the tie-low net
 ``spare_store_read_2_tie``         Its low output takes bit 0's ID input in place of the ID
                                    decode
 =================================  ==========================================================
@@ -1027,36 +1028,48 @@ Cell                               Use
 13.8 Edits
 ----------
 
-The read strobe of ``apb_registers`` is ``u_apb_registers._0036_``. Bits 1 and 5 each end in
-an AOI gate that takes the strobe's complement on B1, so its output is 0 outside a read. The ID
-decode without the strobe is ``net6736``, and ``u_apb_registers._0101_`` is NOT(ID read), the
-output of a NAND of the decode and the strobe. The netlist has no ID term that feeds bits 0, 1
-and 5 alone, so the new terms take ``u_apb_registers._0101_``. Bit 1's final gate
-``u_apb_registers._0403_`` then sees ``net3092`` AND NOT(ID read) on A2, and bit 5's
-``u_apb_registers._0419_`` sees ``u_apb_registers._0058_`` AND NOT(ID read), so an ID read
-gives 1 on both. Bit 0 loses its ID term, which enters on B1 of ``u_apb_registers._0384_``
-and is tied low at the set's tie cell instead. The table gives each changed connection.
+The read strobe of ``apb_registers`` is ``u_apb_registers._0036_``. Each read bit ends in an
+AOI gate that takes the strobe's complement on B1, so its output is 0 outside a read and the
+new terms need the ID decode alone. The ID decode without the strobe is ``net6736``, driven by
+a ``buf_2``. It feeds bit 0's ID term on B1 of ``u_apb_registers._0384_``, the ID terms of bits
+8 and 14, and a NAND with the strobe, ``u_apb_registers._0461_``, whose output
+``u_apb_registers._0101_`` is NOT(ID read) for bits 18, 22, 25, 26 and 30. The netlist has no
+ID term that feeds bits 0, 1 and 5 alone. Bit 1's final gate ``u_apb_registers._0403_`` then
+sees ``net3092`` AND NOT(ID decode) on A2, and bit 5's ``u_apb_registers._0419_`` sees
+``u_apb_registers._0057_`` AND NOT(ID decode) on A1, so an ID read gives 1 on both. Bit 0
+loses its ID term, which is tied low at the set's tie cell instead. The table gives each
+changed connection.
 
 =================================  ====  ==========================  ==========================
 Instance                           Pin   Release 2.1 net             Release 2.2 net
 =================================  ====  ==========================  ==========================
-``spare_store_read_2_6_and2_2``    A     ``spare_store_read_2_low``  ``net3092``
-``spare_store_read_2_6_and2_2``    B     ``spare_store_read_2_low``  ``u_apb_registers._0101_``
-``spare_store_read_2_6_and2_2``    X     none                        ``eco2_id_bit1``
+``spare_store_read_2_5_inv_2``     A     ``spare_store_read_2_low``  ``net3092``
+``spare_store_read_2_5_inv_2``     Y     none                        ``eco2_id_bit1_n``
+``spare_store_read_2_3_nor2_2``    A     ``spare_store_read_2_low``  ``eco2_id_bit1_n``
+``spare_store_read_2_3_nor2_2``    B     ``spare_store_read_2_low``  ``net6736``
+``spare_store_read_2_3_nor2_2``    Y     none                        ``eco2_id_bit1``
 ``u_apb_registers._0403_``         A2    ``net3092``                 ``eco2_id_bit1``
-``spare_store_read_2_9_mux2_2``    A1    ``spare_store_read_2_low``  ``u_apb_registers._0058_``
-``spare_store_read_2_9_mux2_2``    S     ``spare_store_read_2_low``  ``u_apb_registers._0101_``
+``spare_store_read_2_9_mux2_2``    A0    ``spare_store_read_2_low``  ``u_apb_registers._0057_``
+``spare_store_read_2_9_mux2_2``    S     ``spare_store_read_2_low``  ``net6736``
 ``spare_store_read_2_9_mux2_2``    X     none                        ``eco2_id_bit5``
-``u_apb_registers._0419_``         A2    ``u_apb_registers._0058_``  ``eco2_id_bit5``
+``u_apb_registers._0419_``         A1    ``u_apb_registers._0057_``  ``eco2_id_bit5``
 ``u_apb_registers._0384_``         B1    ``net6736``                 ``spare_store_read_2_low``
 =================================  ====  ==========================  ==========================
 
-Seven nets change their connections and wiring: ``net3092``, ``u_apb_registers._0101_``,
-``u_apb_registers._0058_``, ``net6736``, ``spare_store_read_2_low`` and the new
+Seven nets change their connections and wiring: ``net3092``, ``net6736``,
+``u_apb_registers._0057_``, ``spare_store_read_2_low`` and the new ``eco2_id_bit1_n``,
 ``eco2_id_bit1`` and ``eco2_id_bit5``. Every other net, the fill, the clock tree and the scan
-chains are held. The decode ``net6736`` also feeds the ID terms of bits 8 and 14, and
-``u_apb_registers._0101_`` those of bits 18, 22, 25, 26 and 30, so the paths of these bits
-count as changed (section 13.6) together with those of bits 0, 1 and 5.
+chains are held. Every path through ``net6736`` counts as changed (section 13.6), so the paths
+of bits 8, 14, 18, 22, 25, 26 and 30 are changed paths together with those of bits 0, 1 and 5.
+
+This is the plan's second form. Its first form took NOT(ID read), ``u_apb_registers._0101_``,
+into a spare AND for bit 1 and into the multiplexer's select for bit 5, and bit 5's A2,
+``u_apb_registers._0058_``, into the multiplexer. Its layout (run 182) broke the slew limit of
+0.75 ns at ss on both nets: 0.771 ns on ``u_apb_registers._0101_``, whose ``nand2_2`` then
+drove 396 um of wire from loads 180 um north of the set, and 0.802 ns on
+``u_apb_registers._0058_``, driven by an ``a22oi_1``. The second form takes the decode, whose
+loads reach 120 um from the set, and bit 5's other input, driven by an ``a21oi_2`` 25 um from
+the set (record "Release 2.2: the ID register's version in metal", section 2).
 
 Appendix A: Unit interfaces
 ===========================

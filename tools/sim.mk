@@ -28,6 +28,10 @@ SIM_PERIOD = $(shell $(call SIM_JSON,print([c["period_ns"] for c in d["clocks"] 
 
 .PHONY: sim sim-run sim-xcheck sim-xcheck-fault
 
+# Bench and package files of the design description
+SIM_BENCH_FILES = $(shell $(call SIM_JSON,print(" ".join(d["bench"]["files"]))))
+SIM_PACKAGES    = $(shell $(call SIM_JSON,print(" ".join(f for f in d["files"] if f.endswith("_pkg.sv")))))
+
 # ----------------------------------------------------------------------------
 # File lists
 # ----------------------------------------------------------------------------
@@ -70,16 +74,18 @@ sim-run: $(SIM)/bench.f
 # ----------------------------------------------------------------------------
 # Reset X check: four states from an unknown start
 # ----------------------------------------------------------------------------
+XCHECK_BENCH ?= tb/reset_xcheck_tb.sv
+
 sim-xcheck: $(SIM)/rtl.f
 	@set -o pipefail; \
-	$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/rtl.f tb/reset_xcheck_tb.sv --top reset_xcheck_tb \
+	$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/rtl.f $(XCHECK_BENCH) --top reset_xcheck_tb \
 	    2>&1 | $(SIM_FILTER) > $(SIM)/reset_xcheck.log && grep -q '^XCHECK PASS' $(SIM)/reset_xcheck.log \
 	    && echo "pass  reset_xcheck" \
 	    || { grep -v warning $(SIM)/reset_xcheck.log | tail -20; echo "FAIL  reset_xcheck"; exit 1; }
 
 # The same check with the resets never asserted must fail
 sim-xcheck-fault: $(SIM)/rtl.f
-	@$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/rtl.f tb/reset_xcheck_tb.sv --top reset_xcheck_tb +skip_reset \
+	@$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/rtl.f $(XCHECK_BENCH) --top reset_xcheck_tb +skip_reset \
 	    2>&1 | $(SIM_FILTER) > $(SIM)/reset_xcheck_fault.log; \
 	if grep -q '^XCHECK FAIL' $(SIM)/reset_xcheck_fault.log; then \
 	    echo "pass  reset_xcheck fails without reset: $$(grep '^XCHECK FAIL' $(SIM)/reset_xcheck_fault.log)"; \
@@ -90,9 +96,11 @@ sim-xcheck-fault: $(SIM)/rtl.f
 # ----------------------------------------------------------------------------
 # STATUS[2] latency over the clock phase, at the design's two periods
 # ----------------------------------------------------------------------------
-SIM_APB_PERIOD = $(shell $(call SIM_JSON,print([c["period_ns"] for c in d["clocks"] if c["port"] == "apb_pclk"][0])))
-LATENCY_RUN    = $(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/rtl.f tb/status_latency_tb.sv --top status_latency_tb \
-                 +sym_period_ns=$(SIM_PERIOD) +apb_period_ns=$(SIM_APB_PERIOD)
+LATENCY_BENCH     ?= tb/status_latency_tb.sv
+SIM_APB_PERIOD     = $(shell $(call SIM_JSON,print([c["period_ns"] for c in d["clocks"] if c["port"] == "apb_pclk"][0])))
+LATENCY_BENCH_RUN  = $(LATENCY_BENCH) --top status_latency_tb \
+                     +sym_period_ns=$(SIM_PERIOD) +apb_period_ns=$(SIM_APB_PERIOD)
+LATENCY_RUN        = $(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/rtl.f $(LATENCY_BENCH_RUN)
 
 .PHONY: sim-status-latency sim-status-latency-fails
 
@@ -128,16 +136,94 @@ sim-status-latency-fails: $(SIM)/rtl.f
 # the workload run on the assertion that guards those edges.
 GATE_FAULT := $(SIM)/gate_fault
 
+# RTL folder of the design description, copied and patched
+SIM_RTL_DIR = $(shell $(call SIM_JSON,import os; print(os.path.commonpath(d["files"]))))
+
 .PHONY: sim-gate-fault
 sim-gate-fault: $(SIM)/bench.f
 	@rm -rf $(GATE_FAULT) && mkdir -p $(GATE_FAULT)
-	@cp -r rtl $(GATE_FAULT)/rtl
+	@cp -r $(SIM_RTL_DIR) $(GATE_FAULT)/rtl
 	@patch -s -d $(GATE_FAULT) -p1 < tests/cases/read_gate_open.patch
-	@sed 's|^rtl/|$(GATE_FAULT)/rtl/|' $(SIM)/bench.f > $(GATE_FAULT)/bench.f
+	@sed 's|^$(SIM_RTL_DIR)/|$(GATE_FAULT)/rtl/|' $(SIM)/bench.f > $(GATE_FAULT)/bench.f
 	@$(POPPY) sim $(SIM_OPTIONS) -f $(GATE_FAULT)/bench.f --top $(SIM_TOP) +test=workload +seed=1 +period_ns=$(SIM_PERIOD) \
 	    2>&1 | $(SIM_FILTER) > $(GATE_FAULT)/bench.log; \
 	if grep -q 'segment_store.sv:[0-9]*: \[ProcAssertFail\]' $(GATE_FAULT)/bench.log; then \
 	    echo "pass  port clock assertion fires with the read gates held open: $$(grep -c ProcAssertFail $(GATE_FAULT)/bench.log) failures"; \
 	else \
 	    echo "FAIL  port clock assertion did not fire with the read gates held open"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# ID register read, on the RTL and on an older release
+# ----------------------------------------------------------------------------
+# stop_stalled is the shortest run of the bench that reads the ID register,
+# once after an APB reset. reset_apb reads it too, at its start, but runs
+# six times as many cycles.
+ID_RUN             ?= stop_stalled
+ID_OLD_NETLIST     ?= $(SYNTH)/$(DESIGN_TOP).v
+ID_OLD_DESIGN_JSON ?= design.json
+ID_OLD_VALUE       ?= 46444101
+
+# The ID value that the bench expects, in the simulator's lower case
+ID_BENCH_VALUE = $(shell sed -n "s/.*localparam .* ID_VALUE *= *32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(SIM_BENCH_FILES) \
+                     | tr -d _ | tr A-F a-f)
+
+.PHONY: sim-id sim-id-fails sim-status-latency-id-fails
+
+sim-id: $(SIM)/bench.f
+	@set -o pipefail; \
+	$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/bench.f --top $(SIM_TOP) +test=$(ID_RUN) +seed=1 +period_ns=$(SIM_PERIOD) \
+	    2>&1 | $(SIM_FILTER) > $(SIM)/id_rtl.log; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(SIM)/id_rtl.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "pass  ID read, run $(ID_RUN) on the RTL"; \
+	else \
+	    grep -v warning $(SIM)/id_rtl.log | tail -20; \
+	    echo "FAIL  ID read, run $(ID_RUN) on the RTL (see $(SIM)/id_rtl.log)"; exit 1; \
+	fi
+
+# The older netlist runs from X in place of the RTL. Its run must end in
+# BENCH FAIL with every failed check an ID read of the older value; a
+# crash, a time-out or any other failed check is not this failure.
+sim-id-fails: $(SIM)/bench.f
+	@test -f "$(ID_OLD_NETLIST)" || { echo "FAIL  ID read: no netlist $(ID_OLD_NETLIST)"; exit 1; }
+	@test "$(words $(ID_BENCH_VALUE))" = 1 || \
+	    { echo "FAIL  ID read: no single ID_VALUE in $(SIM_BENCH_FILES)"; exit 1; }
+	@set -o pipefail; \
+	log=$(SIM)/id_old_netlist.log; \
+	$(POPPY) sim $(SIM_OPTIONS) -nospecify $(SIM_PACKAGES) $(ID_OLD_NETLIST) $(SIM_BENCH_FILES) --top $(SIM_TOP) \
+	    +test=$(ID_RUN) +seed=1 +period_ns=$(SIM_PERIOD) 2>&1 | $(SIM_FILTER) > $$log; \
+	status=$$?; \
+	reads=$$(grep -c 'APB read at 00: $(ID_OLD_VALUE), expected $(ID_BENCH_VALUE)$$' $$log); \
+	errors=$$(grep -v warning $$log | grep -c -i -E 'error|fatal'); \
+	checks=$$(sed -n 's/^run $(ID_RUN): .* \([0-9][0-9]*\) failed checks$$/\1/p' $$log); \
+	if [ $$status -ne 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH FAIL" ] && [ $$reads -gt 0 ] \
+	        && [ $$errors -eq $$reads ] && [ "$$checks" = "$$reads" ]; then \
+	    echo "pass  ID read fails on $(ID_OLD_NETLIST): $$reads of 0x$(ID_OLD_VALUE), expected 0x$(ID_BENCH_VALUE)"; \
+	else \
+	    grep -v warning $$log | tail -20; \
+	    echo "FAIL  ID read on $(ID_OLD_NETLIST): $$reads ID failures, $$errors errors, $${checks:-no} failed checks" \
+	        "(see $$log)"; exit 1; \
+	fi
+
+# The latency bench on the older release's RTL must miss its ID read alone
+$(SIM)/id_old_rtl.f: $(ID_OLD_DESIGN_JSON)
+	@mkdir -p $(SIM)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+sim-status-latency-id-fails: $(SIM)/id_old_rtl.f
+	@set -o pipefail; \
+	log=$(SIM)/status_latency_id.log; \
+	$(POPPY) sim $(SIM_OPTIONS) -f $(SIM)/id_old_rtl.f $(LATENCY_BENCH_RUN) 2>&1 | $(SIM_FILTER) > $$log; \
+	status=$$?; \
+	summary=$$(grep '^STATUS_LATENCY' $$log); \
+	reads=$$(grep -c 'ID reads 0x$(ID_OLD_VALUE)$$' $$log); \
+	errors=$$(grep -v warning $$log | grep -c -i -E 'error|fatal'); \
+	if [ $$status -ne 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] \
+	        && echo "$$summary" | grep -q '^STATUS_LATENCY FAIL .*missed: checks$$' \
+	        && [ $$reads -eq 1 ] && [ $$errors -eq 1 ]; then \
+	    echo "pass  status_latency fails on $(ID_OLD_DESIGN_JSON)'s RTL at the ID read alone"; \
+	else \
+	    grep -v warning $$log | tail -20; \
+	    echo "FAIL  status_latency on $(ID_OLD_DESIGN_JSON)'s RTL: $$reads ID failures, $$errors errors (see $$log)"; exit 1; \
 	fi

@@ -542,7 +542,8 @@ eco2-synth: $(ECO2_JSON) $(VIEWS)/done
 
 # The ECO stage: the edits on the release's routed database, the planned
 # nets routed in a scratch session that holds every other net, and their
-# wiring spliced into the patched DEF, which becomes the ECO database
+# wiring spliced into the patched DEF, which becomes the ECO database. The
+# scan chains are the release's, and so is their table.
 ECO2_STAGE_FILES := flow/eco2_stage.tcl flow/eco2_route.tcl flow/eco2_splice.py flow/eco2_load.tcl $(ECO2_EDITS)
 
 $(ECO2_FLOW)/15_eco2.inputs: $(FLOW)/14_eco.inputs FORCE
@@ -560,6 +561,7 @@ $(ECO2_FLOW)/15_eco2.odb: $(ECO2_FLOW)/15_eco2.inputs | $(FLOW)/14_eco.odb
 	@python3 flow/eco2_splice.py $(ECO2_FLOW)/15_eco2_patched.def $(ECO2_FLOW)/15_eco2_scratch.def \
 	    $(ECO2_FLOW)/reports/eco2_nets.txt $(ECO2_FLOW)/15_eco2.def
 	$(call layout_stage,eco2_load,15_eco2)
+	@cp $(RELEASE_FLOW)/scan_chains.txt $(ECO2_FLOW)/scan_chains.txt
 
 eco2-stage: $(ECO2_FLOW)/15_eco2.odb
 
@@ -603,6 +605,30 @@ endif
 
 eco2-final: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/final.png
 
+# Tables of the listed nets, the spare set and the APB logic from the ECO
+# layout, then the picture for the record. No stage and no sign-off run
+# reads this target.
+ECO2_IMAGE_DEF   ?= $(ECO2_FLOW)/final.def
+ECO2_IMAGE_NETS  ?= $(ECO2_FLOW)/reports/eco2_nets.txt
+ECO2_IMAGE_OUT   ?= $(ECO2_DIR)/image
+ECO2_IMAGE       ?= doc/images/eco2_nets.png
+ECO2_IMAGE_TITLE := Release 2.2, ECO 2: rewired nets over spare set store_read_2 and the APB logic
+
+.PHONY: eco2-image
+eco2-image: FLOW := $(ECO2_IMAGE_OUT)
+eco2-image: export IMAGE_DEF := $(ECO2_IMAGE_DEF)
+eco2-image: export IMAGE_NETS := $(ECO2_IMAGE_NETS)
+eco2-image: export IMAGE_OUT := $(ECO2_IMAGE_OUT)
+eco2-image:
+	@mkdir -p $(ECO2_IMAGE_OUT) && rm -f $(ECO2_IMAGE_OUT)/*.tsv
+	$(call layout_stage,eco2_image_data,eco2_image_data)
+	@grep -h "^eco2_image_data" $(ECO2_IMAGE_OUT)/eco2_image_data.log
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco2_image.py -rd table_dir=$(ECO2_IMAGE_OUT) \
+	    -rd image=$(ECO2_IMAGE) -rd scale=3 -rd title_text="$(ECO2_IMAGE_TITLE)" \
+	    -rd subtitle="ECO 2 layout $(ECO2_IMAGE_DEF) sha-256 $$(sha256sum $(ECO2_IMAGE_DEF) | cut -c1-12), x and y in um" \
+	    > $(ECO2_IMAGE_OUT)/image.log 2>&1 || { cat $(ECO2_IMAGE_OUT)/image.log; exit 1; }
+	@tail -1 $(ECO2_IMAGE_OUT)/image.log
+
 # The own checks on the ECO layout and on both patched netlists. Each
 # named database already stands, so the checks' own rules are told not
 # to remake it.
@@ -611,7 +637,7 @@ ECO2_CHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SYNTH=$(ECO2_
                  -o $(ECO2_FLOW)/15_eco2.odb -o $(ECO2_FLOW)/final.gds -o $(ECO2_FLOW)/final.def \
                  -o $(ECO2_SYNTH)/$(DESIGN_TOP).v -o $(ECO2_SYNTH_IHP)/$(DESIGN_TOP).v
 
-ECO2_GROUPS := eco2-clock eco2-routed eco2-ports eco2-scan
+ECO2_GROUPS := eco2-clock eco2-routed eco2-ports eco2-scan eco2-sim
 .PHONY: $(ECO2_GROUPS)
 
 eco2-checks: $(ECO2_GROUPS)
@@ -628,6 +654,25 @@ eco2-ports: eco2-final eco2-synth
 
 eco2-scan: eco2-final
 	$(ECO2_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco2
+
+# Release 2.1's synthesized netlist, which reads the old ID
+ECO2_OLD_NETLIST ?= $(SYNTH)/$(DESIGN_TOP).v
+
+.PHONY: eco2-bench-id
+
+# The patched bench fails on release 2.1's netlist at the ID read alone
+# and passes on the patched RTL; the patched latency bench fails on
+# release 2.1's RTL at the ID read alone
+eco2-bench-id: $(ECO2_JSON) $(ECO2_OLD_NETLIST)
+	@$(ECO2_SIM) ID_OLD_NETLIST=$(ECO2_OLD_NETLIST) ID_OLD_DESIGN_JSON=$(RELEASE_JSON) \
+	    LATENCY_BENCH=$(ECO2_SRC)/tb/status_latency_tb.sv sim-id sim-id-fails sim-status-latency-id-fails
+
+# Reset X check, port clock assertion and STATUS[2] latency on the patched
+# copy, and the ID read on both netlists
+eco2-sim: $(ECO2_JSON)
+	@$(ECO2_SIM) LATENCY_BENCH=$(ECO2_SRC)/tb/status_latency_tb.sv \
+	    sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
+	@$(MAKE) --no-print-directory eco2-bench-id
 
 eco2-signoff: eco2-checks
 	signoff run $(ECO2_CONFIG)

@@ -5,7 +5,7 @@
 # routed database, whatever their wire type. This scratch session reads
 # the patched DEF, turns every other net into special wiring with the same
 # shapes, so that the router sees it as fixed metal, and routes only the
-# nets of the edits on met1 to met4. Its DEF serves only for their wiring.
+# nets of the edits on met1 to met3. Its DEF serves only for their wiring.
 
 source [file join [file dirname [info script]] common.tcl]
 read_lef $tech_lef
@@ -70,8 +70,11 @@ puts "eco2_route: $held nets held as special wiring, $held_wired of them with wi
 # Routes
 # ----------------------------------------------------------------------------
 # The release's layer adjustments, and its router options, which cure an
-# antenna by a metal bridge; no diode can be added.
-set_routing_layers -signal met1-met4 -clock met3-met4
+# antenna by a metal bridge; no diode can be added. The nets stay off met4,
+# which carries the APB clock trunks beside the APB logic: routed on met4
+# they added 9 ps at ss to the APB port registers' clock arrival through
+# coupling (run 183), against none on met1 to met3 (run 184).
+set_routing_layers -signal met1-met3 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.05
 set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.05
@@ -82,7 +85,7 @@ set drc_report $report_dir/eco2_detailed_route_drc.rpt
 file delete -force $drc_report
 detailed_route \
     -bottom_routing_layer met1 \
-    -top_routing_layer    met4 \
+    -top_routing_layer    met3 \
     -output_drc           $drc_report \
     -verbose              1 \
     {*}$route_options

@@ -337,6 +337,30 @@ check-floorplan-fails: $(FLOW)/$(FLOORPLAN_STAGE).odb
 	@grep -q "^check dropin_pins: FAIL" $(FLOORPLAN_BAD_LOG) || \
 	    { echo "check: a moved block pin failed no drop-in item"; exit 1; }
 
+# Floorplan check with the used spares of a change in metal.
+# With SPARE_USES naming an edits file, the spare pins item holds the listed
+# pins to their new nets, the other pins of those spares to their set's tie
+# or open, and every other spare tied and open. It must fail on the layout
+# without the list, with a list that names a missing cell and holds a row
+# without its new net, with an input of an unlisted spare on a signal net,
+# and with a listed spare pin tied back to its set's low net.
+.PHONY: check-spare-uses-fails
+
+check-spare-uses-fails: $(FLOW)/$(FLOORPLAN_STAGE).odb
+	@test -n "$(SPARE_USES)" || { echo "check: SPARE_USES names no edits file"; exit 1; }
+	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),SPARE_USES=)
+	@grep -q "^check spare_pins: FAIL" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: used spares without the list failed no spare item"; exit 1; }
+	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),SPARE_USES=tests/cases/eco2_spare_uses_bad.txt)
+	@grep -q "^check spare_pins: FAIL .*row not read.*not in the layout" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: a bad list of used spares failed no spare item"; exit 1; }
+	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),CHECK_DAMAGE=tests/cases/floorplan_damage.tcl FLOORPLAN_DAMAGE=unlisted_spare_used)
+	@grep -q "^check spare_pins: FAIL .* not tied" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: an unlisted spare in use failed no spare item"; exit 1; }
+	$(call layout_check_fails,check_floorplan,$(FLOORPLAN_STAGE),CHECK_DAMAGE=tests/cases/floorplan_damage.tcl FLOORPLAN_DAMAGE=listed_spare_tied)
+	@grep -q "^check spare_pins: FAIL .* planned" $(FLOORPLAN_BAD_LOG) || \
+	    { echo "check: a listed spare left tied failed no spare item"; exit 1; }
+
 # Table of release 1.1's outline, block pins and met5 supply pins, which
 # the floorplan check holds the layout to, from the final DEF of the
 # release run named
@@ -549,10 +573,10 @@ ECO2_STAGE_FILES := flow/eco2_stage.tcl flow/eco2_route.tcl flow/eco2_splice.py 
 $(ECO2_FLOW)/15_eco2.inputs: $(FLOW)/14_eco.inputs FORCE
 	$(call stamp,$(ECO2_STAGE_FILES) $(FLOW_COMMON) $(RELEASE_FLOW)/14_eco.inputs,$(ROUTE_SETTINGS))
 
-$(ECO2_FLOW)/15_eco2.odb: FLOW := $(ECO2_FLOW)
-$(ECO2_FLOW)/15_eco2.odb: export FLOW_DIR := $(ECO2_FLOW)
-$(ECO2_FLOW)/15_eco2.odb: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
-$(ECO2_FLOW)/15_eco2.odb: export ECO2_EDITS_FILE := $(ECO2_EDITS)
+$(ECO2_FLOW)/15_eco2.odb: private FLOW := $(ECO2_FLOW)
+$(ECO2_FLOW)/15_eco2.odb: private export FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/15_eco2.odb: private export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
+$(ECO2_FLOW)/15_eco2.odb: private export ECO2_EDITS_FILE := $(ECO2_EDITS)
 $(ECO2_FLOW)/15_eco2.odb: $(ECO2_FLOW)/15_eco2.inputs | $(FLOW)/14_eco.odb
 	@mkdir -p $(ECO2_FLOW)/reports
 	@tclsh flow/sram_views.tcl $(ECO2_FLOW)/views
@@ -567,11 +591,11 @@ eco2-stage: $(ECO2_FLOW)/15_eco2.odb
 
 # The plan alone: the edits held to the release database, the three
 # registers' next-state cones and the spare sets by distance
-eco2-plan: FLOW := $(ECO2_FLOW)
-eco2-plan: export FLOW_DIR := $(ECO2_FLOW)
-eco2-plan: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
-eco2-plan: export ECO2_EDITS_FILE := $(ECO2_EDITS)
-eco2-plan: export ECO2_PLAN_ONLY := 1
+eco2-plan: private FLOW := $(ECO2_FLOW)
+eco2-plan: private export FLOW_DIR := $(ECO2_FLOW)
+eco2-plan: private export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
+eco2-plan: private export ECO2_EDITS_FILE := $(ECO2_EDITS)
+eco2-plan: private export ECO2_PLAN_ONLY := 1
 eco2-plan: | $(FLOW)/14_eco.odb
 	@mkdir -p $(ECO2_FLOW)/reports
 	$(call layout_stage,eco2_stage,eco2_plan)
@@ -583,9 +607,9 @@ ifneq ($(FLOW),$(ECO2_FLOW))
 $(ECO2_FLOW)/final.inputs: $(ECO2_FLOW)/15_eco2.inputs FORCE
 	$(call stamp,flow/eco2_views.tcl flow/merge_gds.py flow/layout_image.tcl $(FLOW_COMMON) $<,$(ROUTE_SETTINGS) $(CELL_GDS) $(SRAM_GDS))
 
-$(ECO2_FLOW)/final.def: FLOW := $(ECO2_FLOW)
-$(ECO2_FLOW)/final.def: export FLOW_DIR := $(ECO2_FLOW)
-$(ECO2_FLOW)/final.def: export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
+$(ECO2_FLOW)/final.def: private FLOW := $(ECO2_FLOW)
+$(ECO2_FLOW)/final.def: private export FLOW_DIR := $(ECO2_FLOW)
+$(ECO2_FLOW)/final.def: private export RELEASE_FLOW_DIR := $(RELEASE_FLOW)
 $(ECO2_FLOW)/final.def: $(ECO2_FLOW)/final.inputs | $(ECO2_FLOW)/15_eco2.odb $(FLOW)/final.def
 	$(call layout_stage,eco2_views,final_views)
 
@@ -615,10 +639,10 @@ ECO2_IMAGE       ?= doc/images/eco2_nets.png
 ECO2_IMAGE_TITLE := Release 2.2, ECO 2: rewired nets over spare set store_read_2 and the APB logic
 
 .PHONY: eco2-image
-eco2-image: FLOW := $(ECO2_IMAGE_OUT)
-eco2-image: export IMAGE_DEF := $(ECO2_IMAGE_DEF)
-eco2-image: export IMAGE_NETS := $(ECO2_IMAGE_NETS)
-eco2-image: export IMAGE_OUT := $(ECO2_IMAGE_OUT)
+eco2-image: private FLOW := $(ECO2_IMAGE_OUT)
+eco2-image: private export IMAGE_DEF := $(ECO2_IMAGE_DEF)
+eco2-image: private export IMAGE_NETS := $(ECO2_IMAGE_NETS)
+eco2-image: private export IMAGE_OUT := $(ECO2_IMAGE_OUT)
 eco2-image:
 	@mkdir -p $(ECO2_IMAGE_OUT) && rm -f $(ECO2_IMAGE_OUT)/*.tsv
 	$(call layout_stage,eco2_image_data,eco2_image_data)
@@ -637,7 +661,7 @@ ECO2_CHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SYNTH=$(ECO2_
                  -o $(ECO2_FLOW)/15_eco2.odb -o $(ECO2_FLOW)/final.gds -o $(ECO2_FLOW)/final.def \
                  -o $(ECO2_SYNTH)/$(DESIGN_TOP).v -o $(ECO2_SYNTH_IHP)/$(DESIGN_TOP).v
 
-ECO2_GROUPS := eco2-clock eco2-routed eco2-ports eco2-scan eco2-sim
+ECO2_GROUPS := eco2-clock eco2-floorplan eco2-def eco2-routed eco2-ports eco2-scan eco2-sim
 .PHONY: $(ECO2_GROUPS)
 
 eco2-checks: $(ECO2_GROUPS)
@@ -654,6 +678,70 @@ eco2-ports: eco2-final eco2-synth
 
 eco2-scan: eco2-final
 	$(ECO2_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco2
+
+# DEF comparison of the ECO with release 2.1.
+# Every section but the nets equal to release 2.1's, and in the nets only the
+# planned ones changed, each of them, and no clock net.
+.PHONY: eco2-def-compare eco2-def-compare-fails
+
+ECO2_DEF_LOG   := $(ECO2_FLOW)/eco2_def_compare.log
+ECO2_DEF_CASES := $(ECO2_DIR)/def_cases
+
+eco2-def-compare: $(RELEASE_FLOW)/final.def $(ECO2_FLOW)/final.def $(ECO2_EDITS)
+	@python3 flow/eco2_def_compare.py $^ > $(ECO2_DEF_LOG) 2>&1; status=$$?; \
+	    cat $(ECO2_DEF_LOG); \
+	    if [ $$status -eq 0 ] && ! grep -q "^def_compare: PASS" $(ECO2_DEF_LOG); then \
+	        echo "def_compare: exit 0 without a verdict"; status=1; \
+	    fi; exit $$status
+
+# Planted cases, each written beside the ECO from release 2.1's final DEF:
+# the planned connections alone must pass. On them, an unplanned net's
+# wiring shifted, a clock net's wiring shifted, a cell moved, one pin more
+# moved between planned nets, a cut DEF, a planned net listed as a clock
+# net, the release DEF itself, where no planned net changed, and an edits
+# file with a wrong release net must each fail.
+# $(1) case, $(2) ECO DEF, $(3) the cause the verdict must name, $(4) more
+# options, $(5) an edits file in place of the plan's
+define def_compare_fails
+	@echo "def_compare: $(notdir $(2)) $(4) $(notdir $(5)) expected to fail"
+	@if python3 flow/eco2_def_compare.py $(RELEASE_FLOW)/final.def $(2) $(or $(5),$(ECO2_EDITS)) $(4) \
+	        > $(ECO2_DEF_CASES)/$(1).log 2>&1; then \
+	    cat $(ECO2_DEF_CASES)/$(1).log; echo "def_compare: passed a bad input"; exit 1; \
+	fi
+	@grep -h "^def_compare: FAIL" $(ECO2_DEF_CASES)/$(1).log || \
+	    { cat $(ECO2_DEF_CASES)/$(1).log; echo "def_compare: failed without a verdict"; exit 1; }
+	@grep -q "$(3)" $(ECO2_DEF_CASES)/$(1).log || \
+	    { echo "def_compare: $(1) failed for another cause than '$(3)'"; exit 1; }
+endef
+
+eco2-def-compare-fails: $(RELEASE_FLOW)/final.def $(ECO2_EDITS)
+	@mkdir -p $(ECO2_DEF_CASES)
+	@python3 tests/cases/eco2_def_cases.py $(RELEASE_FLOW)/final.def $(ECO2_EDITS) $(ECO2_DEF_CASES)
+	@python3 flow/eco2_def_compare.py $(RELEASE_FLOW)/final.def $(ECO2_DEF_CASES)/eco2_planned.def $(ECO2_EDITS) \
+	    > $(ECO2_DEF_CASES)/planned.log 2>&1 || \
+	    { cat $(ECO2_DEF_CASES)/planned.log; echo "def_compare: the planned connections alone failed"; exit 1; }
+	@grep -h "^def_compare: PASS" $(ECO2_DEF_CASES)/planned.log
+	$(call def_compare_fails,unplanned_wiring,$(ECO2_DEF_CASES)/eco2_unplanned_wiring.def,unplanned nets changed [1-9])
+	$(call def_compare_fails,clock_wiring,$(ECO2_DEF_CASES)/eco2_clock_wiring.def,clock nets changed [1-9])
+	$(call def_compare_fails,component_moved,$(ECO2_DEF_CASES)/eco2_component_moved.def,^def_compare: COMPONENTS DIFFER)
+	$(call def_compare_fails,extra_connection,$(ECO2_DEF_CASES)/eco2_extra_connection.def,planned nets connected otherwise [1-9])
+	$(call def_compare_fails,truncated,$(ECO2_DEF_CASES)/eco2_truncated.def,not read)
+	$(call def_compare_fails,clock_list,$(ECO2_DEF_CASES)/eco2_planned.def,clock nets changed [1-9],--clock-nets $(ECO2_DEF_CASES)/eco2_clock_nets.txt)
+	$(call def_compare_fails,unchanged,$(RELEASE_FLOW)/final.def,planned nets unchanged [1-9])
+	$(call def_compare_fails,edits_off,$(ECO2_DEF_CASES)/eco2_planned.def,edits rows off the release [1-9],,$(ECO2_DEF_CASES)/eco2_edits_off.txt)
+	@rm -f $(ECO2_DEF_CASES)/*.def
+	@echo "def_compare: every planted case failed as expected"
+
+# The floorplan check of the ECO layout with the plan's list of used spares,
+# and every planted failure of release 2.1's floorplan check with it
+.PHONY: eco2-floorplan eco2-def
+
+eco2-floorplan: eco2-final
+	$(ECO2_CHECK) check-floorplan check-floorplan-fails check-spare-uses-fails \
+	    FLOORPLAN_STAGE=15_eco2 SPARE_USES=$(ECO2_EDITS)
+
+eco2-def: eco2-final
+	@$(MAKE) --no-print-directory eco2-def-compare eco2-def-compare-fails
 
 # Release 2.1's synthesized netlist, which reads the old ID
 ECO2_OLD_NETLIST ?= $(SYNTH)/$(DESIGN_TOP).v

@@ -540,6 +540,52 @@ dict for {name box} $channels {
 set spares 0
 set outside {}
 set loose {}
+
+# A change in metal lists the pins it rewires in the file that SPARE_USES
+# names (instance, pin, release net, new net, '-' for none). Its spare pins
+# must sit on their new nets, the other pins of those spares keep their
+# own set's tie or stay open, and a tie net gains only the listed loads.
+set uses [dict create]
+set uses_file ""
+if {[info exists ::env(SPARE_USES)] && $::env(SPARE_USES) ne ""} {
+    set uses_file $::env(SPARE_USES)
+    if {[catch {open $uses_file r} channel]} {
+        lappend loose "edits file $uses_file not readable"
+    } else {
+        foreach line [split [read $channel] "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || [string match "#*" $line]} continue
+            set fields [regexp -all -inline {\S+} $line]
+            if {[llength $fields] != 4} {
+                lappend loose "edits row not read: $line"
+                continue
+            }
+            lassign $fields instance pin release_net new_net
+            if {[dict exists $uses $instance $pin]} {
+                lappend loose "$instance/$pin listed twice"
+                continue
+            }
+            dict set uses $instance $pin $new_net
+        }
+        close $channel
+        if {![dict size $uses]} { lappend loose "edits file $uses_file lists no pin" }
+    }
+}
+
+proc net_name {net} {
+    if {$net eq "NULL"} { return "-" }
+    return [string map {\\ {}} [$net getName]]
+}
+
+# Set of a spare from its name, cell number and kind, so cell 6 of
+# spare_store_read_2 for spare_store_read_2_6_and2_2
+proc spare_set {inst} {
+    regsub {^.*__} [[$inst getMaster] getName] {} kind
+    regsub "_\\d+_$kind\$" [$inst getName] {} set
+    return $set
+}
+
+set kept 0
 foreach inst [[block] getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set master [$inst getMaster]
@@ -559,31 +605,100 @@ foreach inst [[block] getInsts] {
         dict incr spare_gates $column
     }
 
+    set listed [dict exists $uses [$inst getName]]
+    set tie [spare_set $inst]_tie
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
+        # Listed pins are held to their new nets below
+        if {$listed && [dict exists $uses [$inst getName] [$mterm getName]]} continue
         set net [$iterm getNet]
         set pin [$inst getName]/[$mterm getName]
         if {[$mterm getIoType] ne "INPUT"} {
-            if {$net ne "NULL"} { lappend loose "$pin drives [$net getName]" }
+            if {$net ne "NULL"} {
+                lappend loose "$pin drives [$net getName]"
+            } elseif {$listed} {
+                incr kept
+            }
             continue
         }
         set tied 0
         if {$net ne "NULL"} {
             foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { set tied 1 }
+                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"
+                    && (!$listed || [[$driver getInst] getName] eq $tie)} { set tied 1 }
             }
         }
-        if {!$tied} { lappend loose "$pin not tied" }
+        if {!$tied} {
+            lappend loose [expr {$listed ? "$pin not tied to $tie" : "$pin not tied"}]
+        } elseif {$listed} {
+            incr kept
+        }
     }
 }
+
+# Listed pins on their new nets, spares and the logic they join alike
+set checked 0
+set used_spares {}
+set used_ties {}
+dict for {instance pins} $uses {
+    set inst [[block] findInst $instance]
+    if {$inst eq "NULL"} { set inst [[block] findInst [string map {[ \\[ ] \\]} $instance]] }
+    if {$inst eq "NULL"} {
+        lappend loose "$instance listed, not in the layout"
+        continue
+    }
+    if {[string match spare_* $instance]} { lappend used_spares "$instance [join [dict keys $pins] /]" }
+    dict for {pin planned} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            lappend loose "$instance/$pin listed, no such pin"
+            continue
+        }
+        incr checked
+        set actual [net_name [$iterm getNet]]
+        if {$actual ne [string map {\\ {}} $planned]} { lappend loose "$instance/$pin on $actual, planned $planned" }
+    }
+}
+
+# A tie net of a spare set gains no load but the listed ones
+if {$uses_file ne ""} {
+    foreach inst [[block] getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            set gained {}
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {[string match spare_* [$cell getName]]} continue
+                set pin [[$load getMTerm] getName]
+                if {[dict exists $uses [$cell getName] $pin] && [string map {\\ {}} [dict get $uses [$cell getName] $pin]] eq [net_name $net]} {
+                    lappend gained [$cell getName]/$pin
+                } else {
+                    lappend loose "[net_name $net] of [$inst getName] reaches [$cell getName]/$pin, not listed"
+                }
+            }
+            foreach bterm [$net getBTerms] { lappend loose "[net_name $net] of [$inst getName] reaches port [$bterm getName]" }
+            if {[llength $gained]} { lappend used_ties "[$inst getName] [[$iterm getMTerm] getName] to [join $gained { }]" }
+        }
+    }
+}
+
 set bare {}
 dict for {name count} $spare_gates {
     if {$count == 0 || [dict get $spare_flops $name] == 0} { lappend bare $name }
 }
 verdict spare_cells [expr {$spares < $wanted || [llength $bare] + [llength $outside] > 0}] \
     "$spares spare gates and flops against $wanted (1% of $planned_cells planned cells), gates by column: $spare_gates, flops: $spare_flops, columns without both: [llength $bare] $bare, outside the columns: [llength $outside] [lrange $outside 0 3]"
-verdict spare_pins [llength $loose] "[llength $loose] spare pins with an input not tied or an output not open [lrange $loose 0 4]"
+if {$uses_file eq ""} {
+    verdict spare_pins [llength $loose] "[llength $loose] spare pins with an input not tied or an output not open [lrange $loose 0 4]"
+} else {
+    if {![llength $used_spares]} { set used_spares none }
+    if {![llength $used_ties]} { set used_ties none }
+    verdict spare_pins [llength $loose] \
+        "[llength $loose] pins off the plan of [file tail $uses_file], $checked listed pins checked, used spares [join $used_spares {, }], used ties [join $used_ties {, }], $kept other pins of the used spares tied to their set or open [lrange $loose 0 4]"
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

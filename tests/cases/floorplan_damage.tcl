@@ -4,8 +4,9 @@
 # Sourced by check_floorplan.tcl after the stage database is loaded. The
 # first four faults are made unless FLOORPLAN_DAMAGE names some of them
 # (outline, quarter_turn, sample_port, read_register, bare_column,
-# untied_spare, supply_moved, pin_moved). The outline comes first, so that
-# the port stands on the east edge of the damaged outline.
+# untied_spare, supply_moved, pin_moved, unlisted_spare_used,
+# listed_spare_tied). The outline comes first, so that the port stands on
+# the east edge of the damaged outline.
 
 set damage {outline quarter_turn sample_port read_register}
 if {[info exists ::env(FLOORPLAN_DAMAGE)] && $::env(FLOORPLAN_DAMAGE) ne ""} {
@@ -133,4 +134,111 @@ if {"supply_moved" in $damage} {
         odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
     }
     $pin setPlacementStatus $status
+}
+
+# ----------------------------------------------------------------------------
+# Spares against the list of a change in metal
+# ----------------------------------------------------------------------------
+# Rows of the edits file that SPARE_USES names (instance, pin, release net,
+# new net), none without it
+proc listed_uses {} {
+    set rows {}
+    if {![info exists ::env(SPARE_USES)] || $::env(SPARE_USES) eq ""} { return $rows }
+    if {[catch {open $::env(SPARE_USES) r} channel]} { return $rows }
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "#*" $line]} continue
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 4} { lappend rows $fields }
+    }
+    close $channel
+    return $rows
+}
+
+proc spare_set_of {name} {
+    regsub {_\d+_[a-z0-9]+_\d+$} $name {} set
+    return $set
+}
+
+# An input of a spare that the list does not name, in the set of the first
+# listed spare (spare_store_read_2 without a list), moves onto the first
+# listed spare input's new net (net3092). Any unlisted spare gate and any
+# net driven by logic serve where those are missing.
+if {"unlisted_spare_used" in $damage} {
+    set listed {}
+    set used_set spare_store_read_2
+    set target ""
+    foreach row [listed_uses] {
+        lassign $row instance pin release_net new_net
+        if {![string match spare_* $instance]} continue
+        if {$instance ni $listed} { lappend listed $instance }
+        if {[llength $listed] == 1} { set used_set [spare_set_of $instance] }
+        if {$target eq "" && $release_net ne "-" && $new_net ne "-" && [[block] findNet $new_net] ne "NULL"} {
+            set target [[block] findNet $new_net]
+        }
+    }
+    if {$target eq ""} { set target [[block] findNet net3092] }
+    if {$target eq "NULL"} {
+        set target ""
+        foreach inst [[block] getInsts] {
+            if {[string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
+                set target [$output getNet]
+                break
+            }
+        }
+    }
+    set choices {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || $name in $listed} continue
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+        set rank [expr {[spare_set_of $name] eq $used_set ? ([string match *_nand2_* $name] ? 0 : 1) : 2}]
+        lappend choices [list $rank $name $inst]
+    }
+    # Nearest kind first, then by name
+    set choices [lsort -integer -index 0 [lsort -dictionary -index 1 $choices]]
+    if {$target eq "" || ![llength $choices]} {
+        puts "floorplan_damage: unlisted_spare_used found no spare or no signal net"
+    } else {
+        set inst [lindex $choices 0 2]
+        set iterm ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} { set iterm $candidate; break }
+        }
+        $inst setDoNotTouch 0
+        $target setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $target
+        puts "floorplan_damage: unlisted_spare_used puts [$inst getName]/[[$iterm getMTerm] getName] on [$target getName]"
+    }
+}
+
+# The first listed spare input goes back to its release net, its set's
+# tie net where that net is missing
+if {"listed_spare_tied" in $damage} {
+    set done 0
+    foreach row [listed_uses] {
+        lassign $row instance pin release_net new_net
+        if {![string match spare_* $instance] || $release_net eq "-"} continue
+        set inst [[block] findInst $instance]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+        set net [[block] findNet $release_net]
+        if {$net eq "NULL"} {
+            set tie [[block] findInst [spare_set_of $instance]_tie]
+            if {$tie eq "NULL" || [[$tie findITerm LO] getNet] eq "NULL"} continue
+            set net [[$tie findITerm LO] getNet]
+        }
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        puts "floorplan_damage: listed_spare_tied puts $instance/$pin on [$net getName]"
+        set done 1
+        break
+    }
+    if {!$done} { puts "floorplan_damage: listed_spare_tied found no listed spare input" }
 }

@@ -233,12 +233,20 @@ check_views = for view in $(1); do \
 	    printf "handoff: %10d bytes  %s\n" $$(stat -c %s $$view) $$view; \
 	done
 
-.PHONY: handoff handoff-views handoff-ihp handoff-ihp-fails
+.PHONY: handoff handoff-2.1 handoff-views handoff-ihp handoff-ihp-fails
 handoff-views: $(HANDOFF_VIEWS)
 	@$(call check_views,$(HANDOFF_VIEWS))
 
-handoff: final synth-ihp
-	@$(MAKE) --no-print-directory handoff-views
+# Release 2.2's views come from the ECO database and the IHP netlist of the
+# patched RTL, release 2.1's from its own database.
+handoff: eco2-final eco2-synth
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff FLOW=$(ECO2_FLOW) \
+	    SYNTH_IHP=$(ECO2_SYNTH_IHP) HANDOFF_STAGE=15_eco2 -o $(ECO2_FLOW)/15_eco2.inputs \
+	    -o $(ECO2_FLOW)/15_eco2.odb -o $(ECO2_FLOW)/final.def -o $(ECO2_FLOW)/final.gds \
+	    -o $(ECO2_SYNTH_IHP)/$(DESIGN_TOP).v
+
+handoff-2.1: final synth-ihp
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff_2_1
 
 handoff-ihp: $(IHP_HANDOFF_VIEWS)
 	@$(call check_views,$(IHP_HANDOFF_VIEWS))
@@ -774,18 +782,23 @@ eco2-signoff: eco2-checks
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_100mhz_lp.toml
 export SIGNOFF_CONFIG
 
-# Function checks with coverage and mutants, the flow through placement
-# held to its constraints, macros, supplies and floorplan, each own check
-# against its planted failure, equivalence of the placed netlist with the
-# RTL, early sign-off on the placed DEF, the four-state reset check, the
-# port clock assertion against its planted fault and the STATUS[2] latency.
+# Function checks with coverage and mutants of release 2.1 and of release
+# 2.2's patched copy, the flow through placement held to its constraints,
+# macros, supplies and floorplan, each own check against its planted
+# failure, equivalence of the placed netlist with the RTL, early sign-off on
+# the placed DEF, the four-state reset check, the port clock assertion
+# against its planted fault and the STATUS[2] latency, the last three also
+# on the patched copy with its ID read against release 2.1's netlist.
 .PHONY: ci signoff own-checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	$(MAKE) eco2-source
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco2_function
 	$(MAKE) ci-flow ci-checks-fail check-floorplan-fails
 	$(MAKE) equivalence equivalence-fails
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
 	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
+	$(MAKE) eco2-sim
 
 # The project's own checks of the routed block and both netlists, with
 # the floorplan check and the equivalence of the placed netlist. Each
@@ -815,14 +828,18 @@ own-scan: final
 own-sim: final
 	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
 
-# Every stage to GDS, the own checks, the whole sign-off run and the
-# release bars. A failing own check does not stop the sign-off runs, and
-# the target fails at the end.
+# Release 2.1: every stage to GDS, the own checks, the whole sign-off run
+# and the release bars; then release 2.2: the ECO on that database, its own
+# checks, its whole sign-off run and its release bars. A failing own check
+# does not stop the sign-off runs, and the target fails at the end.
 signoff:
 	@status=0; \
-	$(MAKE) -k own-checks || { status=1; echo "signoff: an own check failed"; }; \
+	$(MAKE) -k own-checks || { status=1; echo "signoff: an own check of release 2.1 failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=1; \
+	$(MAKE) -k eco2-checks || { status=1; echo "signoff: an own check of release 2.2 failed"; }; \
+	signoff run $(ECO2_CONFIG) || status=1; \
+	signoff run $(ECO2_CONFIG) --release --out $(BUILD)/signoff/eco2_release || status=1; \
 	exit $$status
 
 clean-flow:

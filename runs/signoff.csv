@@ -50,6 +50,23 @@ fidenza_acq_100mhz_lp,setup_slack_ns,0.449851
 fidenza_acq_100mhz_lp,synth_cells,21522
 fidenza_acq_100mhz_lp,timed_endpoints,27208
 fidenza_acq_100mhz_lp,wire_length_um,1.77587e+06
+fidenza_acq_100mhz_lp_eco2,bench_detect_latency_cycles,8
+fidenza_acq_100mhz_lp_eco2,bench_format_latency_cycles,38
+fidenza_acq_100mhz_lp_eco2,bench_window_cycles,1068
+fidenza_acq_100mhz_lp_eco2,cell_area_um2,349834
+fidenza_acq_100mhz_lp_eco2,core_area_um2,3.28101e+06
+fidenza_acq_100mhz_lp_eco2,detect_latency_spread,0
+fidenza_acq_100mhz_lp_eco2,die_area_um2,3.31853e+06
+fidenza_acq_100mhz_lp_eco2,excepted_endpoints,1528
+fidenza_acq_100mhz_lp_eco2,exceptions,10
+fidenza_acq_100mhz_lp_eco2,hold_slack_ns,0.111615
+fidenza_acq_100mhz_lp_eco2,max_delays_ns,10
+fidenza_acq_100mhz_lp_eco2,period_ns,10
+fidenza_acq_100mhz_lp_eco2,power_mw,182.314
+fidenza_acq_100mhz_lp_eco2,setup_slack_ns,0.449851
+fidenza_acq_100mhz_lp_eco2,synth_cells,20736
+fidenza_acq_100mhz_lp_eco2,timed_endpoints,27208
+fidenza_acq_100mhz_lp_eco2,wire_length_um,1.77634e+06
 fidenza_acq_eco1,bench_detect_latency_cycles,8
 fidenza_acq_eco1,bench_format_latency_cycles,38
 fidenza_acq_eco1,bench_window_cycles,1066

@@ -751,6 +751,75 @@ eco2-floorplan: eco2-final
 eco2-def: eco2-final
 	@$(MAKE) --no-print-directory eco2-def-compare eco2-def-compare-fails
 
+# ECO 2 timing against release 2.1.
+# Both layouts are timed as sign-off times them, each from the DEF and
+# parasitics of its own sign-off run, one session for each corner and mode.
+# Endpoints in the fan-out of the nets of the edits file keep 1.0 ns of
+# setup at ss and their hold at ff; every other endpoint loses at most
+# 0.02 ns.
+ECO2_TIMING             ?= $(ECO2_DIR)/timing
+ECO2_TIMING_VIEWS       ?= $(RELEASE_FLOW)/views
+ECO2_TIMING_RELEASE_OUT ?= $(BUILD)/signoff/$(DESIGN_TOP)_100mhz_lp
+ECO2_TIMING_ECO_OUT     ?= $(BUILD)/signoff/$(DESIGN_TOP)_100mhz_lp_eco2
+ECO2_TIMING_RELEASE_DEF := $(ECO2_TIMING_RELEASE_OUT)/layout/final.def
+ECO2_TIMING_ECO_DEF     := $(ECO2_TIMING_ECO_OUT)/layout/final.def
+ECO2_TIMING_PLANT       := tests/cases/eco2_timing_load.tcl
+ECO2_TIMING_DAMAGE      := missing_table unparsed_line renamed_endpoint changed_setup negative_hold
+ECO2_TIMING_FILES       := flow/eco2_timing.tcl flow/timing_inputs.tcl $(ECO2_EDITS) $(SDC_FILES)
+
+# $(1) table folder, $(2) DEF, $(3) sign-off folder, $(4) planted Tcl or nothing
+define eco2_timing_tables
+	@rm -rf $(1) && mkdir -p $(1)
+	@for corner in $(CORNER_NAMES); do for mode in func shift; do \
+	    PATH_DEF=$(2) PATH_SPEF=$(3)/parasitics/$$corner.spef PATH_SDC=constraints/$(DESIGN_TOP)_$$mode.sdc \
+	    PATH_LEFS="$(addprefix $(ECO2_TIMING_VIEWS)/,sky130_fd_sc_hd.tlef sky130_fd_sc_hd_merged.lef $(SRAM).lef)" \
+	    PATH_LIBS="$(SKY130_LIBS)/sky130_fd_sc_hd__$$corner.lib $(ECO2_TIMING_VIEWS)/$(SRAM)_TT_1p8V_25C.lib" \
+	    ECO2_EDITS=$(ECO2_EDITS) ECO2_TABLE=$(1)/$${corner}_$$mode.tsv ECO2_CORNER=$$corner ECO2_MODE=$$mode \
+	    ECO2_PLANT=$(4) openroad -no_init -no_splash -exit -threads 4 flow/eco2_timing.tcl \
+	    > $(1)/$${corner}_$$mode.log 2>&1 || { tail -5 $(1)/$${corner}_$$mode.log; exit 1; }; \
+	    grep -h "^eco2_timing:" $(1)/$${corner}_$$mode.log; \
+	done; done
+	@touch $(1)/done
+endef
+
+$(ECO2_TIMING)/release/done: $(ECO2_TIMING_RELEASE_DEF) $(ECO2_TIMING_FILES)
+	$(call eco2_timing_tables,$(@D),$<,$(ECO2_TIMING_RELEASE_OUT),)
+
+$(ECO2_TIMING)/eco/done: $(ECO2_TIMING_ECO_DEF) $(ECO2_TIMING_FILES)
+	$(call eco2_timing_tables,$(@D),$<,$(ECO2_TIMING_ECO_OUT),)
+
+$(ECO2_TIMING)/eco_planted/done: $(ECO2_TIMING_ECO_DEF) $(ECO2_TIMING_FILES) $(ECO2_TIMING_PLANT)
+	$(call eco2_timing_tables,$(@D),$<,$(ECO2_TIMING_ECO_OUT),$(ECO2_TIMING_PLANT))
+
+.PHONY: eco2-timing eco2-timing-fails
+eco2-timing: $(ECO2_TIMING)/release/done $(ECO2_TIMING)/eco/done
+	@python3 flow/eco2_timing_table.py $(ECO2_TIMING)/release $(ECO2_TIMING)/eco > $(ECO2_TIMING)/table.txt; \
+	    status=$$?; cat $(ECO2_TIMING)/table.txt; exit $$status
+
+# A load on one unchanged net of the ECO layout, and damaged copies of the
+# ECO's tables, each must fail with its own reason
+eco2-timing-fails: $(ECO2_TIMING)/release/done $(ECO2_TIMING)/eco/done $(ECO2_TIMING)/eco_planted/done
+	@echo "eco2-timing: $(ECO2_TIMING_PLANT) in the ECO sessions, expected to fail"
+	@if python3 flow/eco2_timing_table.py $(ECO2_TIMING)/release $(ECO2_TIMING)/eco_planted \
+	    > $(ECO2_TIMING)/planted.txt 2>&1; then \
+	    echo "eco2-timing: the comparison passed the planted load"; exit 1; \
+	fi
+	@tail -1 $(ECO2_TIMING)/planted.txt
+	@tail -1 $(ECO2_TIMING)/planted.txt | grep -q "^eco2_timing: FAIL [0-9]* unchanged endpoint checks losing more than 0.02 ns;" \
+	    || { echo "eco2-timing: the planted load failed for another reason"; exit 1; }
+	@for case in $(ECO2_TIMING_DAMAGE); do \
+	    words=$$(python3 tests/cases/eco2_timing_damage.py $(ECO2_TIMING)/eco $(ECO2_TIMING)/damage_$$case $$case) || exit 1; \
+	    echo "eco2-timing: tables with $$case, expected to fail with '$$words'"; \
+	    if python3 flow/eco2_timing_table.py $(ECO2_TIMING)/release $(ECO2_TIMING)/damage_$$case \
+	        > $(ECO2_TIMING)/damage_$$case.txt 2>&1; then \
+	        echo "eco2-timing: the comparison passed $$case"; exit 1; \
+	    fi; \
+	    tail -1 $(ECO2_TIMING)/damage_$$case.txt; \
+	    grep -q "$$words" $(ECO2_TIMING)/damage_$$case.txt && tail -1 $(ECO2_TIMING)/damage_$$case.txt | grep -q "^eco2_timing: FAIL" \
+	        || { echo "eco2-timing: $$case failed for another reason"; exit 1; }; \
+	done
+	@echo "eco2-timing: every planted fault failed as expected"
+
 # Release 2.1's synthesized netlist, which reads the old ID
 ECO2_OLD_NETLIST ?= $(SYNTH)/$(DESIGN_TOP).v
 
@@ -772,6 +841,7 @@ eco2-sim: $(ECO2_JSON)
 
 eco2-signoff: eco2-checks
 	signoff run $(ECO2_CONFIG)
+	$(MAKE) eco2-timing eco2-timing-fails
 	signoff run $(ECO2_CONFIG) --release --out $(BUILD)/signoff/eco2_release
 
 # ----------------------------------------------------------------------------
@@ -839,6 +909,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=1; \
 	$(MAKE) -k eco2-checks || { status=1; echo "signoff: an own check of release 2.2 failed"; }; \
 	signoff run $(ECO2_CONFIG) || status=1; \
+	$(MAKE) eco2-timing eco2-timing-fails || { status=1; echo "signoff: the timing of release 2.2 against release 2.1 failed"; }; \
 	signoff run $(ECO2_CONFIG) --release --out $(BUILD)/signoff/eco2_release || status=1; \
 	exit $$status
 

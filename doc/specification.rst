@@ -963,8 +963,10 @@ The router moves neighbouring nets and clock trunks on a routed database whateve
 type, and release 1.1's ECO rerouted 271 nets beyond the 416 that its stage routed (record
 "Runs 116 to 128: release 1.1, ECO 1"). The clock tree item compares cells, places and sinks,
 not wires. The stage therefore routes in a scratch session read from the DEF, in which every
-other net is held as special wiring, routes only the planned nets on met1 to met4, and splices
-their wiring into the patched DEF, which becomes the ECO database. Before sign-off, a
+other net is held as special wiring, routes only the planned nets, and splices their wiring
+into the patched DEF, which becomes the ECO database. The planned nets may use met1 to met4;
+they are held to met1 to met3, because on met4, beside the APB clock trunks, their coupling
+added 9 ps at ss to the APB port registers' clock arrival (run 183). Before sign-off, a
 comparison of the two DEFs must show that only the planned nets changed their connections or
 wiring and that no clock net's wiring changed.
 

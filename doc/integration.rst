@@ -290,8 +290,14 @@ write_east 1 (1 met2 V, 0 met4 V) and correlator 3 (3 met3 H). Seven of them, st
 1, write_middle 1 and 2, accumulator_read 0 and 1 and write_east 1, stand below it on release
 2.0 as well, which has nine such sets. In every one of them more than 40% of the judged track
 length in the window is free, so a change in metal there has to use tracks that are blocked
-over part of the window. These ten sets are a weakness of the hand-off, listed in the README.
-The layout of release 2.1 is not changed for them.
+over part of the window. These ten sets are a weakness of the hand-off, listed in the
+release notes (section 1). The layout of release 2.1 is not changed for them.
+
+Release 2.2 uses the inverter, one NOR, the multiplexer and the tie cell of store_read 2 for
+its change in metal (specification, section 13.7). The router finished its seven nets clean,
+and on the ECO's final DEF the set keeps 1 met2 V, 7 met3 H and 10 met4 V tracks free over the
+whole window, against 3, 9 and 10 before; the other fifteen sets are unchanged (record
+"Release 2.2: the ID register's version in metal", section 5).
 
 The check also reports, without judging it, how many tracks reach a set from one side: a track
 counts when the one-gcell margin between the window's edge and the set's cells is free on it,

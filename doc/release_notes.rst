@@ -22,13 +22,13 @@ port registers of both clocks get clock leaves of their own, balanced to a table
 clock holds (record of runs 144 to 177). Measure M2 gave 0.38 mW for 0.18 ns of setup margin
 and was not adopted; M3 and M4 were not run (record, sections 6 and 8).
 
-Its figures stand beside release 2.0's in the table of targets of the README. The power of the
+Its figures stand beside release 2.0's in the table of section 1.1. The power of the
 workload run fell from 204.5 to 182.3 mW (run 175, estimates); the table by unit is in the
 record of runs 144 to 177. Mutants leave two survivors, the twiddle rounding bit and the early
 timing-fraction copy (run 175).
 
 Release 2.1 is commit 3ab3246. The commits after it add records and measurement scripts that
-no stage of the build reads (README, section Status). The release run (run 177) is recorded
+no stage of the build reads (section 1.2). The release run (run 177) is recorded
 in "Runs 144 to 177: power recovery of the 100 MHz grade", with the worst paths in "Run 175:
 worst timing paths of release 2.1", and its margins, hot gcells and spare tracks in "Runs 178
 to 181: release 2.1's margins, hot gcells and spare tracks".
@@ -85,6 +85,117 @@ To rebuild it::
     git clone <repository> fidenza_acq && cd fidenza_acq && git checkout 3ab3246
     make signoff     # every stage, the own checks, sign-off and the release bars
     make handoff     # the views of release 2.1
+
+1.1 Targets
+-----------
+
+Each figure names the run that made it (run table in ``runs/runs.csv``, sign-off figures in
+``runs/signoff.csv``). Runs 174 to 177 built the same layout, so figures of any of them hold for
+release 2.1, and run 143 rebuilt run 142's layout, so figures of either hold for release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.1
+     - Release 2.0
+   * - Period at ss, 1.60 V, 100 C
+     - 10.0 ns
+     - setup slack +0.450 ns, shift +1.103 ns (run 175)
+     - +0.737 ns, shift +2.519 ns (run 142)
+   * - Hold at ff, 1.95 V, -40 C
+     - 0 ns
+     - +0.112 ns (run 175)
+     - +0.039 ns (run 142)
+   * - Setup and hold uncertainty
+     - 0.4 and 0.05 ns
+     - as limited, in both modes (run 175)
+     - as limited (run 142)
+   * - Skew, symbol domain, SRAM clock pins included
+     - 0.7 ns
+     - 0.567 ns (ss), 0.313 (tt), 0.231 (ff) (run 177)
+     - 0.671, 0.356, 0.257 ns (run 143)
+   * - Insertion delay, symbol domain
+     - 3.5 ns
+     - 3.358 ns (ss), 1.835 (tt), 1.252 (ff) (run 177)
+     - 3.285, 1.784, 1.213 ns (run 143)
+   * - Port registers' clock arrival against release 2.0
+     - within 0.1 ns at ss, tt and ff
+     - +0.088, +0.045, -0.040 ns worst (run 177)
+     - the reference
+   * - SRAM read register clock ahead of its clk1
+     - 0.05 ns at least
+     - 0.306 ns (ss), 0.147 (tt), 0.091 (ff) (run 177)
+     - 0.199, 0.111, 0.075 ns (run 143)
+   * - Power of the workload run at 100 MHz (goal)
+     - 185 mW
+     - 182.31 mW, 134.4 mW of it in the SRAMs, estimates (run 175)
+     - 204.5 mW (run 142)
+   * - Static IR drop per rail
+     - 3% (16 mW per SRAM)
+     - 0.72% vssd1, 0.14% vccd1, estimates (run 175)
+     - 0.90%, 0.18% (run 142)
+   * - Strobe latency, fixed
+     - 10 cycles, spread 0
+     - 8 cycles on every strobe (run 175)
+     - 8 cycles (run 142)
+   * - Window processing
+     - 2,500 cycles
+     - 1,068 cycles (run 175)
+     - 1,068 cycles (run 142)
+   * - Format record after the last SFFI symbol
+     - 40 cycles
+     - 38 cycles (run 175)
+     - 38 cycles (run 142)
+   * - Die area (goal)
+     - 3,320,000 um2, release 1.1's outline
+     - 3,318,528 um2 (run 175)
+     - 3,318,528 um2 (run 142)
+   * - Utilization
+     - reported, not a target
+     - 46.5% at placement (run 177)
+     - 46.1% (run 143)
+   * - Cells
+     - 39,000
+     - 21,512 by sign-off's count (run 175)
+     - 20,706 (run 142)
+   * - Ports: same output sequences on IHP and sky130
+     - identical
+     - 821,621 cycles over all twelve runs at 10 ns, identical (run 177)
+     - identical (run 143)
+   * - Ports: flop counts
+     - equal apart from listed remaps
+     - 6,194 each, 64 listed remaps (run 177)
+     - 6,194 each (run 143)
+
+1.2 Sign-off
+------------
+
+Release 2.1 is signed off. ``make signoff`` from a clean clone of commit 3ab3246 (run 177)
+built every stage from synthesis to the GDS, ran the own checks, the whole sign-off run and
+the release bars (``--release``), and both runs ended in ``SIGNOFF PASS fidenza_acq_100mhz_lp: 29
+passed``, in 47 minutes in all. Its final DEF and netlist are those of run 174 (SHA-256
+d065cf1fd6e6... and 65ecb53f74d8...). Each own check (clock report with the port registers'
+arrival against release 2.0, floorplan and drop-in check with the spare count, scan shift
+through every chain, four-state check after reset, the port clock assertion, the STATUS[2]
+latency, equivalence of the placed and of the routed netlist, port comparison and flop count)
+passed and was also run on its planted bad input and failed there. ``make handoff`` built every
+view of release 2.1, and ``.ci/run`` passed with an empty environment on clean clones of
+a71804b and of 60630b5 (the release's README), and later of 6b44e6a, 0c43e31, f80a5a1 and
+cdf5324 (the records of runs 178 to 181). ``tb/pending`` holds no row.
+
+The commits after 3ab3246 add records of release 2.1 (the causes of its margins, the global
+route's hot gcells, the spare sets' free tracks), the measurement scripts that made them and
+the documents. No stage of the build or of ``make signoff`` reads them, and the worst-path
+tables, which now load their inputs through ``flow/timing_inputs.tcl``, give the same figures on
+run 177's build.
+
+**Sizes.** Synthesis gives 21,530 cells and 6,194 flops at 10 ns (release 2.0: 20,724 and
+6,194; release 1.1: 19,768 and 6,012), and sign-off counts 21,512 logic cells (run 175),
+against the 19,500 planned and the ceiling of 39,000. Nothing was padded or cut to reach a
+size. The outline is release 1.1's, 2,155.56 x 1,539.52 um (3,318,528 um2, against the goal of
+3,320,000 um2), and the placed cells fill 46.5% of its free core (run 177).
 
 2 Release 2.0
 =============

@@ -238,8 +238,13 @@ handoff-views: $(HANDOFF_VIEWS)
 	@$(call check_views,$(HANDOFF_VIEWS))
 
 # Release 2.2's views come from the ECO database and the IHP netlist of the
-# patched RTL, release 2.1's from its own database.
+# patched RTL, release 2.1's from its own database. The ECO's files are
+# named to the inner make as old, so that it does not remake them by the
+# release's rules, and the views copied from them are therefore made anew.
+HANDOFF_COPIES = $(addprefix $(1)/$(DESIGN_TOP),.gds .v _ihp.v _ihp_synthesis.rpt)
+
 handoff: eco2-final eco2-synth
+	@rm -f $(call HANDOFF_COPIES,$(BUILD)/handoff)
 	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff FLOW=$(ECO2_FLOW) \
 	    SYNTH_IHP=$(ECO2_SYNTH_IHP) HANDOFF_STAGE=15_eco2 -o $(ECO2_FLOW)/15_eco2.inputs \
 	    -o $(ECO2_FLOW)/15_eco2.odb -o $(ECO2_FLOW)/final.def -o $(ECO2_FLOW)/final.gds \

@@ -674,12 +674,14 @@ ECO2_CHECK = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SYNTH=$(ECO2_
                  -o $(ECO2_FLOW)/15_eco2.odb -o $(ECO2_FLOW)/final.gds -o $(ECO2_FLOW)/final.def \
                  -o $(ECO2_SYNTH)/$(DESIGN_TOP).v -o $(ECO2_SYNTH_IHP)/$(DESIGN_TOP).v
 
+# Each group reads the patched copy's design description, which the
+# inner make parses, so each makes it first.
 ECO2_GROUPS := eco2-clock eco2-floorplan eco2-def eco2-routed eco2-ports eco2-scan eco2-sim
 .PHONY: $(ECO2_GROUPS)
 
 eco2-checks: $(ECO2_GROUPS)
 
-eco2-clock: eco2-final
+eco2-clock: eco2-final $(ECO2_JSON)
 	$(ECO2_CHECK) clock-report clock-report-fails CLOCK_STAGE=15_eco2
 
 eco2-routed: eco2-final eco2-synth
@@ -689,7 +691,7 @@ eco2-ports: eco2-final eco2-synth
 	$(ECO2_CHECK) port-compare PORT_RUNS=all
 	$(ECO2_CHECK) port-compare-fails flop-count flop-count-fails
 
-eco2-scan: eco2-final
+eco2-scan: eco2-final $(ECO2_JSON)
 	$(ECO2_CHECK) scan-shift-routed scan-shift-fails SCAN_FAILS_STAGE=15_eco2
 
 # DEF comparison of the ECO with release 2.1.
@@ -749,11 +751,11 @@ eco2-def-compare-fails: $(RELEASE_FLOW)/final.def $(ECO2_EDITS)
 # and every planted failure of release 2.1's floorplan check with it
 .PHONY: eco2-floorplan eco2-def
 
-eco2-floorplan: eco2-final
+eco2-floorplan: eco2-final $(ECO2_JSON)
 	$(ECO2_CHECK) check-floorplan check-floorplan-fails check-spare-uses-fails \
 	    FLOORPLAN_STAGE=15_eco2 SPARE_USES=$(ECO2_EDITS)
 
-eco2-def: eco2-final
+eco2-def: eco2-final $(ECO2_JSON)
 	@$(MAKE) --no-print-directory eco2-def-compare eco2-def-compare-fails
 
 # ECO 2 timing against release 2.1.

@@ -180,3 +180,10 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 179,release-2-1-hot-gcells,global route,,,,116,,
 180,release-2-1-spare-tracks,final,,,,,,
 181,trial-repair-setup-margin,signoff,0.876,0.00,0.111,120,0,349704
+182,eco2-first-form,eco,0.450,0.00,0.112,,0,349834
+183,eco2-second-form-met4,eco,0.450,0.00,0.112,,0,349834
+184,eco2-second-form-met3,eco,0.450,0.00,0.112,,0,349834
+185,release-2-2-signoff-record,signoff,0.450,0.00,0.112,,0,349834
+186,trial-eco2-double-spacing,eco,0.450,0.00,0.112,,0,349834
+187,release-2-2-make-signoff-first,signoff,0.450,0.00,0.112,116,0,349834
+188,release-2-2-make-signoff,signoff,0.450,0.00,0.112,116,0,349834

@@ -189,7 +189,9 @@ The commits after 3ab3246 add records of release 2.1 (the causes of its margins,
 route's hot gcells, the spare sets' free tracks), the measurement scripts that made them and
 the documents. No stage of the build or of ``make signoff`` reads them, and the worst-path
 tables, which now load their inputs through ``flow/timing_inputs.tcl``, give the same figures on
-run 177's build.
+run 177's build. Release 2.2's commits, from feb5d34 on, add the ECO beside release 2.1 and
+change none of its sources, constraints or stage scripts: its release run (run 188) rebuilt
+release 2.1's final DEF unchanged and signed it off again.
 
 **Sizes.** Synthesis gives 21,530 cells and 6,194 flops at 10 ns (release 2.0: 20,724 and
 6,194; release 1.1: 19,768 and 6,012), and sign-off counts 21,512 logic cells (run 175),

@@ -36,7 +36,8 @@ fidenza_acq_100mhz_lp: 29 passed`), then built the ECO (final DEF 3b18c9959d13..
 release bars (`SIGNOFF PASS fidenza_acq_100mhz_lp_eco2: 30 passed`), in 89 minutes. The lock
 check is not applicable in a clone that stands alone; `signoff lock` passes in the working
 folder. `make handoff` built release 2.2's views, and `.ci/run` passed with an empty
-environment on a clean clone of 8db8368 (831 s).
+environment on clean clones of 8db8368 (831 s) and of c565505 (727 s), the last commit
+before this line.
 
 The ECO's own checks passed on run 184's layout, each also on its planted bad input, where it
 failed: the floorplan check with the plan's list of used spares and the drop-in items, the

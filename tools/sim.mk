@@ -227,3 +227,50 @@ sim-status-latency-id-fails: $(SIM)/id_old_rtl.f
 	    grep -v warning $$log | tail -20; \
 	    echo "FAIL  status_latency on $(ID_OLD_DESIGN_JSON)'s RTL: $$reads ID failures, $$errors errors (see $$log)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Status handshake across symbol-domain reset pulses
+# ----------------------------------------------------------------------------
+# The bench sets its own clocks, since both APB periods must drift against
+# the symbol clock. The older RTL is release 2.1's by default, whose status
+# handshake is the same as release 2.2's. STATUS_RESET_OLD_JSON can name the
+# release 2.2 copy's description instead.
+STATUS_RESET_BENCH    ?= tb/status_reset_tb.sv
+STATUS_RESET_OLD_JSON ?= design.json
+STATUS_RESET_RUN       = $(POPPY) sim $(SIM_OPTIONS) -f $(1) $(STATUS_RESET_BENCH) --top status_reset_tb
+
+.PHONY: sim-status-reset sim-status-reset-fails
+
+sim-status-reset: $(SIM)/rtl.f
+	@set -o pipefail; \
+	log=$(SIM)/status_reset.log; \
+	$(call STATUS_RESET_RUN,$(SIM)/rtl.f) 2>&1 | $(SIM_FILTER) > $$log; \
+	status=$$?; \
+	summary=$$(grep '^STATUS_RESET' $$log); \
+	if [ $$status -eq 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && echo "$$summary" | grep -q '^STATUS_RESET PASS .* misses 0 '; then \
+	    echo "pass  $$summary"; \
+	else \
+	    grep -v warning $$log | tail -20; \
+	    echo "FAIL  status_reset (see $$log)"; exit 1; \
+	fi
+
+# On the older RTL a pulse leaves the two halves of the handshake one
+# transfer apart. The run must end in STATUS_RESET FAIL with spacing misses
+# and no miss of another kind. A crash, a time-out or a missing summary is
+# not this failure. The file list is written on every run, so that it
+# always follows STATUS_RESET_OLD_JSON.
+sim-status-reset-fails: $(STATUS_RESET_OLD_JSON)
+	@mkdir -p $(SIM)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(SIM)/status_reset_old_rtl.f
+	@set -o pipefail; \
+	log=$(SIM)/status_reset_fails.log; \
+	$(call STATUS_RESET_RUN,$(SIM)/status_reset_old_rtl.f) 2>&1 | $(SIM_FILTER) > $$log; \
+	status=$$?; \
+	summary=$$(grep '^STATUS_RESET' $$log); \
+	spacing=$$(echo "$$summary" | sed -n 's/^STATUS_RESET FAIL .* misses \([0-9]*\) (spacing \1, copy word 0, read 0, other 0).*/\1/p'); \
+	if [ $$status -ne 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && [ "$${spacing:-0}" -gt 0 ]; then \
+	    echo "pass  status_reset fails on $(STATUS_RESET_OLD_JSON)'s RTL: $$summary"; \
+	else \
+	    grep -v warning $$log | tail -20; \
+	    echo "FAIL  status_reset did not fail on $(STATUS_RESET_OLD_JSON)'s RTL with spacing misses alone (see $$log)"; exit 1; \
+	fi

@@ -140,7 +140,9 @@ RWL registers are configuration. They can be written only while CONTROL.enable i
 the load handshake is idle (STATUS[1] and STATUS[2] both 0). A write at any other time leaves
 the register unchanged and ends with ``apb_pslverr`` high. A write to a read-only register or
 an access to an unmapped address also ends with ``apb_pslverr`` high, reads 0 and changes
-nothing. The reset value of SUPERFRAME is 612,540 symbols. Clamps apply to the field bits
+nothing. All eight bits of ``apb_paddr`` are decoded and only the addresses in the table are
+mapped, so an address whose bits 1:0 are not 00 (0x05, for example) is unmapped. The reset
+value of SUPERFRAME is 612,540 symbols. Clamps apply to the field bits
 alone, so writing 0x180 to WINDOW reads back 128 and writing 0x100000 to SUPERFRAME reads
 back 3,072.
 
@@ -202,8 +204,10 @@ Bits     Field               Meaning
 31:24    records_dropped     Records dropped with the buffer full, wrapping
 =======  ==================  ===================================================================
 
-Bits 3 to 31 come from the symbol domain through the status handshake. With ``T_APB`` and
-``T_SYM`` the two clock periods, a value read is at most ``8 T_APB + 4 T_SYM`` old (200 ns at
+Bits 3 to 31 come from the symbol domain through the status handshake. SUPPRESSED crosses in
+the same status transfer, so its age bound and its values after either reset are those given
+below for bits 3 to 31. With ``T_APB`` and ``T_SYM`` the two clock periods, a value read is
+at most ``8 T_APB + 4 T_SYM`` old (200 ns at
 50 and 100 MHz), counted from the last symbol-clock edge at which it was current to the APB
 edge that registers the read data. One status transfer takes
 at most ``3 T_APB`` from the symbol side to the APB copy and ``3 T_SYM`` back before the next
@@ -223,7 +227,9 @@ software polls STATUS[2]. Its timing is given in section 5.3.
 --------------------
 
 The configuration is loaded by a four-phase handshake between the request (STATUS[1]) and an
-acknowledge from the symbol side. The request changes only while it equals the acknowledge.
+acknowledge from the symbol side. The request changes only while it equals the acknowledge at
+the output of its two-flop synchronizer on the APB side, the stage at which STATUS[2] shows
+the loaded configuration.
 It rises when CONTROL.enable is 1 and the acknowledge is low, and it falls when
 CONTROL.enable is 0 and the acknowledge is high. When the symbol side sees the request high
 with its acknowledge low, it copies every RWL register, and three symbol cycles later it
@@ -252,7 +258,9 @@ copy, and section 5.2 gives the outcome.
 5.2 Single-domain resets
 ------------------------
 
-A reset of the symbol domain alone clears the loaded configuration and the engine, empties
+A reset of the symbol domain alone returns the loaded configuration to the reset values of
+the RWL registers, so samples are requantized with gain 0 until the next load. It also
+clears the engine, empties
 the result buffer and lowers STATUS[2]. The engine then stays idle, even though
 CONTROL.enable is still 1, until software writes CONTROL.enable = 0 and then 1. STATUS shows
 this state as enable 1, request 1 and acknowledge 0. The handshake acknowledge itself is set
@@ -274,8 +282,9 @@ The edges of a load are counted from the rising edge of ``apb_pclk`` that follow
 cycle of the enable write, at which the request rises. The symbol side sees the request at
 the second rising edge of ``sym_clk`` after it, copies the RWL registers at the third (the
 copy edge) and commits the load at the sixth (the commit edge), where it raises the
-acknowledge and starts the engine. It commits only if it has seen the request high and the
-APB domain out of reset at every edge from the copy edge to the commit edge. The copy edge
+acknowledge and starts the engine (fidenza_acq Specification, section 5.3). It commits only if
+it has seen the request high and the APB domain out of reset at every edge from the copy edge
+to the commit edge. The copy edge
 lies between ``T_APB + 2 T_SYM`` and ``T_APB + 3 T_SYM`` after the access cycle, and a
 synchronizer that resolves late moves it one symbol cycle later.
 
@@ -303,7 +312,10 @@ Later                             Runs on the new configuration from the        
 During a disable                  Stops at the second rising edge of            Reads 0 from ``T_SYM + 3
                                   ``sym_clk`` after the request falls, by       T_APB`` after the engine is
                                   the write or by the reset, whichever          idle
-                                  comes first
+                                  comes first. With no window in processing
+                                  and no format decision due, it is idle one
+                                  symbol cycle after it stops, and the
+                                  acknowledge falls one symbol cycle later
 ================================  ============================================  ===============================
 
 In silicon a synchronizer that resolves late can move the reset one row down among the rows
@@ -404,10 +416,10 @@ with the APB clock at 20 ns and the symbol clock at 10.0 ns, over 19 phases 0.5 
 
 The same run measures the fall of STATUS[2] after a disable written while the engine searches,
 counted from the access cycle of the disable write to the access cycle of the first STATUS
-read that returns STATUS[2] low. It is 6 APB cycles at every phase. A search stops at once,
-so the rows of the first table for a disable write and for an idle engine put the fall within
-``4 T_APB + 4 T_SYM`` of the access cycle, which bounds it at ``5 + ceil(4 r)``, 7 at
-100 MHz.
+read that returns STATUS[2] low. It is 6 APB cycles at every phase. A search stops at once
+and the engine is idle one symbol cycle later, so with the rows of the first table for a
+disable write and for an idle engine the fall lies within ``4 T_APB + 5 T_SYM`` of the access
+cycle, which bounds it at ``5 + ceil(5 r)``, 8 at 100 MHz.
 
 An enable written on the first transfer after an APB-domain reset waits for the settled
 level. The testbench run ``reset_apb`` measures ``N`` of 10 at 75 MHz, and of 37 and 35 at

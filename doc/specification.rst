@@ -264,14 +264,18 @@ saturating 16-bit suppressed count.
 In the search state every valid hypothesis is written into the write bank at the next
 address of a circular buffer. A strobe starts a capture only in the search state and only
 once ``P`` hypotheses have been written since the search began. The capture trigger is thus
-armed only in the search state, which the engine enters when it starts running and again in
+armed only in the search state, which the engine enters one symbol cycle after the commit edge
+of a load (fidenza_acq Interface, section 5.2) and again in
 the cycle after the format decision of an acquisition, whether its record is queued in the
 result stream or dropped because the buffer is full (section 5.5). From a hit until then, through the later windows, the estimate and the SFFI
 field, crossings raise only the strobe and the suppressed count, so a noise crossing cannot
 move the superframe timer before the SFFI field of the acquisition has been despread. The hit hypothesis ``H`` then
 takes position ``P`` of window 0. The window covers ``H - P`` to ``H + 255 - P`` and is complete
 after hypothesis ``H + 255 - P`` has been written. The window offset is the address of
-hypothesis ``H - P``, and position ``p`` lies at address ``(offset + p) mod 256``.
+hypothesis ``H - P``, and position ``p`` lies at address ``(offset + p) mod 256``. After a
+load, a hypothesis whose stage-5 cycle directly follows the commit edge can raise the strobe
+but is not written, and the first hypothesis written and counted toward ``P`` is the next
+valid one.
 
 5.4 Later windows
 -----------------
@@ -313,8 +317,9 @@ number of cycles (section 6) and waits neither for ``sample_valid`` nor for
 last hypothesis is written while the engine still runs is complete and is processed. The wait
 for an estimate ends at once. In the format phase the engine
 goes idle at once unless the last SFFI symbol has already passed, in which case it waits for
-the decision. No record is sent once the engine stops running (``record_enable`` follows the
-run signal), and the SFFI field signals are driven only while it runs, so a cut-short field
+the decision. No record is produced once the engine stops running (``record_enable`` follows
+the run signal), and records already in the result buffer are still sent, whole and in order.
+The SFFI field signals are driven only while the engine runs, so a cut-short field
 has no last symbol and the despreader restarts its sums on the next first symbol. The engine
 state reads 6 (stopping) while the engine is not running and not yet idle. The engine then
 goes idle and the symbol side acknowledges. For the last window of an accumulation,

@@ -418,8 +418,10 @@ signoff-early: $(FLOW)/9_place.odb
 # each SRAM read register behind its macro's clk1, and the clock arrival at
 # the port registers of both clocks against release 2.0's, within 0.1 ns.
 # The check must fail on a clock tree that delays one SRAM clock pin by
-# 1 ns, on one that delays one read register by 0.5 ns, and on one that
-# delays the strobe's port register by 0.2 ns.
+# 1 ns, on one that delays one read register by 0.5 ns, on one that delays
+# the strobe's port register by 0.2 ns, and, naming the pin, on one that
+# stops the clock at an SRAM clock pin and on one that inverts it at a
+# register.
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
 	$(call layout_check,clock_report,$(CLOCK_STAGE))
 
@@ -431,6 +433,12 @@ clock-report-fails: $(FLOW)/$(CLOCK_STAGE).odb
 	$(call layout_check_fails,clock_report,$(CLOCK_STAGE),CHECK_DAMAGE=tests/cases/clock_port_register_late.tcl)
 	@grep -q "^check port_clock_.*FAIL" $(FLOW)/clock_report_$(CLOCK_STAGE)_bad.log || \
 	    { echo "check: a late port register failed no port clock item"; exit 1; }
+	$(call layout_check_fails,clock_report,$(CLOCK_STAGE),CHECK_DAMAGE=tests/cases/clock_sram_stopped.tcl)
+	@grep -q "^check clock_.*: not measured .*/clk0$$" $(FLOW)/clock_report_$(CLOCK_STAGE)_bad.log || \
+	    { echo "check: an SRAM clock pin with no clock was not named as not measured"; exit 1; }
+	$(call layout_check_fails,clock_report,$(CLOCK_STAGE),CHECK_DAMAGE=tests/cases/clock_register_inverted.tcl)
+	@grep -q "^check clock_.*: not measured " $(FLOW)/clock_report_$(CLOCK_STAGE)_bad.log || \
+	    { echo "check: a register clocked inverted was not named as not measured"; exit 1; }
 
 # Table of release 2.0's clock arrival at the port registers, which the
 # clock report holds the layout to, from the 14_eco database of the release

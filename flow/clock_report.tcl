@@ -32,29 +32,39 @@ foreach inst [get_cells -hierarchical -filter "ref_name == $plan(macro_master)"]
     }
 }
 
+# A pin without a rising arrival of the rising port edge (no propagated
+# clock, or an odd number of inversions on the way) is not measured, and
+# fails the corner by name.
 set failures 0
 foreach corner $corners {
     set earliest ""
     set latest ""
+    set unmeasured {}
     foreach pin $sinks {
         with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-        if {![regexp {\(sym_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} continue
+        if {![regexp {\(sym_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            lappend unmeasured [get_full_name $pin]
+            continue
+        }
         if {$earliest eq "" || $late < [lindex $earliest 0]} { set earliest [list $late [get_full_name $pin]] }
         if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
     }
+    set measured [expr {[llength $sinks] - [llength $unmeasured]}]
     if {$latest eq ""} {
-        puts "check clock_$corner: FAIL no arrival of sym_clk found"
+        puts "check clock_$corner: FAIL no arrival of sym_clk found at any of [llength $sinks] pins"
         incr failures
         continue
     }
     set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
     set insertion [lindex $latest 0]
-    set verdict [expr {$skew <= $skew_limit && $insertion <= $insertion_limit ? "PASS" : "FAIL"}]
+    set verdict [expr {$skew <= $skew_limit && $insertion <= $insertion_limit && ![llength $unmeasured] ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
-    puts [format "check clock_%s: %s skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f), %d pins, %d of them SRAM" \
-        $corner $verdict $skew $skew_limit $insertion $insertion_limit [llength $sinks] $sram_pins]
+    puts [format "check clock_%s: %s skew %.3f ns (limit %.1f), insertion %.3f ns (limit %.1f), %d of %d pins measured (%d SRAM clock pins among them)" \
+        $corner $verdict $skew $skew_limit $insertion $insertion_limit $measured [llength $sinks] $sram_pins]
     puts [format "check clock_%s: earliest %.3f ns at %s" $corner {*}$earliest]
     puts [format "check clock_%s: latest   %.3f ns at %s" $corner {*}$latest]
+    foreach name [lrange [lsort $unmeasured] 0 19] { puts "check clock_$corner: not measured $name" }
+    if {[llength $unmeasured] > 20} { puts "check clock_$corner: not measured, [expr {[llength $unmeasured] - 20}] more" }
 }
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ file mkdir $report_dir
 # Layers
 # ----------------------------------------------------------------------------
 # Signals stay on met1 to met4; met5 carries only the supply straps and
-# belongs to the top above them. Capacity is cut by 10% on met1, 15% on
+# belongs to the top above them. Capacity is cut by 5% on met1, 15% on
 # met2, 5% on met3 and 10% on met4. With cuts of 45%, 35% and 10% the
 # global routes overflowed by 540 tracks at the mouths of the inner gaps,
 # and the detailed router still closed with no violation in its fifth pass

@@ -10,3 +10,13 @@ design  = "design.json"
 synth = "build/synth/fidenza_acq.v"
 def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Status word
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.status_hold"]
+to     = ["u_apb_registers.status_copy"]
+reason = "Status word held by the symbol side until the APB side has copied it on a change of the synchronized status toggle, while the two halves of the handshake are in phase. A reset of the symbol domain alone clears the symbol half only, and can leave the halves one transfer apart, so that a reload of the word can meet an APB copy. Release 2.3 mends this."

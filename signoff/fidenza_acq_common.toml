@@ -135,7 +135,7 @@ reason = "The simulator records no hit inside a package function: a package func
 [[coverage.exclude]]
 module = "apb_registers"
 text   = ["default: ;"]
-reason = "The register bank is clocked only for an accepted write to one of the six writable addresses, which the other arms cover, so the default arm is never reached."
+reason = "The bank's clock gate is enabled for the access cycle of an accepted write, and during the APB-domain reset (bank_write | ~apb_reset_n). An accepted write names one of the six writable addresses, which the other arms cover. In a reset cycle, and at the edge that releases the reset, the asynchronous reset still holds the bank, so the case statement is not reached. The default arm is therefore never reached."
 
 [[coverage.exclude]]
 module = "capture_control"
@@ -161,13 +161,10 @@ from   = ["u_apb_registers.threshold", "u_apb_registers.pretrigger",
 to     = ["u_apb_registers.config_threshold", "u_apb_registers.config_pretrigger",
           "u_apb_registers.config_superframe_length", "u_apb_registers.config_accumulation_count",
           "u_apb_registers.config_gain"]
-reason = "Configuration held static while the request is high; the symbol side copies it while the synchronized request is high and its own acknowledge is still low, and raises the acknowledge with the copy."
+reason = "Configuration held static while the request is high. The symbol side copies it while the synchronized request is high and its own acknowledge is still low, and commits the copy three symbol cycles later, raising the acknowledge, only if it saw the APB domain out of reset in every cycle from the copy on. A copy cut by an APB-domain reset is never committed, and the engine never runs on it."
 
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_registers.status_hold"]
-to     = ["u_apb_registers.status_copy"]
-reason = "Status word held by the symbol side until the APB side has copied it on a change of the synchronized status toggle."
+# The status word's crossing is declared in each configuration, because
+# release 2.3 resets the status handshake otherwise than releases 2.0 to 2.2.
 
 [[crossing]]
 scheme = "reset"

@@ -166,10 +166,31 @@ proc best_size {leaf pins targets} {
     return [lrange $best 0 1]
 }
 
+# A delay cell of the given master between a leaf and its feed
+proc add_delay_cell {leaf master} {
+    set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
+    set pad [odb::dbInst_create [block] [[ord::get_db] findMaster $master] clock_port_delay_[incr ::port_pad_count]]
+    set net [odb::dbNet_create [block] clock_port_delay_${::port_pad_count}_net]
+    $net setSigType CLOCK
+    set feed [$input getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    [$pad findITerm A] connect $feed
+    $feed setDoNotTouch $held
+    [$pad findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    $pad setLocation {*}[$leaf getLocation]
+    $pad setPlacementStatus PLACED
+    $pad setDoNotTouch 1
+}
+
 # Sizes, feeds and delay cells of every port leaf; returns the number of
-# changes and the worst miss
+# changes, the worst miss and the number of leaves fed from further up. A
+# leaf whose mean miss is at or below raise_limit is fed from further up,
+# and none with an empty limit.
 set port_pad_count 0
-proc trim_port_leaves {{raise_late 1}} {
+proc trim_port_leaves {{raise_limit -0.06}} {
     global port_target
     set port_changes 0
     set port_pads 0
@@ -213,7 +234,7 @@ proc trim_port_leaves {{raise_late 1}} {
             incr port_removed
         }
         set raised 0
-        while {$raise_late && $missing <= -0.06 && $raised < 2} {
+        while {$raise_limit ne "" && $missing <= $raise_limit && $raised < 2} {
             set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
             set output [[$input getNet] getFirstOutput]
             if {$output eq "NULL" || [regexp {^clock_(trunk|tap)_} [[$output getInst] getName]]} break
@@ -232,21 +253,7 @@ proc trim_port_leaves {{raise_late 1}} {
         }
         set padded 0
         while {$missing >= 0.06 && $padded < 3} {
-            set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
-            set pad [odb::dbInst_create [block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] clock_port_delay_[incr ::port_pad_count]]
-            set net [odb::dbNet_create [block] clock_port_delay_${::port_pad_count}_net]
-            $net setSigType CLOCK
-            set feed [$input getNet]
-            set held [$feed isDoNotTouch]
-            $feed setDoNotTouch 0
-            [$pad findITerm A] connect $feed
-            $feed setDoNotTouch $held
-            [$pad findITerm X] connect $net
-            $input disconnect
-            $input connect $net
-            $pad setLocation {*}[$leaf getLocation]
-            $pad setPlacementStatus PLACED
-            $pad setDoNotTouch 1
+            add_delay_cell $leaf sky130_fd_sc_hd__clkbuf_1
             lassign [best_size $leaf $pins $targets] missing largest
             incr port_pads
             incr padded
@@ -254,8 +261,12 @@ proc trim_port_leaves {{raise_late 1}} {
 
         # A gate copy still off its target drives a buffer in place of its
         # registers, without the delay cells ahead of it, and the sizes of
-        # all three are chosen again
+        # all three are chosen again. Where that misses by more, the gate
+        # copy is put back as it was: a late copy at the east edge went from
+        # 0.075 to 0.233 ns late with the buffer (run 189).
         if {abs($largest) > 0.06 && [string match *__sdlclkp_* [[$leaf getMaster] getName]] && [after_buffer $leaf] eq ""} {
+            set leaf_size [[$leaf getMaster] getName]
+            set removed_pads {}
             set input [$leaf findITerm CLK]
             while {1} {
                 set output [[$input getNet] getFirstOutput]
@@ -264,6 +275,7 @@ proc trim_port_leaves {{raise_late 1}} {
                 set pad [$output getInst]
                 set net [$input getNet]
                 set feed [[$pad findITerm A] getNet]
+                lappend removed_pads [[$pad getMaster] getName]
                 $input disconnect
                 $pad setDoNotTouch 0
                 odb::dbInst_destroy $pad
@@ -290,8 +302,28 @@ proc trim_port_leaves {{raise_late 1}} {
             $after setLocation {*}[$leaf getLocation]
             $after setPlacementStatus PLACED
             $after setDoNotTouch 1
-            lassign [best_size $leaf $pins $targets] missing largest
-            incr port_pads
+            lassign [best_size $leaf $pins $targets] trial_missing trial_largest
+            if {abs($trial_largest) < abs($largest)} {
+                set missing $trial_missing
+                set largest $trial_largest
+                incr port_pads
+            } else {
+                $leaf_net setDoNotTouch 0
+                foreach pin $pins {
+                    $pin disconnect
+                    $pin connect $leaf_net
+                }
+                $leaf_net setDoNotTouch $held
+                $after setDoNotTouch 0
+                odb::dbInst_destroy $after
+                odb::dbNet_destroy $net
+                foreach master [lreverse $removed_pads] {
+                    add_delay_cell $leaf $master
+                }
+                incr port_removed -[llength $removed_pads]
+                $leaf swapMaster [[ord::get_db] findMaster $leaf_size]
+                lassign [misses $pins $targets] missing largest
+            }
         }
         $leaf setDoNotTouch 1
         if {[[$leaf getMaster] getName] ne $before} { incr port_changes }
@@ -299,7 +331,7 @@ proc trim_port_leaves {{raise_late 1}} {
     }
     puts [format "eco: %d port leaves resized, %d fed from further up, %d delay cells added and %d removed, worst %+.3f ns from release 2.0 at the slow corner" \
         $port_changes $port_raised $port_pads $port_removed $port_worst]
-    return [list [expr {$port_changes + $port_pads + $port_raised + $port_removed}] $port_worst]
+    return [list [expr {$port_changes + $port_pads + $port_raised + $port_removed}] $port_worst $port_raised]
 }
 
 # A leaf whose registers span more than 150 um, or whose slew at them
@@ -477,11 +509,19 @@ proc repair_round {} {
 if {$needed} {
     repair_round
 
-    # Second round of the port leaves on the wires just routed
+    # Second round of the port leaves on the wires just routed. A leaf
+    # still later than the 0.1 ns limit on its mean is fed from further up
+    # here too, and a third round sizes it again on its new wires. The
+    # APB enable register stayed 0.11 ns late on sizes alone (run 191).
     extract_scenes 14_eco
     set port_splits [split_all]
-    lassign [trim_port_leaves 0] port_edits port_worst
+    lassign [trim_port_leaves -0.1] port_edits port_worst port_raised
     if {$port_edits || $port_splits} { repair_round }
+    if {$port_raised} {
+        extract_scenes 14_eco
+        lassign [trim_port_leaves ""] port_edits port_worst
+        if {$port_edits} { repair_round }
+    }
 } else {
     puts "eco: nothing to repair"
 }

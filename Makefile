@@ -233,17 +233,22 @@ check_views = for view in $(1); do \
 	    printf "handoff: %10d bytes  %s\n" $$(stat -c %s $$view) $$view; \
 	done
 
-.PHONY: handoff handoff-2.1 handoff-views handoff-ihp handoff-ihp-fails
+.PHONY: handoff handoff-2.2 handoff-2.1 handoff-views handoff-ihp handoff-ihp-fails
 handoff-views: $(HANDOFF_VIEWS)
 	@$(call check_views,$(HANDOFF_VIEWS))
 
-# Release 2.2's views come from the ECO database and the IHP netlist of the
-# patched RTL, release 2.1's from its own database. The ECO's files are
-# named to the inner make as old, so that it does not remake them by the
-# release's rules, and the views copied from them are therefore made anew.
+# Release 2.3's views come from its own build under build/r23, release
+# 2.2's from the ECO database and the IHP netlist of the patched RTL,
+# release 2.1's from its own database. The ECO's files are named to the
+# inner make as old, so that it does not remake them by the release's
+# rules, and the views copied from them are therefore made anew.
 HANDOFF_COPIES = $(addprefix $(1)/$(DESIGN_TOP),.gds .v _ihp.v _ihp_synthesis.rpt)
 
-handoff: eco2-final eco2-synth
+handoff: r23-source
+	@$(R23_MAKE) final synth-ihp
+	@$(R23_MAKE) handoff-views
+
+handoff-2.2: eco2-final eco2-synth
 	@rm -f $(call HANDOFF_COPIES,$(BUILD)/handoff)
 	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(BUILD)/handoff FLOW=$(ECO2_FLOW) \
 	    SYNTH_IHP=$(ECO2_SYNTH_IHP) HANDOFF_STAGE=15_eco2 -o $(ECO2_FLOW)/15_eco2.inputs \
@@ -563,18 +568,22 @@ ECO2_SOURCES   := $(shell python3 -c 'import json, sys; d = json.load(open(sys.a
 $(ECO2_SRC)/patch.inputs: FORCE
 	$(call stamp,$(ECO2_SOURCES) $(ECO2_PATCH),)
 
-# Patched copy of rtl/ and tb/, and a design description that names it,
-# made from the release's own description also when make runs again with
-# DESIGN_JSON set to the ECO's
-$(ECO2_JSON): $(ECO2_SRC)/patch.inputs
-	@echo "eco2: applying $(ECO2_PATCH)"
-	@rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb && cp -r rtl tb $(ECO2_SRC)/
-	@patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH)
+# Patched copy of rtl/ and tb/ in folder $(1), with the patches $(2) applied
+# in turn, and a design description that names it, made from the release's
+# own description also when make runs again with DESIGN_JSON set to the
+# copy's
+define patched_copy
+	@rm -rf $(1)/rtl $(1)/tb && cp -r rtl tb $(1)/
+	@for file in $(2); do echo "patch: applying $$file to $(1)"; patch -s -p1 -d $(1) < $$file || exit 1; done
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); src = sys.argv[2]; \
 	    d["files"] = [src + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
 	    d["model"] = src + "/" + d["model"]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(ECO2_SRC) $@
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(1) $@
+endef
+
+$(ECO2_JSON): $(ECO2_SRC)/patch.inputs
+	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCH))
 
 ECO2_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SYNTH=$(ECO2_SYNTH) SYNTH_IHP=$(ECO2_SYNTH_IHP)
 ECO2_SIM  = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO2_JSON) SIM=$(ECO2_DIR)/sim
@@ -860,6 +869,49 @@ eco2-signoff: eco2-checks
 	signoff run $(ECO2_CONFIG) --release --out $(BUILD)/signoff/eco2_release
 
 # ----------------------------------------------------------------------------
+# Release 2.3: release 2.2's function with the status handshake mended, laid
+# out by a new run
+# ----------------------------------------------------------------------------
+# The RTL and testbench are release 2.2's patched copy with
+# eco/release_2_3.patch applied after eco/eco2.patch, under build/r23/src.
+# Every stage from synthesis to the GDS, and every own check, runs in make
+# again with BUILD set to build/r23 and the copy's design description, so
+# that release 2.1's and 2.2's databases stay as they are.
+R23_DIR     := $(BUILD)/r23
+R23_SRC     := $(R23_DIR)/src
+R23_PATCHES := $(ECO2_PATCH) eco/release_2_3.patch
+R23_JSON    := $(R23_DIR)/design.json
+R23_CONFIG  := signoff/$(DESIGN_TOP)_100mhz_lp_2_3.toml
+
+$(R23_SRC)/patch.inputs: FORCE
+	$(call stamp,$(ECO2_SOURCES) $(R23_PATCHES),)
+
+$(R23_JSON): $(R23_SRC)/patch.inputs
+	$(call patched_copy,$(R23_SRC),$(R23_PATCHES))
+
+R23_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R23_JSON) BUILD=$(R23_DIR) \
+               LATENCY_BENCH=$(R23_SRC)/tb/status_latency_tb.sv
+
+.PHONY: r23-source r23-final r23-checks r23-status-reset
+r23-source: $(R23_JSON)
+
+r23-final: $(R23_JSON)
+	@$(R23_MAKE) final
+
+# The own checks of release 2.1's flow on the new layout, and the status
+# handshake across resets of the symbol domain alone
+r23-checks: $(R23_JSON)
+	@status=0; \
+	$(R23_MAKE) -k own-checks || status=1; \
+	$(MAKE) --no-print-directory r23-status-reset || status=1; \
+	exit $$status
+
+# Status handshake across pulses of sym_rst_n: passes on the release 2.3
+# copy and must fail on release 2.2's
+r23-status-reset: $(R23_JSON) $(ECO2_JSON)
+	@$(R23_MAKE) STATUS_RESET_OLD_JSON=$(ECO2_JSON) sim-status-reset sim-status-reset-fails
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 # Release 2.1, the 100 MHz grade with its power recovered. Release 2.0's
@@ -867,14 +919,16 @@ eco2-signoff: eco2-checks
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_100mhz_lp.toml
 export SIGNOFF_CONFIG
 
-# Function checks with coverage and mutants of release 2.1 and of release
-# 2.2's patched copy, the flow through placement held to its constraints,
-# macros, supplies and floorplan, each own check against its planted
-# failure, equivalence of the placed netlist with the RTL, early sign-off on
-# the placed DEF, the four-state reset check, the port clock assertion
-# against its planted fault and the STATUS[2] latency, the last three also
-# on the patched copy with its ID read against release 2.1's netlist.
-.PHONY: ci signoff own-checks
+# Function checks with coverage and mutants of release 2.1 and of the
+# patched copies of releases 2.2 and 2.3, the flow through placement held to
+# its constraints, macros, supplies and floorplan, each own check against
+# its planted failure, equivalence of the placed netlist with the RTL, early
+# sign-off on the placed DEF, the four-state reset check, the port clock
+# assertion against its planted fault and the STATUS[2] latency, the last
+# three also on release 2.2's copy with its ID read against release 2.1's
+# netlist, and the status reset bench on release 2.3's copy and, where it
+# must fail, on release 2.2's.
+.PHONY: ci signoff signoff-2.2 own-checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) eco2-source
@@ -884,6 +938,9 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
 	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
 	$(MAKE) eco2-sim
+	$(MAKE) r23-source
+	signoff run $(R23_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/r23_function
+	$(MAKE) r23-status-reset
 
 # The project's own checks of the routed block and both netlists, with
 # the floorplan check and the equivalence of the placed netlist. Each
@@ -913,11 +970,20 @@ own-scan: final
 own-sim: final
 	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
 
+# Release 2.3: every stage of its copy to GDS, the own checks, the whole
+# sign-off run and the release bars. A failing own check does not stop the
+# sign-off runs, and the target fails at the end.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory r23-checks || { status=1; echo "signoff: an own check of release 2.3 failed"; }; \
+	signoff run $(R23_CONFIG) || status=1; \
+	signoff run $(R23_CONFIG) --release --out $(BUILD)/signoff/r23_release || status=1; \
+	exit $$status
+
 # Release 2.1: every stage to GDS, the own checks, the whole sign-off run
 # and the release bars; then release 2.2: the ECO on that database, its own
-# checks, its whole sign-off run and its release bars. A failing own check
-# does not stop the sign-off runs, and the target fails at the end.
-signoff:
+# checks, its whole sign-off run and its release bars
+signoff-2.2:
 	@status=0; \
 	$(MAKE) -k own-checks || { status=1; echo "signoff: an own check of release 2.1 failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \

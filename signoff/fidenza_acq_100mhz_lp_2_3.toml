@@ -1,0 +1,33 @@
+# ============================================================================
+# fidenza_acq_100mhz_lp_2_3.toml  Sign-off configuration of release 2.3
+# ============================================================================
+
+include = ["signoff/fidenza_acq_100mhz_lp.limits.toml", "signoff/fidenza_acq_common.toml"]
+name    = "fidenza_acq_100mhz_lp_2_3"
+design  = "build/r23/design.json"
+
+[files]
+synth = "build/r23/synth/fidenza_acq.v"
+def   = "build/r23/flow/final.def"
+gds   = "build/r23/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Status word
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.status_hold"]
+to     = ["u_apb_registers.status_copy"]
+reason = "Status word held by the symbol side until the APB side has copied it on a change of the synchronized status toggle, and loaded again only once the acknowledge has returned. Either domain's reset clears the APB half of the handshake, so a reset of the symbol domain alone clears both halves together and they restart in phase. A reload therefore never comes within the two APB cycles before a copy, which the testbench status_reset_tb asserts at every copy across pulses of sym_rst_n alone."
+
+# ----------------------------------------------------------------------------
+# Reset of the status handshake's APB half
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["sym_rst_n", "apb_presetn"]
+to     = ["u_status_reset.u_stage0", "u_status_reset.u_stage1"]
+reason = "Either domain's asynchronous reset, combined by an AND gate, into the APB domain, asserted at once and released through a reset synchronizer of its own. Its output resets the APB half of the status handshake (the toggle synchronizer and the acknowledge), so that a reset of the symbol domain alone clears both halves of the handshake together."

@@ -50,6 +50,23 @@ fidenza_acq_100mhz_lp,setup_slack_ns,0.449851
 fidenza_acq_100mhz_lp,synth_cells,21522
 fidenza_acq_100mhz_lp,timed_endpoints,27208
 fidenza_acq_100mhz_lp,wire_length_um,1.77587e+06
+fidenza_acq_100mhz_lp_2_3,bench_detect_latency_cycles,8
+fidenza_acq_100mhz_lp_2_3,bench_format_latency_cycles,38
+fidenza_acq_100mhz_lp_2_3,bench_window_cycles,1068
+fidenza_acq_100mhz_lp_2_3,cell_area_um2,358641
+fidenza_acq_100mhz_lp_2_3,core_area_um2,3.28101e+06
+fidenza_acq_100mhz_lp_2_3,detect_latency_spread,0
+fidenza_acq_100mhz_lp_2_3,die_area_um2,3.31853e+06
+fidenza_acq_100mhz_lp_2_3,excepted_endpoints,1578
+fidenza_acq_100mhz_lp_2_3,exceptions,10
+fidenza_acq_100mhz_lp_2_3,hold_slack_ns,0.084606
+fidenza_acq_100mhz_lp_2_3,max_delays_ns,10
+fidenza_acq_100mhz_lp_2_3,period_ns,10
+fidenza_acq_100mhz_lp_2_3,power_mw,183.111
+fidenza_acq_100mhz_lp_2_3,setup_slack_ns,0.303563
+fidenza_acq_100mhz_lp_2_3,synth_cells,21486
+fidenza_acq_100mhz_lp_2_3,timed_endpoints,27233
+fidenza_acq_100mhz_lp_2_3,wire_length_um,1.83559e+06
 fidenza_acq_100mhz_lp_eco2,bench_detect_latency_cycles,8
 fidenza_acq_100mhz_lp_eco2,bench_format_latency_cycles,38
 fidenza_acq_100mhz_lp_eco2,bench_window_cycles,1068

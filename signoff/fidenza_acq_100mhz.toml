@@ -12,6 +12,16 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+# The layout uses a run-time copy of the kit's LEF with antenna gate areas
+# on the inputs, made by flow/sram_views.tcl.
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ----------------------------------------------------------------------------
 # Status word
 # ----------------------------------------------------------------------------
 

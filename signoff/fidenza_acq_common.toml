@@ -85,11 +85,8 @@ driver = "sky130_fd_sc_hd__buf_4"
 # Memories
 # ----------------------------------------------------------------------------
 
-# The layout uses a run-time copy of the kit's LEF with antenna gate areas
-# on the inputs, made by flow/sram_views.tcl.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+# The layout's copy of the SRAM's LEF is named in each configuration, since
+# each build makes its own.
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0[*]", "*u_macro/addr1[*]", "*u_macro/wmask0[*]"]

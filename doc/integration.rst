@@ -389,6 +389,32 @@ Static IR drop, vccd1 / vssd1               0.14% / 0.72% of 1.8 V (estimates), 
                                             leaves the chip top 2.86% and 2.28%
 ==========================================  ============================================  ======
 
+8.2 Release 2.3
+---------------
+
+Release 2.3 is a new layout of release 2.2's function with the status handshake mended
+(specification, section 14). Its port registers keep release 2.0's clock arrival within 0.1 ns
+at every corner. The table gives the figures that differ from release 2.1's, from run 192's
+layout and the whole sign-off run of it (run 194).
+
+==========================================  ============================================  ======
+Figure                                      Value                                         Run
+==========================================  ============================================  ======
+Symbol clock insertion delay, ss / tt / ff  3.369 / 1.829 / 1.241 ns, latest register or  192
+                                            SRAM clock pin, with the 5% late derate
+Symbol clock skew, ss / tt / ff             0.567 / 0.306 / 0.227 ns, SRAM clock pins     192
+                                            included
+Port registers' arrival against release     symbol clock +0.083 / -0.046 / -0.039 ns,     192
+2.0, worst at ss / tt / ff                  APB clock -0.077 / +0.041 / +0.030 ns
+Scan chain lengths, chains 0 to 7           865, 864, 865, 864, 865, 864, 865 and 144     192
+                                            flops
+Power of the workload run at 100 MHz        183.1 mW, of which 134.4 mW in the SRAMs      194
+                                            (estimate: typical SRAM view, 16 mW for each
+                                            SRAM)
+==========================================  ============================================  ======
+
+The static IR drop is release 2.1's, 0.14% on vccd1 and 0.72% on vssd1 (run 194).
+
 9 Caveats
 =========
 

@@ -153,7 +153,7 @@ Bits     Field    Value     Meaning
 =======  =======  ========  ======================================================
 31:8     block    0x464441  Block code, ASCII "FDA"
 7:4      major    0x2       Major release number
-3:0      minor    0x2       Minor release number
+3:0      minor    0x3       Minor release number
 =======  =======  ========  ======================================================
 
 The table gives the value that each release reads and what changed for software in it.
@@ -168,6 +168,8 @@ Release  ID          Change seen by software
                      later than in release 1.1
 2.1      0x46444101  None. The power is recovered with the same port cycles
 2.2      0x46444122  The release number in ID[7:0]
+2.3      0x46444123  STATUS bits 3 to 31 and SUPPRESSED stay whole across a reset
+                     of the symbol domain alone (section 5.2)
 =======  ==========  ==============================================================
 
 Bits 7 to 0 read 0x01 in releases 1.0 to 2.1, so parts of these releases cannot be told
@@ -176,7 +178,11 @@ the APB domain alone. In release 1.0 a load that such a reset cuts can be commit
 reset values of the RWL registers, or in silicon with a mix of old and reset fields, and the
 engine runs on that configuration until it sees the request low (fidenza_acq Specification,
 section 8). The outcomes of section 5.2 hold for release 1.1 and later, and software can rely
-on them only on a part whose ID[7:0] gives release 2.2 or later.
+on them only on a part whose ID[7:0] gives release 2.2 or later, except for the status
+transfer after a reset of the symbol domain alone, which holds from release 2.3 on. In
+releases 1.0 to 2.2 such a reset can leave the status handshake one transfer apart until
+both domains are reset together, and a copy can then come as the symbol side reloads the
+word, so that STATUS bits 3 to 31 and SUPPRESSED can read, in silicon, a mix of two words.
 
 4.2 Transfers
 -------------
@@ -214,8 +220,9 @@ at most ``3 T_APB`` from the symbol side to the APB copy and ``3 T_SYM`` back be
 value is taken, and that value takes at most ``3 T_APB`` to the copy. Each of the three
 synchronizers on this path can add one period of its clock while its first flop resolves.
 Without that, as in simulation, the age is at most ``6 T_APB + 3 T_SYM``. Bits 3 to 31 read 0
-after an APB-domain reset until the first status transfer, and show the symbol domain's reset
-values after a symbol-domain reset.
+after an APB-domain reset until the first status transfer. During a symbol-domain reset they
+keep the last word copied before it, and from the first status transfer after it they show
+the symbol domain's reset values and then current words (section 5.2).
 
 STATUS[2] crosses on its own path and can fall before bits 3 to 6 show the idle state, so
 software polls STATUS[2]. Its timing is given in section 5.3.
@@ -269,6 +276,17 @@ the disable that software writes completes the handshake. A sample in the first 
 after ``sym_rst_n`` rises may be lost, because the reset synchronizer releases the domain up
 to three cycles later. The delay line keeps its contents through the reset but counts as empty,
 so a strobe is possible from the 241st valid sample after the reset.
+
+The same reset also clears the APB side of the status handshake, through a reset
+synchronizer of its own in the APB domain. Either domain's reset asserts it at once, and it
+ends at the second rising edge of ``apb_pclk`` after both ``sym_rst_n`` and ``apb_presetn``
+are high. Both sides of the handshake thus restart together, with the toggle and the
+acknowledge low, whatever the width of the reset and the ratio of the clocks. The symbol side
+loads the first word after the reset, which holds the symbol domain's reset values, once its
+acknowledge synchronizer shows the APB side's acknowledge low, and the APB side copies it at
+the third rising edge of ``apb_pclk`` after the load at the earliest. A copy therefore never
+comes within two APB cycles of a load, and the age bound of section 4.3 holds from that first
+transfer on.
 
 A reset of the APB domain alone returns every register to its reset value and lowers the
 request at once. The APB domain's own reset, which ends at the second rising edge of

@@ -2,7 +2,98 @@
 fidenza_acq Release Notes
 =====================================
 
-1 Release 2.1
+1 Release 2.2
+=============
+
+Release 2.2 is release 2.1 with the block's version in the ID register, made in metal only,
+so that the ID reads 0x46444122 (ID[7:4] the major and ID[3:0] the minor release number)
+where releases 1.0 to 2.1 read 0x46444101 (specification, section 13). The change rewires three
+spare gates and one tie cell of release 2.1's routed database; no cell is added, removed, moved
+or resized. Its RTL and testbench are release 2.1's with the patch ``eco/eco2.patch`` applied to
+a copy under ``build/eco2``, and ``flow/eco2_edits.txt`` lists the eleven pin connections that
+its one scripted stage changes. The seven nets that change are routed on met1 to met3 in a
+scratch session that holds every other net as special wiring, and spliced into the patched
+DEF. Its sign-off configuration is ``signoff/fidenza_acq_100mhz_lp_eco2.toml``, with release
+2.1's locked limits, a [frozen] table against release 2.1's final DEF and the plan's goals.
+The record is "Release 2.2: the ID register's version in metal" (``runs/release_2_2.rst``).
+
+Release 2.2 is commit 8b17a3b; the commits after it up to 50537ed change documents only.
+
+To rebuild it::
+
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout 8b17a3b
+    make signoff     # release 2.1 to its GDS and sign-off, then the ECO and its sign-off
+    make handoff     # the views of release 2.2
+
+The head keeps these targets as ``make signoff-2.2`` and ``make handoff-2.2``, and rebuilds
+release 2.1's final DEF unchanged (run 195).
+
+1.1 Sign-off
+------------
+
+The whole sign-off run of its layout (run 185, configuration ``fidenza_acq_100mhz_lp_eco2``)
+ended in ``SIGNOFF PASS fidenza_acq_100mhz_lp_eco2: 30 passed``, with the frozen table kept
+(base layers, ports, pins, pin order, outline, clock tree) and the goals met: cells added,
+removed, moved and resized 0, nets rerouted exactly 7. The release run, ``make signoff`` from a
+clean clone of commit 8b17a3b (run 188), rebuilt release 2.1 to its GDS with release run
+177's final DEF (SHA-256 ``d065cf1fd6e6...``), ran its own checks and both its sign-off runs
+(``SIGNOFF PASS fidenza_acq_100mhz_lp: 29 passed``), then built the ECO (final DEF
+``3b18c9959d13...``, netlist ``5db9ba58021b...``), ran its own checks, the timing comparison,
+its whole sign-off run and its release bars (``SIGNOFF PASS fidenza_acq_100mhz_lp_eco2: 30
+passed``), in 89 minutes. ``.ci/run`` passed with an empty environment on clean clones of
+8db8368 (831 s) and c565505 (727 s).
+
+The ECO's own checks passed on run 184's layout, each also on its planted bad input, where it
+failed: the floorplan check with the plan's list of used spares and the drop-in items, the
+comparison of the ECO's DEF with release 2.1's (only the seven planned nets changed, no clock
+net), the clock report at ss, tt and ff, scan shift through all 8 chains, equivalence of the
+routed netlist with the patched RTL, port comparison and flop count against the IHP netlist
+of the patched RTL, the four-state check after reset, the port clock assertion, the STATUS[2]
+latency, the ID read of the patched bench on release 2.1's netlist, and the timing of every
+endpoint against release 2.1.
+
+1.2 Targets
+-----------
+
+The table gives release 2.2's figures against its targets. Its sign-off figures come from run
+185 on run 184's layout, and its own checks from run 184.
+
+========================================  ==================================================
+Target (limit)                            Release 2.2
+========================================  ==================================================
+ID register (0x46444122)                  0x46444122 on the patched bench and the netlists
+Period at ss (10.0 ns)                    setup slack +0.450 ns, shift +1.103 ns
+Hold at ff (0 ns)                         +0.112 ns
+Changed paths (1.0 ns of setup at ss,     +4.485 ns setup, +0.256 ns hold worst
+hold met at ff)
+Every other path (at most 0.02 ns lost)   0.0195 ns worst
+Nets rerouted (exactly 7)                 7
+Skew, symbol domain (0.7 ns)              0.567 ns (ss), 0.313 (tt), 0.231 (ff)
+Insertion delay, symbol domain (3.5 ns)   3.358 ns (ss), 1.835 (tt), 1.252 (ff)
+Port registers' arrival against release   +0.088, +0.045, -0.040 ns (symbol), +0.070,
+2.0 (0.1 ns at ss, tt and ff)             +0.037, +0.028 ns (APB)
+Power of the workload run (185 mW)        182.31 mW, estimates
+Ports: IHP against sky130 (identical)     821,621 cycles identical; 6,194 flops each
+========================================  ==================================================
+
+1.3 Open items and weaknesses
+-----------------------------
+
+Release 2.2 had no open item. Its weaknesses, each in its record:
+
+- The worst endpoint outside the changed paths loses 0.0195 ns against release 2.1 (ss, shift
+  mode, into the configuration copy), 0.5 ps inside the 0.02 ns rule, from the new wires'
+  coupling to neighbouring nets; routing them with twice the spacing made it worse (run 186).
+- The used spare set fails the strict free-track count of integration notes 7.1 before and
+  after (met2 V 3 and then 1 free track against 4), as nine other sets do.
+- The port registers' clock arrival keeps 0.012 ns (symbol clock) and 0.030 ns (APB clock) of
+  its 0.1 ns at ss.
+- Parts of releases 1.0 to 2.1 still read 0x46444101 and cannot be told apart (interface
+  document, section 4.1). Release 2.1's open items carry over (section 2).
+- A reset of the symbol domain alone can leave the status handshake one transfer apart, as in
+  every release before it; release 2.3 mends it (specification, section 14).
+
+2 Release 2.1
 =============
 
 Release 2.1 is release 2.0 with its power recovered, as a drop-in for release 2.0
@@ -22,7 +113,7 @@ port registers of both clocks get clock leaves of their own, balanced to a table
 clock holds (record of runs 144 to 177). Measure M2 gave 0.38 mW for 0.18 ns of setup margin
 and was not adopted; M3 and M4 were not run (record, sections 6 and 8).
 
-Its figures stand beside release 2.0's in the table of section 1.1. The power of the
+Its figures stand beside release 2.0's in the table of section 2.1. The power of the
 workload run fell from 204.5 to 182.3 mW (run 175, estimates); the table by unit is in the
 record of runs 144 to 177. Mutants leave two survivors, the twiddle rounding bit and the early
 timing-fraction copy (run 175).
@@ -86,7 +177,7 @@ To rebuild it::
     make signoff     # every stage, the own checks, sign-off and the release bars
     make handoff     # the views of release 2.1
 
-1.1 Targets
+2.1 Targets
 -----------
 
 Each figure names the run that made it (run table in ``runs/runs.csv``, sign-off figures in
@@ -169,7 +260,7 @@ release 2.1, and run 143 rebuilt run 142's layout, so figures of either hold for
      - 6,194 each, 64 listed remaps (run 177)
      - 6,194 each (run 143)
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 2.1 is signed off. ``make signoff`` from a clean clone of commit 3ab3246 (run 177)
@@ -199,7 +290,7 @@ against the 19,500 planned and the ceiling of 39,000. Nothing was padded or cut 
 size. The outline is release 1.1's, 2,155.56 x 1,539.52 um (3,318,528 um2, against the goal of
 3,320,000 um2), and the placed cells fill 46.5% of its free core (run 177).
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is commit be9ae57. The commits after it up to 298143a change documents, and one
@@ -259,7 +350,7 @@ Open items and weaknesses of release 2.0, as released:
 - The global routes end 28 gcell edges over the capacity cut for the detailed router, by at
   most 2 tracks; detailed routing closes them with no violation.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit fb887d4; the commits after it up to 9cc7691 change documents only. It
@@ -360,7 +451,7 @@ Open items and weaknesses:
   figure of vssd1 (0.68%) is the solver's join of the north-row straps, against about 0.14%
   on both rails when those straps are joined as drawn (integration notes, section 6).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 1d33bc3. From a clean clone of it, ``make signoff`` built every stage to

@@ -394,7 +394,16 @@ once it is high, and the values cannot be written while the request is high. The
 copies the values in the first cycle in which it sees the request, and commits the copy three
 cycles later by raising the acknowledge, which starts the engine. A load or disable
 therefore completes at every ratio of the two clocks, and no write changes a value under the
-copy. Status returns by a toggle handshake with held data.
+copy. Status returns by a toggle handshake with held data. The symbol side loads the status
+word and changes its toggle only when the synchronized acknowledge equals the toggle, and the
+APB side copies the word and returns the toggle as its acknowledge once the synchronized toggle
+differs from it. In release 2.3 the APB side's two flops of this handshake, the toggle
+synchronizer and the acknowledge, are reset by either domain's reset, through a reset
+synchronizer of their own in the APB domain (``u_status_reset``) whose input is the AND of
+``sym_rst_n`` and ``apb_presetn``. A reset of the symbol domain alone therefore clears both
+sides together, and the word is never reloaded within the two APB cycles before a copy. In
+releases 1.0 to 2.2 that reset cleared the symbol side alone, so the APB side could take the
+toggle's fall as one more transfer and the two sides stayed one transfer apart (section 14).
 
 A reset of the APB domain alone is a reset-domain crossing into the symbol side. It returns
 the configuration registers and the request to their reset values at once, while the
@@ -1078,6 +1087,82 @@ drove 396 um of wire from loads 180 um north of the set, and 0.802 ns on
 loads reach 120 um from the set, and bit 5's other input, driven by an ``a21oi_2`` 25 um from
 the set (record "Release 2.2: the ID register's version in metal", section 2).
 
+14 Release 2.3, the status handshake across a reset of the symbol domain
+========================================================================
+
+14.1 Scope
+----------
+
+Release 2.3 is release 2.2 with one design fault mended, so that a reset of the symbol domain
+alone keeps the status handshake in phase, and the ID reads 0x46444123. The function, the port
+cycles, the 100 MHz grade with every limit of section 11, the power goal of section 12 and the
+drop-in for release 2.0, and so for release 1.1, are release 2.2's. The RTL and testbench
+changes are the patch ``eco/release_2_3.patch``, which the build applies after
+``eco/eco2.patch`` to a copy of release 2.1's sources, and the copy is laid out anew by release
+2.1's flow. The sign-off configuration is ``fidenza_acq_100mhz_lp_2_3``, which includes the
+locked limits of release 2.1. Release 2.1's and 2.2's sources, layouts and configurations
+stay as they are.
+
+14.2 The fault
+--------------
+
+Status returns by a toggle handshake with held data (section 8), and either domain may be
+reset alone (fidenza_acq Interface, section 5.2). In releases 1.0 to 2.2 a reset of the
+symbol domain clears the symbol side's toggle at once, while the APB side keeps its
+acknowledge and the contents of its toggle synchronizer. When the reset comes while a transfer
+is in flight, the APB side sees two changes of the toggle, its own copy for the old one and a
+second copy for the fall, while the symbol side leaves reset with its acknowledge synchronizer
+showing an acknowledge of either phase. The two sides then stay one transfer apart, and the
+symbol side reloads the status word at any phase of the APB copy, down to the same edge. In
+silicon such a copy can take a mix of two words, or a metastable bit, into STATUS bits 3 to
+31 and SUPPRESSED. Presetting the symbol side's acknowledge synchronizer to 1 does not cover
+a transfer whose APB copy is still to come.
+
+The testbench ``status_reset_tb`` pulses ``sym_rst_n`` alone while a transfer is in flight: 1 to
+5 ns wide with the APB clock at 20.013 ns, and 100 ns wide with it at 100.07 ns, so that the
+clocks drift against each other. It asserts at every APB copy that the word was not reloaded in
+the two APB cycles before it. On release 2.2's RTL 198 of its 836 trials fail, with reloads
+down to 0.002 ns before a copy, and a failed trial keeps failing until both domains are
+reset.
+
+14.3 The mend
+-------------
+
+The APB side's two flops of the handshake, the toggle synchronizer ``u_status_request_sync``
+and ``status_acknowledge``, are reset by ``status_reset_n`` from a reset synchronizer of their own
+on ``apb_pclk`` (``u_status_reset``), whose input is the AND of ``sym_rst_n`` and
+``apb_presetn``. Either reset asserts it at once, so a reset of the symbol domain alone, of any
+width, clears both sides of the handshake together, and it ends two APB edges after both ports
+are high. The symbol side, whose acknowledge synchronizer still resets to 1, loads the first
+word after the reset once it sees the APB acknowledge low, and the APB side copies it at the
+third APB edge after the load at the earliest. The status copy itself stays on the APB-domain
+reset, so STATUS keeps the last word copied while the symbol domain is in reset. A reset of
+the APB domain alone acts as before. ``test_mode`` bypasses the new synchronizer like the
+other three, and its two flops are scan flops on chain 7 like every APB flop.
+
+On the mended RTL none of the 836 trials fails, and the least spacing from a reload to the
+next copy after the pulses is 2.000 APB cycles at 20.013 ns and 2.700 at 100.07 ns, the least
+that the handshake gives without a reset. ``make r23-status-reset`` runs the bench on both
+RTLs and fails unless release 2.2's fails with spacing misses alone.
+
+14.4 Why a new run
+------------------
+
+The mend adds two flops on the APB clock, an AND gate and a multiplexer, and moves the reset
+pins of three flops. Each spare set of release 2.1 holds one flop with a reset, so the two
+stages would come from two sets far apart and the APB clock tree would take two new sinks
+off its leaves, outside the scan chains. The copy is therefore synthesized, placed and routed
+anew by release 2.1's flow, constraints and settings, and must win every target of release 2.2
+again. The targets are release 2.2's (section 13.6) without the ECO's, and the port measurements
+compare the new layout's netlist with an IHP synthesis of the same RTL. On the first layouts
+the port registers' clock arrival missed its 0.1 ns (run 189, +0.248 ns at a result register;
+run 191, +0.112 ns at the APB enable register), and the flow's last stage was mended: a gate
+copy that a buffer after it leaves further off its target is put back as it was, and a leaf
+still later than 0.1 ns in the second round is fed from further up and sized again on its
+routed wires. Release 2.1's layout rebuilds unchanged with that stage. The figures of the
+adopted layout are in the record "Release 2.3: the status handshake across a reset of the
+symbol domain".
+
 Appendix A: Unit interfaces
 ===========================
 
@@ -1188,7 +1273,8 @@ A.11 apb_registers
 Holds the APB registers, the four-phase load handshake and the status crossing of the
 interface document. A load copies the configuration in its first symbol cycle and commits it
 three cycles later, unless the APB-domain reset, synchronized from ``apb_reset_sym_n``, has
-been seen since (section 8). Its symbol-side outputs are ``engine_run`` and the configuration copies
+been seen since (section 8). In release 2.3 it also takes ``status_reset_n``, which resets the
+APB side of the status handshake (section 8). Its symbol-side outputs are ``engine_run`` and the configuration copies
 ``config_threshold``, ``config_pretrigger`` (clamped to 2 to 253), ``config_superframe_length``
 (at least 3,072), ``config_accumulation_count`` (1 to 16) and ``config_gain``, all static while
 ``engine_run`` is high.

@@ -187,3 +187,11 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 186,trial-eco2-double-spacing,eco,0.450,0.00,0.112,,0,349834
 187,release-2-2-make-signoff-first,signoff,0.450,0.00,0.112,116,0,349834
 188,release-2-2-make-signoff,signoff,0.450,0.00,0.112,116,0,349834
+189,r23-first-layout,eco,0.404,0.00,0.106,117,0,
+190,r23-port-leaves-fed-late,eco,0.405,0.00,0.108,117,0,
+191,r23-gate-copy-put-back,eco,0.404,0.00,0.106,117,0,
+192,r23-port-leaves-both,eco,0.405,0.00,0.108,117,0,
+193,release-2-3-signoff-wrong-views,signoff,,,,,,
+194,release-2-3-signoff-record,signoff,0.304,0.00,0.085,117,0,358641
+195,head-50537ed-rebuild-2-1-2-2,signoff,0.450,0.00,0.112,116,0,349834
+196,release-2-3-make-signoff,signoff,0.304,0.00,0.085,117,0,358641

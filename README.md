@@ -102,7 +102,7 @@ flight, with the APB clock drifting at 20.013 and 100.07 ns.
 Rebuild: `make signoff` from a clean clone of the release commit builds release 2.3 to its
 GDS, runs its own checks and the status reset bench, then its whole sign-off run and its
 release bars. `make r23-final` builds the layout alone and `make r23-checks` its own checks;
-`make handoff` builds release 2.3's views (GDS, LEF, Liberty and SPEF per corner, netlist,
+`make handoff` builds release 2.3's views in `build/r23/handoff` (GDS, LEF, Liberty and SPEF per corner, netlist,
 both SDC) and the IHP netlist and synthesis report of its RTL.
 
 ## Releases

@@ -29,8 +29,8 @@ The release run, `make signoff` from a clean clone of commit b89b755 (run 196), 
 150397947a79...), ran its own checks and the status reset bench, its whole sign-off run and
 its release bars (`SIGNOFF PASS fidenza_acq_100mhz_lp_2_3: 29 passed` both times), in 28
 minutes. The lock check is not applicable in a clone that stands alone; `signoff lock` passes
-in the working folder. `.ci/run` passed with an empty environment on a clean clone of b89b755
-(719 s).
+in the working folder. `.ci/run` passed with an empty environment on clean clones of b89b755
+(719 s) and of 9710ac5 (652 s), the last commit before this line.
 
 Its own checks passed on run 192's layout, each also on its planted bad input, where it
 failed: the clock report at ss, tt and ff, which now counts the pins it measures (6,068 of

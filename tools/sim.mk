@@ -229,15 +229,21 @@ sim-status-latency-id-fails: $(SIM)/id_old_rtl.f
 	fi
 
 # ----------------------------------------------------------------------------
-# Status handshake across symbol-domain reset pulses
+# Status handshake across single-domain reset pulses
 # ----------------------------------------------------------------------------
-# The bench sets its own clocks, since both APB periods must drift against
-# the symbol clock. The older RTL is release 2.1's by default, whose status
-# handshake is the same as release 2.2's. STATUS_RESET_OLD_JSON can name the
-# release 2.2 copy's description instead.
+# The bench sets its own clocks, since every APB period must drift against
+# its symbol period. It pulses sym_rst_n alone and apb_presetn alone, and its
+# summary line gives the misses after each kind of pulse by kind. The older
+# RTL is release 2.3's copy by default, as in the top Makefile. Release 2.1's
+# and 2.2's RTL also miss after pulses of sym_rst_n, which the fails target
+# does not take as the expected failure.
 STATUS_RESET_BENCH    ?= tb/status_reset_tb.sv
-STATUS_RESET_OLD_JSON ?= design.json
+STATUS_RESET_OLD_JSON ?= build/r23/design.json
 STATUS_RESET_RUN       = $(POPPY) sim $(SIM_OPTIONS) -f $(1) $(STATUS_RESET_BENCH) --top status_reset_tb
+
+# Trials and misses by kind after one kind of pulse, as six numbers:
+# trials, spacing, copy word, read, age, other
+STATUS_RESET_GROUP = sed -n -E 's/^STATUS_RESET (PASS|FAIL) .* $(1) pulses trials ([0-9]+), missed [0-9]+, skipped [0-9]+, copies [0-9]+, misses [0-9]+ \(spacing ([0-9]+), copy word ([0-9]+), read ([0-9]+), age ([0-9]+), other ([0-9]+)\), .*/\2 \3 \4 \5 \6 \7/p'
 
 .PHONY: sim-status-reset sim-status-reset-fails
 
@@ -247,18 +253,32 @@ sim-status-reset: $(SIM)/rtl.f
 	$(call STATUS_RESET_RUN,$(SIM)/rtl.f) 2>&1 | $(SIM_FILTER) > $$log; \
 	status=$$?; \
 	summary=$$(grep '^STATUS_RESET' $$log); \
-	if [ $$status -eq 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && echo "$$summary" | grep -q '^STATUS_RESET PASS .* misses 0 '; then \
+	read -r symbol_trials symbol_misses <<< "$$(echo "$$summary" | $(call STATUS_RESET_GROUP,sym_rst_n))"; \
+	read -r apb_trials apb_misses <<< "$$(echo "$$summary" | $(call STATUS_RESET_GROUP,apb_presetn))"; \
+	if [ $$status -eq 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && echo "$$summary" | grep -q '^STATUS_RESET PASS misses 0, ' \
+	        && [ "$${symbol_trials:-0}" -gt 0 ] && [ "$$symbol_misses" = "0 0 0 0 0" ] \
+	        && [ "$${apb_trials:-0}" -gt 0 ] && [ "$$apb_misses" = "0 0 0 0 0" ]; then \
 	    echo "pass  $$summary"; \
 	else \
 	    grep -v warning $$log | tail -20; \
 	    echo "FAIL  status_reset (see $$log)"; exit 1; \
 	fi
 
-# On the older RTL a pulse leaves the two halves of the handshake one
-# transfer apart. The run must end in STATUS_RESET FAIL with spacing misses
-# and no miss of another kind. A crash, a time-out or a missing summary is
-# not this failure. The file list is written on every run, so that it
-# always follows STATUS_RESET_OLD_JSON.
+# On release 2.3's RTL a pulse of apb_presetn alone resets only the APB half
+# of the handshake, and with a symbol clock slower than the APB clock the two
+# halves can end one transfer apart. The run must end in STATUS_RESET FAIL
+# with spacing misses after those pulses and no miss at all after pulses of
+# sym_rst_n, which release 2.3 mended. Age misses after apb_presetn pulses
+# come from the same fault: the symbol half keeps the word that was in flight
+# when the reset fell, and the first copy after the reset takes it, older
+# than the bound. Copy word and read misses are not expected. In simulation
+# without delays a copy takes the word of the last reload before its edge,
+# however close, and none was seen on release 2.3's RTL. The status copy and
+# the bus are reset by the APB domain's own reset in both releases, so a read
+# miss is not this fault. A miss of the other kind is a fault of the bench,
+# and a crash, a time-out or a missing or repeated summary is not this
+# failure either. The file list is written on every run, so that it always
+# follows STATUS_RESET_OLD_JSON.
 sim-status-reset-fails: $(STATUS_RESET_OLD_JSON)
 	@mkdir -p $(SIM)
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(SIM)/status_reset_old_rtl.f
@@ -267,10 +287,14 @@ sim-status-reset-fails: $(STATUS_RESET_OLD_JSON)
 	$(call STATUS_RESET_RUN,$(SIM)/status_reset_old_rtl.f) 2>&1 | $(SIM_FILTER) > $$log; \
 	status=$$?; \
 	summary=$$(grep '^STATUS_RESET' $$log); \
-	spacing=$$(echo "$$summary" | sed -n 's/^STATUS_RESET FAIL .* misses \([0-9]*\) (spacing \1, copy word 0, read 0, other 0).*/\1/p'); \
-	if [ $$status -ne 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && [ "$${spacing:-0}" -gt 0 ]; then \
+	read -r symbol_trials symbol_misses <<< "$$(echo "$$summary" | $(call STATUS_RESET_GROUP,sym_rst_n))"; \
+	read -r apb_trials spacing copy_word reads age other <<< "$$(echo "$$summary" | $(call STATUS_RESET_GROUP,apb_presetn))"; \
+	if [ $$status -ne 0 ] && [ "$$(echo "$$summary" | wc -l)" -eq 1 ] && echo "$$summary" | grep -q '^STATUS_RESET FAIL misses [1-9]' \
+	        && [ "$${symbol_trials:-0}" -gt 0 ] && [ "$$symbol_misses" = "0 0 0 0 0" ] \
+	        && [ "$${apb_trials:-0}" -gt 0 ] && [ "$${spacing:-0}" -gt 0 ] \
+	        && [ "$$copy_word" = 0 ] && [ "$$reads" = 0 ] && [ "$$other" = 0 ]; then \
 	    echo "pass  status_reset fails on $(STATUS_RESET_OLD_JSON)'s RTL: $$summary"; \
 	else \
 	    grep -v warning $$log | tail -20; \
-	    echo "FAIL  status_reset did not fail on $(STATUS_RESET_OLD_JSON)'s RTL with spacing misses alone (see $$log)"; exit 1; \
+	    echo "FAIL  status_reset did not fail on $(STATUS_RESET_OLD_JSON)'s RTL with spacing misses after apb_presetn pulses alone (see $$log)"; exit 1; \
 	fi

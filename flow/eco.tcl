@@ -121,8 +121,9 @@ proc leaf_loads {leaf} {
 # at its registers passes 0.25 ns at the slow corner is not taken:
 # clkbuf_1 on ten registers gave 0.88 ns (run 153), and 0.3 ns let 11
 # registers pass sign-off's 0.15 ns at the typical corner (run 158).
+set feed_slew_limit ""
 proc best_size {leaf pins targets} {
-    global port_sizes
+    global port_sizes feed_slew_limit
     set kind [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? "gate" : "buffer"}]
     set input [expr {$kind eq "gate" ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
     set output [[$input getNet] getFirstOutput]
@@ -147,6 +148,8 @@ proc best_size {leaf pins targets} {
             foreach size [dict get $port_sizes $kind] {
                 $leaf swapMaster [[ord::get_db] findMaster $size]
                 if {$best ne "" && [worst_slew $pins] > 0.25} continue
+                if {$feed_slew_limit ne "" && $pad ne "" && $pad_size ne [lindex [dict get $port_sizes buffer] end]
+                    && [worst_slew [list [$pad findITerm A]]] > $feed_slew_limit} continue
                 lassign [misses $pins $targets] mean largest
                 if {$best eq "" || abs($largest) < abs([lindex $best 1])} {
                     set best [list $mean $largest $size $pad_size $after_size]
@@ -185,18 +188,65 @@ proc add_delay_cell {leaf master} {
     $pad setDoNotTouch 1
 }
 
+# A leaf that hangs on a region's tap and no size brings within reach is
+# helped by the delay cell that balances the tap: that cell takes the size
+# that brings the registers of every port leaf on the tap nearest their
+# targets, judged by the largest miss. A copy of the tap fed from between
+# two of its delay cells slowed every branch of the tap by loading the
+# weak cell ahead (run 201), and fed from the trunk ahead of them it came
+# 0.48 ns early and swung back and forth over the following rounds (run
+# 202). Returns 1 where the cell changed size.
+set tap_pad_sizes {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+                   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+                   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+proc size_tap_pad {tap} {
+    global port_target tap_pad_sizes
+    set ahead [[[$tap findITerm A] getNet] getFirstOutput]
+    if {$ahead eq "NULL" || ![string match clock_pad_* [[$ahead getInst] getName]]} { return 0 }
+    set pad [$ahead getInst]
+    set pins {}
+    set targets {}
+    foreach load [[[$tap getFirstOutput] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set leaf [$load getInst]
+        if {![regexp {^clock_port_\d+(_split_\d+)?$} [$leaf getName]]} continue
+        foreach register [leaf_loads $leaf] {
+            regsub {\$_[A-Z0-9_]+_$} [plain_name [$register getInst]] {} key
+            if {![dict exists $port_target $key]} continue
+            lappend pins $register
+            lappend targets [dict get $port_target $key]
+        }
+    }
+    if {![llength $pins]} { return 0 }
+    set before [[$pad getMaster] getName]
+    $pad setDoNotTouch 0
+    set best ""
+    foreach size $tap_pad_sizes {
+        $pad swapMaster [[ord::get_db] findMaster $size]
+        lassign [misses $pins $targets] mean largest
+        if {$best eq "" || abs($largest) < abs([lindex $best 1])} { set best [list $size $largest] }
+    }
+    $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    $pad setDoNotTouch 1
+    puts [format "eco: delay cell %s ahead of %s from %s to %s, worst %+.3f ns on its port leaves" \
+        [$pad getName] [$tap getName] $before [lindex $best 0] [lindex $best 1]]
+    return [expr {[lindex $best 0] ne $before}]
+}
+
 # Sizes, feeds and delay cells of every port leaf; returns the number of
 # changes, the worst miss and the number of leaves fed from further up. A
 # leaf whose mean miss is at or below raise_limit is fed from further up,
-# and none with an empty limit.
+# and none with an empty limit. With above_taps set, the delay cell ahead
+# of a tap is sized for a late leaf on it.
 set port_pad_count 0
-proc trim_port_leaves {{raise_limit -0.06}} {
+proc trim_port_leaves {{raise_limit -0.06} {above_taps 0}} {
     global port_target
     set port_changes 0
     set port_pads 0
     set port_raised 0
     set port_removed 0
     set port_worst 0.0
+    set sized_taps [dict create]
     set leaves [lmap inst [[block] getInsts] {
         if {![regexp {^clock_port_\d+(_split_\d+)?$} [$inst getName]]} continue
         set inst
@@ -237,6 +287,15 @@ proc trim_port_leaves {{raise_limit -0.06}} {
         while {$raise_limit ne "" && $missing <= $raise_limit && $raised < 2} {
             set input [expr {[string match *__sdlclkp_* [[$leaf getMaster] getName]] ? [$leaf findITerm CLK] : [$leaf findITerm A]}]
             set output [[$input getNet] getFirstOutput]
+            if {$output ne "NULL" && $above_taps && [string match clock_tap_* [[$output getInst] getName]]} {
+                set tap [$output getInst]
+                if {[dict exists $sized_taps [$tap getName]]} break
+                dict set sized_taps [$tap getName] 1
+                if {![size_tap_pad $tap]} break
+                lassign [best_size $leaf $pins $targets] missing largest
+                incr port_raised
+                break
+            }
             if {$output eq "NULL" || [regexp {^clock_(trunk|tap)_} [[$output getInst] getName]]} break
             set above [$output getInst]
             if {[string match *__sdlclkp_* [[$above getMaster] getName]]} break
@@ -332,6 +391,27 @@ proc trim_port_leaves {{raise_limit -0.06}} {
     puts [format "eco: %d port leaves resized, %d fed from further up, %d delay cells added and %d removed, worst %+.3f ns from release 2.0 at the slow corner" \
         $port_changes $port_raised $port_pads $port_removed $port_worst]
     return [list [expr {$port_changes + $port_pads + $port_raised + $port_removed}] $port_worst $port_raised]
+}
+
+# Worst miss of any port register against its target, with no edit
+proc port_leaf_worst {} {
+    global port_target
+    set worst 0.0
+    foreach inst [[block] getInsts] {
+        if {![regexp {^clock_port_\d+(_split_\d+)?$} [$inst getName]]} continue
+        set pins {}
+        set targets {}
+        foreach load [leaf_loads $inst] {
+            regsub {\$_[A-Z0-9_]+_$} [plain_name [$load getInst]] {} key
+            if {![dict exists $port_target $key]} continue
+            lappend pins $load
+            lappend targets [dict get $port_target $key]
+        }
+        if {![llength $pins]} continue
+        lassign [misses $pins $targets] mean largest
+        if {abs($largest) > abs($worst)} { set worst $largest }
+    }
+    return $worst
 }
 
 # A leaf whose registers span more than 150 um, or whose slew at them
@@ -521,6 +601,27 @@ if {$needed} {
         extract_scenes 14_eco
         lassign [trim_port_leaves ""] port_edits port_worst
         if {$port_edits} { repair_round }
+    }
+
+    # The last round's own edits are routed but not measured again. Where
+    # they leave a register outside 0.1 ns of its target on the extracted
+    # wires, up to three more rounds treat the leaves as the second round
+    # does, and the delay cell ahead of a tap is sized for the leaves on
+    # it: three delay cells added in the third round left a leaf 0.18 ns
+    # late, and a gate copy at its largest size on a tap stayed 0.13 ns
+    # late on sizes alone (runs 198 and 199). A leaf's own delay cell takes
+    # no size that brings the slew at its input above 0.6 ns at the slow
+    # corner, other than the smallest: two cells of strength 16 and one of
+    # 8 on a tap's balancing cell broke the 0.75 ns limit (run 203).
+    set feed_slew_limit 0.6
+    for {set extra 0} {$extra < 3} {incr extra} {
+        extract_scenes 14_eco
+        set port_worst [port_leaf_worst]
+        puts [format "eco: port leaves measured on the routed wires, worst %+.3f ns from release 2.0 at the slow corner" $port_worst]
+        if {abs($port_worst) <= 0.1} break
+        lassign [trim_port_leaves -0.1 1] port_edits port_worst
+        if {!$port_edits} break
+        repair_round
     }
 } else {
     puts "eco: nothing to repair"

@@ -86,11 +86,12 @@ proc cells_in {boxes} {
 
 # The capacities above are cut for the detailed router's losses. Gcell
 # edges left a few tracks over that cut closed in detailed routing with no
-# violation on this floorplan: 40 edges by two tracks (run 100) and 99 by
-# three (run 147), so up to 120 such edges pass; more edges, or an edge
-# further over, get the spreading rounds and then stop the flow. On this
-# floorplan each spreading round added edges over (runs 100, 110 and 145),
-# so a passing route is kept.
+# violation on this floorplan: 40 edges by two tracks (run 100), 99 by
+# three (run 147) and 169 by three, nearly all at the north mouth of the
+# accumulator's read channel (run 198), so up to 180 such edges pass; more
+# edges, or an edge further over, get the spreading rounds and then stop
+# the flow. On this floorplan each spreading round added edges over (runs
+# 100, 110, 145 and 197), so a passing route is kept.
 proc route_overflow {report} {
     set worst 0
     if {[file exists $report]} {
@@ -110,13 +111,13 @@ for {set round 1} {1} {incr round} {
     set boxes [congested_boxes $congestion [expr {15.0 * $round}]]
     set worst [route_overflow $congestion]
     puts "global_route: round $round, [llength $boxes] gcell edges over the cut capacity, by $worst tracks at most"
-    if {([llength $boxes] <= 120 && $worst <= 3) || $round == 3} break
+    if {([llength $boxes] <= 180 && $worst <= 3) || $round == 3} break
     set crowded [cells_in $boxes]
     set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
     detailed_placement
     puts "global_route: [llength $crowded] cells spread around the crowded gcells"
 }
-if {[llength $boxes] > 120 || $worst > 3} {
+if {[llength $boxes] > 180 || $worst > 3} {
     error "global_route: the routes overflow; see $congestion"
 }
 

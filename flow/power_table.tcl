@@ -27,6 +27,8 @@ set unit_names {
     u_sym_reset           "reset synchronizers"
     u_apb_reset           "reset synchronizers"
     u_apb_reset_sym       "reset synchronizers"
+    u_status_reset        "reset synchronizers"
+    u_status_sym_reset    "reset synchronizers"
 }
 
 # Cells that the layout adds, by name

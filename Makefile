@@ -237,16 +237,16 @@ check_views = for view in $(1); do \
 handoff-views: $(HANDOFF_VIEWS)
 	@$(call check_views,$(HANDOFF_VIEWS))
 
-# Release 2.3's views come from its own build under build/r23, release
+# Release 2.4's views come from its own build under build/r24, release
 # 2.2's from the ECO database and the IHP netlist of the patched RTL,
 # release 2.1's from its own database. The ECO's files are named to the
 # inner make as old, so that it does not remake them by the release's
 # rules, and the views copied from them are therefore made anew.
 HANDOFF_COPIES = $(addprefix $(1)/$(DESIGN_TOP),.gds .v _ihp.v _ihp_synthesis.rpt)
 
-handoff: r23-source
-	@$(R23_MAKE) final synth-ihp
-	@$(R23_MAKE) handoff-views
+handoff: r24-source
+	@$(R24_MAKE) final synth-ihp
+	@$(R24_MAKE) handoff-views
 
 handoff-2.2: eco2-final eco2-synth
 	@rm -f $(call HANDOFF_COPIES,$(BUILD)/handoff)
@@ -869,19 +869,26 @@ eco2-signoff: eco2-checks
 	signoff run $(ECO2_CONFIG) --release --out $(BUILD)/signoff/eco2_release
 
 # ----------------------------------------------------------------------------
-# Release 2.3: release 2.2's function with the status handshake mended, laid
-# out by a new run
+# Releases laid out by a new run: 2.3 and 2.4
 # ----------------------------------------------------------------------------
-# The RTL and testbench are release 2.2's patched copy with
-# eco/release_2_3.patch applied after eco/eco2.patch, under build/r23/src.
-# Every stage from synthesis to the GDS, and every own check, runs in make
-# again with BUILD set to build/r23 and the copy's design description, so
-# that release 2.1's and 2.2's databases stay as they are.
+# Release 2.3 is release 2.2's patched copy with eco/release_2_3.patch
+# applied after eco/eco2.patch, under build/r23/src. Release 2.4, the
+# product, adds eco/release_2_4.patch, under build/r24/src. Every stage from
+# synthesis to the GDS, and every own check, runs in make again with BUILD
+# set to the release's folder and the copy's design description, so that
+# release 2.1's and 2.2's databases stay as they are. At this commit
+# release 2.3's copy serves only as the older RTL of the status reset
+# bench; its layout rebuilds at its own commit.
 R23_DIR     := $(BUILD)/r23
 R23_SRC     := $(R23_DIR)/src
 R23_PATCHES := $(ECO2_PATCH) eco/release_2_3.patch
 R23_JSON    := $(R23_DIR)/design.json
-R23_CONFIG  := signoff/$(DESIGN_TOP)_100mhz_lp_2_3.toml
+
+R24_DIR     := $(BUILD)/r24
+R24_SRC     := $(R24_DIR)/src
+R24_PATCHES := $(R23_PATCHES) eco/release_2_4.patch
+R24_JSON    := $(R24_DIR)/design.json
+R24_CONFIG  := signoff/$(DESIGN_TOP)_100mhz_lp_2_4.toml
 
 $(R23_SRC)/patch.inputs: FORCE
 	$(call stamp,$(ECO2_SOURCES) $(R23_PATCHES),)
@@ -889,27 +896,35 @@ $(R23_SRC)/patch.inputs: FORCE
 $(R23_JSON): $(R23_SRC)/patch.inputs
 	$(call patched_copy,$(R23_SRC),$(R23_PATCHES))
 
-R23_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R23_JSON) BUILD=$(R23_DIR) \
-               LATENCY_BENCH=$(R23_SRC)/tb/status_latency_tb.sv
+$(R24_SRC)/patch.inputs: FORCE
+	$(call stamp,$(ECO2_SOURCES) $(R24_PATCHES),)
 
-.PHONY: r23-source r23-final r23-checks r23-status-reset
+$(R24_JSON): $(R24_SRC)/patch.inputs
+	$(call patched_copy,$(R24_SRC),$(R24_PATCHES))
+
+R24_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R24_JSON) BUILD=$(R24_DIR) \
+               LATENCY_BENCH=$(R24_SRC)/tb/status_latency_tb.sv
+
+.PHONY: r23-source r24-source r24-final r24-checks r24-status-reset
 r23-source: $(R23_JSON)
 
-r23-final: $(R23_JSON)
-	@$(R23_MAKE) final
+r24-source: $(R24_JSON)
+
+r24-final: $(R24_JSON)
+	@$(R24_MAKE) final
 
 # The own checks of release 2.1's flow on the new layout, and the status
-# handshake across resets of the symbol domain alone
-r23-checks: $(R23_JSON)
+# handshake across resets of either domain alone
+r24-checks: $(R24_JSON)
 	@status=0; \
-	$(R23_MAKE) -k own-checks || status=1; \
-	$(MAKE) --no-print-directory r23-status-reset || status=1; \
+	$(R24_MAKE) -k own-checks || status=1; \
+	$(MAKE) --no-print-directory r24-status-reset || status=1; \
 	exit $$status
 
-# Status handshake across pulses of sym_rst_n: passes on the release 2.3
-# copy and must fail on release 2.2's
-r23-status-reset: $(R23_JSON) $(ECO2_JSON)
-	@$(R23_MAKE) STATUS_RESET_OLD_JSON=$(ECO2_JSON) sim-status-reset sim-status-reset-fails
+# Status handshake across pulses of sym_rst_n alone and of apb_presetn
+# alone: passes on the release 2.4 copy and must fail on release 2.3's
+r24-status-reset: $(R24_JSON) $(R23_JSON)
+	@$(R24_MAKE) STATUS_RESET_OLD_JSON=$(R23_JSON) sim-status-reset sim-status-reset-fails
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -920,14 +935,14 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP)_100mhz_lp.toml
 export SIGNOFF_CONFIG
 
 # Function checks with coverage and mutants of release 2.1 and of the
-# patched copies of releases 2.2 and 2.3, the flow through placement held to
+# patched copies of releases 2.2 and 2.4, the flow through placement held to
 # its constraints, macros, supplies and floorplan, each own check against
 # its planted failure, equivalence of the placed netlist with the RTL, early
 # sign-off on the placed DEF, the four-state reset check, the port clock
 # assertion against its planted fault and the STATUS[2] latency, the last
 # three also on release 2.2's copy with its ID read against release 2.1's
-# netlist, and the status reset bench on release 2.3's copy and, where it
-# must fail, on release 2.2's.
+# netlist, and the status reset bench on release 2.4's copy and, where it
+# must fail, on release 2.3's.
 .PHONY: ci signoff signoff-2.2 own-checks
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
@@ -938,9 +953,9 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/9_place.def --out $(BUILD)/ci/early
 	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
 	$(MAKE) eco2-sim
-	$(MAKE) r23-source
-	signoff run $(R23_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/r23_function
-	$(MAKE) r23-status-reset
+	$(MAKE) r24-source
+	signoff run $(R24_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/r24_function
+	$(MAKE) r24-status-reset
 
 # The project's own checks of the routed block and both netlists, with
 # the floorplan check and the equivalence of the placed netlist. Each
@@ -970,14 +985,14 @@ own-scan: final
 own-sim: final
 	$(MAKE) sim-xcheck sim-xcheck-fault sim-gate-fault sim-status-latency sim-status-latency-fails
 
-# Release 2.3: every stage of its copy to GDS, the own checks, the whole
+# Release 2.4: every stage of its copy to GDS, the own checks, the whole
 # sign-off run and the release bars. A failing own check does not stop the
 # sign-off runs, and the target fails at the end.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory r23-checks || { status=1; echo "signoff: an own check of release 2.3 failed"; }; \
-	signoff run $(R23_CONFIG) || status=1; \
-	signoff run $(R23_CONFIG) --release --out $(BUILD)/signoff/r23_release || status=1; \
+	$(MAKE) --no-print-directory r24-checks || { status=1; echo "signoff: an own check of release 2.4 failed"; }; \
+	signoff run $(R24_CONFIG) || status=1; \
+	signoff run $(R24_CONFIG) --release --out $(BUILD)/signoff/r24_release || status=1; \
 	exit $$status
 
 # Release 2.1: every stage to GDS, the own checks, the whole sign-off run

@@ -29,7 +29,7 @@ lef  = "build/r23/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 scheme = "qualified"
 from   = ["u_apb_registers.status_hold"]
 to     = ["u_apb_registers.status_copy"]
-reason = "Status word held by the symbol side until the APB side has copied it on a change of the synchronized status toggle, and loaded again only once the acknowledge has returned. Either domain's reset clears the APB half of the handshake, so a reset of the symbol domain alone clears both halves together and they restart in phase. A reload therefore never comes within the two APB cycles before a copy, which the testbench status_reset_tb asserts at every copy across pulses of sym_rst_n alone."
+reason = "Status word held by the symbol side until the APB side has copied it on a change of the synchronized status toggle, and loaded again only once the acknowledge has returned. Either domain's reset clears the APB half of the handshake, so a reset of the symbol domain alone clears both halves together and they restart in phase, and a reload never comes within the two APB cycles before a copy across pulses of sym_rst_n alone. A reset of the APB domain alone clears the APB half only, and can leave the halves one transfer apart when the APB half leaves reset before the symbol half has seen its acknowledge fall, so that a reload of the word can meet an APB copy. Release 2.4 mends this."
 
 # ----------------------------------------------------------------------------
 # Reset of the status handshake's APB half

@@ -246,6 +246,7 @@ proc trim_port_leaves {{raise_limit -0.06} {above_taps 0}} {
     set port_raised 0
     set port_removed 0
     set port_worst 0.0
+    set port_taps 0
     set sized_taps [dict create]
     set leaves [lmap inst [[block] getInsts] {
         if {![regexp {^clock_port_\d+(_split_\d+)?$} [$inst getName]]} continue
@@ -293,7 +294,7 @@ proc trim_port_leaves {{raise_limit -0.06} {above_taps 0}} {
                 dict set sized_taps [$tap getName] 1
                 if {![size_tap_pad $tap]} break
                 lassign [best_size $leaf $pins $targets] missing largest
-                incr port_raised
+                incr port_taps
                 break
             }
             if {$output eq "NULL" || [regexp {^clock_(trunk|tap)_} [[$output getInst] getName]]} break
@@ -390,7 +391,7 @@ proc trim_port_leaves {{raise_limit -0.06} {above_taps 0}} {
     }
     puts [format "eco: %d port leaves resized, %d fed from further up, %d delay cells added and %d removed, worst %+.3f ns from release 2.0 at the slow corner" \
         $port_changes $port_raised $port_pads $port_removed $port_worst]
-    return [list [expr {$port_changes + $port_pads + $port_raised + $port_removed}] $port_worst $port_raised]
+    return [list [expr {$port_changes + $port_pads + $port_raised + $port_removed + $port_taps}] $port_worst $port_raised]
 }
 
 # Worst miss of any port register against its target, with no edit

@@ -153,7 +153,7 @@ Bits     Field    Value     Meaning
 =======  =======  ========  ======================================================
 31:8     block    0x464441  Block code, ASCII "FDA"
 7:4      major    0x2       Major release number
-3:0      minor    0x3       Minor release number
+3:0      minor    0x4       Minor release number
 =======  =======  ========  ======================================================
 
 The table gives the value that each release reads and what changed for software in it.
@@ -170,6 +170,8 @@ Release  ID          Change seen by software
 2.2      0x46444122  The release number in ID[7:0]
 2.3      0x46444123  STATUS bits 3 to 31 and SUPPRESSED stay whole across a reset
                      of the symbol domain alone (section 5.2)
+2.4      0x46444124  STATUS bits 3 to 31 and SUPPRESSED stay whole across a reset
+                     of the APB domain alone (section 5.2)
 =======  ==========  ==============================================================
 
 Bits 7 to 0 read 0x01 in releases 1.0 to 2.1, so parts of these releases cannot be told
@@ -179,10 +181,12 @@ reset values of the RWL registers, or in silicon with a mix of old and reset fie
 engine runs on that configuration until it sees the request low (fidenza_acq Specification,
 section 8). The outcomes of section 5.2 hold for release 1.1 and later, and software can rely
 on them only on a part whose ID[7:0] gives release 2.2 or later, except for the status
-transfer after a reset of the symbol domain alone, which holds from release 2.3 on. In
-releases 1.0 to 2.2 such a reset can leave the status handshake one transfer apart until
-both domains are reset together, and a copy can then come as the symbol side reloads the
-word, so that STATUS bits 3 to 31 and SUPPRESSED can read, in silicon, a mix of two words.
+transfer after a reset of one domain alone, which holds from release 2.3 on for the symbol
+domain and from release 2.4 on for the APB domain. In the releases before, such a reset can
+leave the status handshake one transfer apart until both domains are reset together, and a
+copy can then come as the symbol side reloads the word, so that STATUS bits 3 to 31 and
+SUPPRESSED can read, in silicon, a mix of two words. After a reset of the APB domain alone
+this needs a symbol clock slower than the APB clock.
 
 4.2 Transfers
 -------------
@@ -220,7 +224,8 @@ at most ``3 T_APB`` from the symbol side to the APB copy and ``3 T_SYM`` back be
 value is taken, and that value takes at most ``3 T_APB`` to the copy. Each of the three
 synchronizers on this path can add one period of its clock while its first flop resolves.
 Without that, as in simulation, the age is at most ``6 T_APB + 3 T_SYM``. Bits 3 to 31 read 0
-after an APB-domain reset until the first status transfer. During a symbol-domain reset they
+after an APB-domain reset until the first status transfer after it, and then current words.
+During a symbol-domain reset they
 keep the last word copied before it, and from the first status transfer after it they show
 the symbol domain's reset values and then current words (section 5.2).
 
@@ -277,15 +282,20 @@ after ``sym_rst_n`` rises may be lost, because the reset synchronizer releases t
 to three cycles later. The delay line keeps its contents through the reset but counts as empty,
 so a strobe is possible from the 241st valid sample after the reset.
 
-The same reset also clears the APB side of the status handshake, through a reset
-synchronizer of its own in the APB domain. Either domain's reset asserts it at once, and it
-ends at the second rising edge of ``apb_pclk`` after both ``sym_rst_n`` and ``apb_presetn``
-are high. Both sides of the handshake thus restart together, with the toggle and the
-acknowledge low, whatever the width of the reset and the ratio of the clocks. The symbol side
-loads the first word after the reset, which holds the symbol domain's reset values, once its
-acknowledge synchronizer shows the APB side's acknowledge low, and the APB side copies it at
-the third rising edge of ``apb_pclk`` after the load at the earliest. A copy therefore never
-comes within two APB cycles of a load, and the age bound of section 4.3 holds from that first
+A reset of either domain alone clears both sides of the status handshake, each through a
+reset synchronizer of its own on its own clock. Either domain's reset asserts both at once.
+The symbol side's ends at the second rising edge of ``sym_clk``, and the APB side's at the
+second rising edge of ``apb_pclk``, after both ``sym_rst_n`` and ``apb_presetn`` are high.
+Both sides of the handshake thus restart together, with the toggle and the acknowledge low,
+whatever the width of the reset, the ratio of the clocks and the side that leaves reset
+first. The symbol side loads the first word after the reset once its acknowledge
+synchronizer shows the APB side's acknowledge low, and the APB side copies it at the third
+rising edge of ``apb_pclk`` after the load at the earliest. A copy therefore never comes
+within two APB cycles of a load. After a reset of the symbol domain the first word holds the
+symbol domain's reset values. The age bound of section 4.3 holds from the first transfer on
+when ``T_APB`` is at most ``2 T_SYM``, as at 50 and 100 MHz. With a slower APB clock the APB
+side can leave reset after the symbol side has loaded the first word, which can then be up to
+``2 T_APB - 4 T_SYM`` older than the bound allows, and the bound holds from the second
 transfer on.
 
 A reset of the APB domain alone returns every register to its reset value and lowers the
@@ -364,10 +374,10 @@ within two APB cycles of the release (section 4.2). The STATUS[2] synchronizer r
 the release, so after a committed load STATUS[2] can read 0 and then 1 before it falls as
 the table gives, and after a load committed in the second cycle after the copy edge it can
 read 1 although the engine never started. An RWL write is accepted as soon as STATUS[1] and
-STATUS[2] read 0, and no copy is taken after the release before the next request. The first
-status transfer after the release can carry the word that the symbol side held when the
-reset fell, which may be up to ``3 T_APB + 3 T_SYM`` older than the reset. The age bound of
-section 4.3 holds again from the second status transfer on.
+STATUS[2] read 0, and no copy is taken after the release before the next request. The
+first status transfer after the release carries a word that the symbol side loaded after the
+reset, and the age bound of section 4.3 holds from it on as given above for a reset of either
+domain.
 
 No port accepts a transfer while the logic behind it is in reset: ``result_valid`` and
 ``detect_strobe`` are low while the symbol domain is in reset, and ``apb_pready`` is low while
@@ -379,7 +389,8 @@ the APB domain is in reset.
 The block is timed for a symbol clock of up to 100 MHz and an APB clock of up to 50 MHz
 (release 1.x: 75 MHz).
 Within these limits any ratio of the two is supported. Both handshakes wait for each edge
-of the other side, so their outcome does not depend on the ratio. Each synchronizer takes two
+of the other side, so their outcome does not depend on the ratio. A reset of either domain
+alone restarts both sides of the status handshake together at every ratio (section 5.2). Each synchronizer takes two
 periods of its clock, or three while its first flop resolves, so the delays below scale with
 the two periods ``T_APB`` and ``T_SYM``.
 

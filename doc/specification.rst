@@ -397,13 +397,14 @@ therefore completes at every ratio of the two clocks, and no write changes a val
 copy. Status returns by a toggle handshake with held data. The symbol side loads the status
 word and changes its toggle only when the synchronized acknowledge equals the toggle, and the
 APB side copies the word and returns the toggle as its acknowledge once the synchronized toggle
-differs from it. In release 2.3 the APB side's two flops of this handshake, the toggle
-synchronizer and the acknowledge, are reset by either domain's reset, through a reset
-synchronizer of their own in the APB domain (``u_status_reset``) whose input is the AND of
-``sym_rst_n`` and ``apb_presetn``. A reset of the symbol domain alone therefore clears both
-sides together, and the word is never reloaded within the two APB cycles before a copy. In
-releases 1.0 to 2.2 that reset cleared the symbol side alone, so the APB side could take the
-toggle's fall as one more transfer and the two sides stayed one transfer apart (section 14).
+differs from it. Each side's two flops of this handshake are reset by either domain's reset,
+through a reset synchronizer of their own on their own clock whose input is the AND of
+``sym_rst_n`` and ``apb_presetn``: the toggle and the acknowledge synchronizer by
+``u_status_sym_reset`` on ``sym_clk``, the toggle synchronizer and the acknowledge by
+``u_status_reset`` on ``apb_pclk``. A reset of either domain alone therefore clears both sides
+together. Each side leaves reset with its toggle or acknowledge low, so the handshake restarts
+in phase whichever side leaves first, and the word is never reloaded within the two APB cycles
+before a copy (section 14).
 
 A reset of the APB domain alone is a reset-domain crossing into the symbol side. It returns
 the configuration registers and the request to their reset values at once, while the
@@ -1087,81 +1088,88 @@ drove 396 um of wire from loads 180 um north of the set, and 0.802 ns on
 loads reach 120 um from the set, and bit 5's other input, driven by an ``a21oi_2`` 25 um from
 the set (record "Release 2.2: the ID register's version in metal", section 2).
 
-14 Release 2.3, the status handshake across a reset of the symbol domain
-========================================================================
+14 Releases 2.3 and 2.4, the status handshake across a reset of one domain
+===========================================================================
 
 14.1 Scope
 ----------
 
-Release 2.3 is release 2.2 with one design fault mended, so that a reset of the symbol domain
-alone keeps the status handshake in phase, and the ID reads 0x46444123. The function, the port
+Release 2.3 is release 2.2 with the status handshake mended for a reset of the symbol domain
+alone, and its ID reads 0x46444123. Release 2.4 is release 2.3 with the same handshake mended
+for a reset of the APB domain alone, and its ID reads 0x46444124. The function, the port
 cycles, the 100 MHz grade with every limit of section 11, the power goal of section 12 and the
 drop-in for release 2.0, and so for release 1.1, are release 2.2's. The RTL and testbench
-changes are the patch ``eco/release_2_3.patch``, which the build applies after
-``eco/eco2.patch`` to a copy of release 2.1's sources, and the copy is laid out anew by release
-2.1's flow. The sign-off configuration is ``fidenza_acq_100mhz_lp_2_3``, which includes the
-locked limits of release 2.1. Release 2.1's and 2.2's sources, layouts and configurations
-stay as they are.
+changes are the patches ``eco/release_2_3.patch`` and ``eco/release_2_4.patch``, which the
+build applies in that order after ``eco/eco2.patch`` to a copy of release 2.1's sources, and
+each copy is laid out anew by release 2.1's flow. The sign-off configurations are
+``fidenza_acq_100mhz_lp_2_3`` and ``fidenza_acq_100mhz_lp_2_4``, which include the locked
+limits of release 2.1. Release 2.1's and 2.2's sources, layouts and configurations stay as they
+are.
 
 14.2 The fault
 --------------
 
 Status returns by a toggle handshake with held data (section 8), and either domain may be
-reset alone (fidenza_acq Interface, section 5.2). In releases 1.0 to 2.2 a reset of the
-symbol domain clears the symbol side's toggle at once, while the APB side keeps its
-acknowledge and the contents of its toggle synchronizer. When the reset comes while a transfer
-is in flight, the APB side sees two changes of the toggle, its own copy for the old one and a
-second copy for the fall, while the symbol side leaves reset with its acknowledge synchronizer
-showing an acknowledge of either phase. The two sides then stay one transfer apart, and the
-symbol side reloads the status word at any phase of the APB copy, down to the same edge. In
-silicon such a copy can take a mix of two words, or a metastable bit, into STATUS bits 3 to
-31 and SUPPRESSED. Presetting the symbol side's acknowledge synchronizer to 1 does not cover
-a transfer whose APB copy is still to come.
+reset alone (fidenza_acq Interface, section 5.2). In releases 1.0 to 2.2 a reset of either
+domain clears its own side of the handshake at once, while the other side keeps its toggle or
+acknowledge and the contents of its synchronizer. Release 2.3 resets the APB side from either
+domain, but its symbol side still follows the symbol domain's reset alone. A reset that comes
+while a transfer is in flight can then leave the two sides one transfer apart:
 
-The testbench ``status_reset_tb`` pulses ``sym_rst_n`` alone while a transfer is in flight: 1 to
-5 ns wide with the APB clock at 20.013 ns, and 100 ns wide with it at 100.07 ns, so that the
-clocks drift against each other. It asserts at every APB copy that the word was not reloaded in
-the two APB cycles before it. On release 2.2's RTL 198 of its 836 trials fail, with reloads
-down to 0.002 ns before a copy, and a failed trial keeps failing until both domains are
-reset.
+- After a reset of the symbol domain alone the APB side sees two changes of the toggle, its
+  own copy for the old one and a second copy for the fall.
+- After a reset of the APB domain alone that ends before the symbol side has seen its
+  acknowledge fall, which a symbol clock slower than the APB clock allows, the symbol side
+  loads a new word on the acknowledge from before the reset, while the APB side takes the
+  toggle that it had already copied as a new transfer.
+
+The two sides then stay one transfer apart until both domains are reset together, and the
+symbol side reloads the word at any phase of the APB copy, down to the same edge. In silicon
+such a copy can take a mix of two words, or a metastable bit, into STATUS bits 3 to 31 and
+SUPPRESSED.
 
 14.3 The mend
 -------------
 
-The APB side's two flops of the handshake, the toggle synchronizer ``u_status_request_sync``
-and ``status_acknowledge``, are reset by ``status_reset_n`` from a reset synchronizer of their own
-on ``apb_pclk`` (``u_status_reset``), whose input is the AND of ``sym_rst_n`` and
-``apb_presetn``. Either reset asserts it at once, so a reset of the symbol domain alone, of any
-width, clears both sides of the handshake together, and it ends two APB edges after both ports
-are high. The symbol side, whose acknowledge synchronizer still resets to 1, loads the first
-word after the reset once it sees the APB acknowledge low, and the APB side copies it at the
-third APB edge after the load at the earliest. The status copy itself stays on the APB-domain
-reset, so STATUS keeps the last word copied while the symbol domain is in reset. A reset of
-the APB domain alone acts as before. ``test_mode`` bypasses the new synchronizer like the
-other three, and its two flops are scan flops on chain 7 like every APB flop.
+Both sides' flops of the handshake are reset by either domain's reset, through
+``u_status_sym_reset`` on ``sym_clk`` and ``u_status_reset`` on ``apb_pclk``, each fed by the
+AND of ``sym_rst_n`` and ``apb_presetn`` (section 8). Either reset asserts both at once, so a
+reset of either domain alone, of any width, clears both sides together. The symbol side leaves
+reset at the second rising edge of ``sym_clk`` after both ports are high, and the APB side at
+the second rising edge of ``apb_pclk``. Each side leaves reset idle and waits for the other.
+The APB side sees the toggle low until the symbol side loads, and the symbol side, whose
+acknowledge synchronizer resets to 1, loads the first word after the reset only once that
+synchronizer shows the APB side's acknowledge low. The APB side copies the word at the third
+APB edge after the load at the earliest. The status copy itself stays on the APB-domain reset,
+so STATUS keeps the last word copied while the symbol domain alone is in reset, and reads 0
+after an APB-domain reset until the first transfer. ``test_mode`` bypasses both synchronizers
+like the other three, and their flops are scan flops.
 
-On the mended RTL none of the 836 trials fails, and the least spacing from a reload to the
-next copy after the pulses is 2.000 APB cycles at 20.013 ns and 2.700 at 100.07 ns, the least
-that the handshake gives without a reset. ``make r23-status-reset`` runs the bench on both
-RTLs and fails unless release 2.2's fails with spacing misses alone.
+The testbench ``status_reset_tb`` pulses one domain's reset alone while a transfer is in
+flight, at offsets from a load of the word to past the return of its acknowledge, and
+restarts both domains before each trial. It pulses ``sym_rst_n`` 1 to 5 ns wide with the APB
+clock at 20.013 ns and 100 ns wide with it at 100.07 ns, against a symbol clock of 10 ns, and
+``apb_presetn`` 1 and 20 ns wide with symbol clocks of 40 and 50 ns against an APB clock of
+20.013 ns, so that the clocks drift against each other. It asserts at every APB copy that the
+word was not reloaded in the two APB cycles before it and that the copy takes the word last
+loaded, and that STATUS bits 3 to 31 and SUPPRESSED read the reset values and then current
+words within the age bound of the interface document. ``make r24-status-reset`` runs it on
+release 2.4's RTL, where it must pass, and on release 2.3's, where it must fail with spacing
+misses after the APB-domain pulses alone.
 
-14.4 Why a new run
-------------------
+14.4 Why new runs
+-----------------
 
-The mend adds two flops on the APB clock, an AND gate and a multiplexer, and moves the reset
-pins of three flops. Each spare set of release 2.1 holds one flop with a reset, so the two
-stages would come from two sets far apart and the APB clock tree would take two new sinks
-off its leaves, outside the scan chains. The copy is therefore synthesized, placed and routed
+Each mend adds a reset synchronizer of two flops, an AND gate and a multiplexer, and moves the
+reset pins of three flops. Each spare set of release 2.1 holds one flop with a reset, so the
+two stages would come from two sets far apart and the clock tree would take two new sinks off
+its leaves, outside the scan chains. Each copy is therefore synthesized, placed and routed
 anew by release 2.1's flow, constraints and settings, and must win every target of release 2.2
-again. The targets are release 2.2's (section 13.6) without the ECO's, and the port measurements
-compare the new layout's netlist with an IHP synthesis of the same RTL. On the first layouts
-the port registers' clock arrival missed its 0.1 ns (run 189, +0.248 ns at a result register;
-run 191, +0.112 ns at the APB enable register), and the flow's last stage was mended: a gate
-copy that a buffer after it leaves further off its target is put back as it was, and a leaf
-still later than 0.1 ns in the second round is fed from further up and sized again on its
-routed wires. Release 2.1's layout rebuilds unchanged with that stage. The figures of the
-adopted layout are in the record "Release 2.3: the status handshake across a reset of the
-symbol domain".
+again. The targets are release 2.2's (section 13.6) without the ECO's, and the port
+measurements compare each new layout's netlist with an IHP synthesis of the same RTL. The
+figures of the adopted layouts are in the records "Release 2.3: the status handshake across a
+reset of the symbol domain" and "Release 2.4: the status handshake across a reset of the APB
+domain".
 
 Appendix A: Unit interfaces
 ===========================
@@ -1273,8 +1281,8 @@ A.11 apb_registers
 Holds the APB registers, the four-phase load handshake and the status crossing of the
 interface document. A load copies the configuration in its first symbol cycle and commits it
 three cycles later, unless the APB-domain reset, synchronized from ``apb_reset_sym_n``, has
-been seen since (section 8). In release 2.3 it also takes ``status_reset_n``, which resets the
-APB side of the status handshake (section 8). Its symbol-side outputs are ``engine_run`` and the configuration copies
+been seen since (section 8). It also takes ``status_sym_reset_n`` and ``status_reset_n``,
+which reset the symbol and APB sides of the status handshake (section 8). Its symbol-side outputs are ``engine_run`` and the configuration copies
 ``config_threshold``, ``config_pretrigger`` (clamped to 2 to 253), ``config_superframe_length``
 (at least 3,072), ``config_accumulation_count`` (1 to 16) and ``config_gain``, all static while
 ``engine_run`` is high.

@@ -437,6 +437,15 @@ module status_reset_tb;
         return POLL_LIMIT + int'($ceil(symbol_cycles * sym_period / (READ_CYCLES * apb_period)));
     endfunction
 
+    // Reads one register and compares it with its expected value
+    task automatic read_expect(logic [7:0] address, bit check_age, logic [31:0] expected, string name, string step);
+        logic [31:0] value;
+        apb_read(address, check_age, value);
+        if (value !== expected) begin
+            miss(READ, $sformatf("%s: %s 0x%08h after the reset, expected 0x%08h", step, name, value, expected));
+        end
+    endtask
+
     // Reads STATUS until its bits 2 to 0 match
     task automatic poll_status(logic [2:0] bits, string step, int limit);
         logic [31:0] value;
@@ -594,14 +603,8 @@ module status_reset_tb;
             // The engine stops as for a disable, and every register holds
             // its reset value
             poll_status(3'b000, step, poll_reads(STOP_SYM_CYCLES));
-            apb_read(ADDRESS_CONTROL, 1'b0, value);
-            if (value !== 32'd0) begin
-                miss(READ, $sformatf("%s: CONTROL 0x%08h after the reset, expected 0", step, value));
-            end
-            apb_read(ADDRESS_THRESHOLD, 1'b0, value);
-            if (value !== 32'h0000_FFFF) begin
-                miss(READ, $sformatf("%s: THRESHOLD 0x%08h after the reset, expected 0x0000ffff", step, value));
-            end
+            read_expect(ADDRESS_CONTROL, 1'b0, 32'd0, "CONTROL", step);
+            read_expect(ADDRESS_THRESHOLD, 1'b0, 32'h0000_FFFF, "THRESHOLD", step);
             apb_read(ADDRESS_SUPPRESSED, 1'b1, suppressed);
 
             // Zero threshold and enable again, then current words
@@ -617,14 +620,8 @@ module status_reset_tb;
         end else begin
             // The symbol domain's reset values, and the engine held idle
             while ($realtime < recovery_end) @(negedge apb_pclk);
-            apb_read(ADDRESS_STATUS, 1'b1, value);
-            if (value !== 32'h0000_0003) begin
-                miss(READ, $sformatf("%s: STATUS 0x%08h after the reset, expected 0x00000003", step, value));
-            end
-            apb_read(ADDRESS_SUPPRESSED, 1'b1, value);
-            if (value !== 32'd0) begin
-                miss(READ, $sformatf("%s: SUPPRESSED 0x%08h after the reset, expected 0", step, value));
-            end
+            read_expect(ADDRESS_STATUS, 1'b1, 32'h0000_0003, "STATUS", step);
+            read_expect(ADDRESS_SUPPRESSED, 1'b1, 32'd0, "SUPPRESSED", step);
 
             // Disable and enable again, then current words
             apb_write(ADDRESS_CONTROL, 32'd0);

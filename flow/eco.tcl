@@ -114,6 +114,20 @@ proc leaf_loads {leaf} {
     }]
 }
 
+# The port register clock pins below a leaf, and their targets
+proc leaf_targets {leaf} {
+    global port_target
+    set pins {}
+    set targets {}
+    foreach load [leaf_loads $leaf] {
+        regsub {\$_[A-Z0-9_]+_$} [plain_name [$load getInst]] {} key
+        if {![dict exists $port_target $key]} continue
+        lappend pins $load
+        lappend targets [dict get $port_target $key]
+    }
+    return [list $pins $targets]
+}
+
 # Size of a leaf, and of the delay cell of this stage ahead of it if any,
 # that brings its registers nearest their targets, judged by the largest
 # miss, and the mean miss at that size. A delay cell of one size swung a
@@ -200,7 +214,7 @@ set tap_pad_sizes {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s
                    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
                    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
 proc size_tap_pad {tap} {
-    global port_target tap_pad_sizes
+    global tap_pad_sizes
     set ahead [[[$tap findITerm A] getNet] getFirstOutput]
     if {$ahead eq "NULL" || ![string match clock_pad_* [[$ahead getInst] getName]]} { return 0 }
     set pad [$ahead getInst]
@@ -210,12 +224,9 @@ proc size_tap_pad {tap} {
         if {![$load isInputSignal]} continue
         set leaf [$load getInst]
         if {![regexp {^clock_port_\d+(_split_\d+)?$} [$leaf getName]]} continue
-        foreach register [leaf_loads $leaf] {
-            regsub {\$_[A-Z0-9_]+_$} [plain_name [$register getInst]] {} key
-            if {![dict exists $port_target $key]} continue
-            lappend pins $register
-            lappend targets [dict get $port_target $key]
-        }
+        lassign [leaf_targets $leaf] leaf_pins leaf_goals
+        lappend pins {*}$leaf_pins
+        lappend targets {*}$leaf_goals
     }
     if {![llength $pins]} { return 0 }
     set before [[$pad getMaster] getName]
@@ -240,7 +251,6 @@ proc size_tap_pad {tap} {
 # of a tap is sized for a late leaf on it.
 set port_pad_count 0
 proc trim_port_leaves {{raise_limit -0.06} {above_taps 0}} {
-    global port_target
     set port_changes 0
     set port_pads 0
     set port_raised 0
@@ -253,14 +263,7 @@ proc trim_port_leaves {{raise_limit -0.06} {above_taps 0}} {
         set inst
     }]
     foreach leaf $leaves {
-        set pins {}
-        set targets {}
-        foreach load [leaf_loads $leaf] {
-            regsub {\$_[A-Z0-9_]+_$} [plain_name [$load getInst]] {} key
-            if {![dict exists $port_target $key]} continue
-            lappend pins $load
-            lappend targets [dict get $port_target $key]
-        }
+        lassign [leaf_targets $leaf] pins targets
         if {![llength $pins]} continue
         set before [[$leaf getMaster] getName]
         $leaf setDoNotTouch 0
@@ -396,18 +399,10 @@ proc trim_port_leaves {{raise_limit -0.06} {above_taps 0}} {
 
 # Worst miss of any port register against its target, with no edit
 proc port_leaf_worst {} {
-    global port_target
     set worst 0.0
     foreach inst [[block] getInsts] {
         if {![regexp {^clock_port_\d+(_split_\d+)?$} [$inst getName]]} continue
-        set pins {}
-        set targets {}
-        foreach load [leaf_loads $inst] {
-            regsub {\$_[A-Z0-9_]+_$} [plain_name [$load getInst]] {} key
-            if {![dict exists $port_target $key]} continue
-            lappend pins $load
-            lappend targets [dict get $port_target $key]
-        }
+        lassign [leaf_targets $inst] pins targets
         if {![llength $pins]} continue
         lassign [misses $pins $targets] mean largest
         if {abs($largest) > abs($worst)} { set worst $largest }

@@ -67,6 +67,23 @@ fidenza_acq_100mhz_lp_2_3,setup_slack_ns,0.303563
 fidenza_acq_100mhz_lp_2_3,synth_cells,21486
 fidenza_acq_100mhz_lp_2_3,timed_endpoints,27233
 fidenza_acq_100mhz_lp_2_3,wire_length_um,1.83559e+06
+fidenza_acq_100mhz_lp_2_4,bench_detect_latency_cycles,8
+fidenza_acq_100mhz_lp_2_4,bench_format_latency_cycles,38
+fidenza_acq_100mhz_lp_2_4,bench_window_cycles,1068
+fidenza_acq_100mhz_lp_2_4,cell_area_um2,350444
+fidenza_acq_100mhz_lp_2_4,core_area_um2,3.28101e+06
+fidenza_acq_100mhz_lp_2_4,detect_latency_spread,0
+fidenza_acq_100mhz_lp_2_4,die_area_um2,3.31853e+06
+fidenza_acq_100mhz_lp_2_4,excepted_endpoints,1584
+fidenza_acq_100mhz_lp_2_4,exceptions,10
+fidenza_acq_100mhz_lp_2_4,hold_slack_ns,0.042893
+fidenza_acq_100mhz_lp_2_4,max_delays_ns,10
+fidenza_acq_100mhz_lp_2_4,period_ns,10
+fidenza_acq_100mhz_lp_2_4,power_mw,182.743
+fidenza_acq_100mhz_lp_2_4,setup_slack_ns,0.30523
+fidenza_acq_100mhz_lp_2_4,synth_cells,21513
+fidenza_acq_100mhz_lp_2_4,timed_endpoints,27237
+fidenza_acq_100mhz_lp_2_4,wire_length_um,1.80933e+06
 fidenza_acq_100mhz_lp_eco2,bench_detect_latency_cycles,8
 fidenza_acq_100mhz_lp_eco2,bench_format_latency_cycles,38
 fidenza_acq_100mhz_lp_eco2,bench_window_cycles,1068

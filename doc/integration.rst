@@ -415,6 +415,32 @@ Power of the workload run at 100 MHz        183.1 mW, of which 134.4 mW in the S
 
 The static IR drop is release 2.1's, 0.14% on vccd1 and 0.72% on vssd1 (run 194).
 
+8.3 Release 2.4
+---------------
+
+Release 2.4 is a new layout of release 2.3's function with the status handshake also mended
+for a reset of the APB domain alone (specification, section 14). Its port registers keep
+release 2.0's clock arrival within 0.1 ns at every corner. The table gives the figures that
+differ from release 2.3's, from run 205's layout and the whole sign-off run of it (run 209).
+
+==========================================  ============================================  ======
+Figure                                      Value                                         Run
+==========================================  ============================================  ======
+Symbol clock insertion delay, ss / tt / ff  3.409 / 1.901 / 1.286 ns, latest register or  205
+                                            SRAM clock pin, with the 5% late derate
+Symbol clock skew, ss / tt / ff             0.609 / 0.393 / 0.284 ns, SRAM clock pins     205
+                                            included
+Port registers' arrival against release     symbol clock +0.097 / -0.046 / -0.037 ns,     205
+2.0, worst at ss / tt / ff                  APB clock +0.051 / +0.040 / -0.042 ns
+Scan chain lengths, chains 0 to 7           865, 865, 865, 864, 865, 865, 865 and 144     205
+                                            flops
+Power of the workload run at 100 MHz        182.7 mW, of which 134.4 mW in the SRAMs      209
+                                            (estimate: typical SRAM view, 16 mW for each
+                                            SRAM)
+==========================================  ============================================  ======
+
+The static IR drop is release 2.1's, 0.14% on vccd1 and 0.72% on vssd1 (run 209).
+
 9 Caveats
 =========
 

@@ -2,7 +2,75 @@
 fidenza_acq Release Notes
 =====================================
 
-1 Release 2.2
+1 Release 2.3
+=============
+
+Release 2.3 is a new layout of release 2.2's function with the status handshake mended for a
+reset of the symbol domain alone, and its ID reads 0x46444123 (specification, section 14).
+Its RTL and testbench are release 2.1's with ``eco/eco2.patch`` and then
+``eco/release_2_3.patch`` applied to a copy under ``build/r23``. The patch adds the reset
+synchronizer ``u_status_reset`` on the APB clock, fed by the AND of ``sym_rst_n`` and
+``apb_presetn``, which resets the APB side of the status handshake. Every stage from synthesis
+to the GDS, and every own check, runs in make again with ``BUILD=build/r23`` and the copy's
+design description. Its sign-off configuration is
+``signoff/fidenza_acq_100mhz_lp_2_3.toml``. The record is "Release 2.3: the status handshake
+across a reset of the symbol domain" (``runs/release_2_3.rst``).
+
+Release 2.3 is commit b89b755; the commits after it up to 7647af4 change documents only.
+
+To rebuild it::
+
+    git clone <repository> fidenza_acq && cd fidenza_acq && git checkout b89b755
+    make signoff     # release 2.3 to its GDS, its own checks, sign-off and the release bars
+    make handoff     # the views of release 2.3 and the IHP reference
+
+1.1 Sign-off
+------------
+
+The whole sign-off run of its layout (run 194, configuration ``fidenza_acq_100mhz_lp_2_3``)
+ended in ``SIGNOFF PASS fidenza_acq_100mhz_lp_2_3: 29 passed``. The release run, ``make
+signoff`` from a clean clone of commit b89b755 (run 196), built release 2.3 from synthesis to
+its GDS with run 192's final DEF and netlist (SHA-256 ``2554222ec5f3...`` and
+``150397947a79...``), ran its own checks and the status reset bench, its whole sign-off run
+and its release bars (``SIGNOFF PASS fidenza_acq_100mhz_lp_2_3: 29 passed`` both times), in 28
+minutes. Its own checks passed on run 192's layout, each also on its planted bad input.
+
+1.2 Targets
+-----------
+
+The table gives release 2.3's figures that differ from release 2.2's. Its sign-off figures
+come from run 194 on run 192's layout, and its own checks from run 192.
+
+========================================  ==================================================
+Target                                    Release 2.3
+========================================  ==================================================
+ID register                               0x46444123 on the patched bench and both netlists
+Status word across a reset of the         No reload within two APB cycles before a copy in
+symbol domain alone                       836 trials; least spacing 2.000 and 2.700 APB
+                                          cycles (release 2.2: 14,535 reloads in 198 trials)
+Setup slack at ss, func and shift         +0.304 ns, +2.146 ns
+Hold slack at ff                          +0.085 ns
+Skew, symbol domain, ss / tt / ff         0.567 / 0.306 / 0.227 ns, 6,068 of 6,068 pins
+Insertion delay, ss / tt / ff             3.369 / 1.829 / 1.241 ns
+Port registers' clock arrival against     +0.083, -0.046, -0.039 ns (symbol), -0.077,
+release 2.0 (0.1 ns at ss, tt and ff)     +0.041, +0.030 ns (APB)
+Power of the workload run at 100 MHz      183.11 mW, estimates
+Cells                                     21,486 by sign-off's count, 6,196 flops
+Ports, IHP against sky130                 821,621 cycles identical; 6,196 flops each, 64
+                                          listed remaps
+========================================  ==================================================
+
+1.3 Open items and weaknesses
+-----------------------------
+
+Release 2.3 had no open item at its release. A reset of the APB domain alone can leave its
+status handshake one transfer apart when the symbol clock is slower than the APB clock,
+mended in release 2.4 (specification, section 14). As a new layout it comes out below release
+2.2 on setup at ss and hold at ff, with 2.5% more cell area and 0.8 mW more power. The port
+registers' clock arrival keeps 0.017 ns (symbol clock) and 0.023 ns (APB clock) of its 0.1 ns
+at ss.
+
+2 Release 2.2
 =============
 
 Release 2.2 is release 2.1 with the block's version in the ID register, made in metal only,
@@ -28,7 +96,7 @@ To rebuild it::
 The head keeps these targets as ``make signoff-2.2`` and ``make handoff-2.2``, and rebuilds
 release 2.1's final DEF unchanged (run 195).
 
-1.1 Sign-off
+2.1 Sign-off
 ------------
 
 The whole sign-off run of its layout (run 185, configuration ``fidenza_acq_100mhz_lp_eco2``)
@@ -52,7 +120,7 @@ of the patched RTL, the four-state check after reset, the port clock assertion, 
 latency, the ID read of the patched bench on release 2.1's netlist, and the timing of every
 endpoint against release 2.1.
 
-1.2 Targets
+2.2 Targets
 -----------
 
 The table gives release 2.2's figures against its targets. Its sign-off figures come from run
@@ -76,7 +144,7 @@ Power of the workload run (185 mW)        182.31 mW, estimates
 Ports: IHP against sky130 (identical)     821,621 cycles identical; 6,194 flops each
 ========================================  ==================================================
 
-1.3 Open items and weaknesses
+2.3 Open items and weaknesses
 -----------------------------
 
 Release 2.2 had no open item. Its weaknesses, each in its record:
@@ -89,11 +157,11 @@ Release 2.2 had no open item. Its weaknesses, each in its record:
 - The port registers' clock arrival keeps 0.012 ns (symbol clock) and 0.030 ns (APB clock) of
   its 0.1 ns at ss.
 - Parts of releases 1.0 to 2.1 still read 0x46444101 and cannot be told apart (interface
-  document, section 4.1). Release 2.1's open items carry over (section 2).
-- A reset of the symbol domain alone can leave the status handshake one transfer apart, as in
-  every release before it; release 2.3 mends it (specification, section 14).
+  document, section 4.1). Release 2.1's open items carry over (section 3).
+- A reset of either domain alone can leave the status handshake one transfer apart, as in
+  every release before it; releases 2.3 and 2.4 mend it (specification, section 14).
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 is release 2.0 with its power recovered, as a drop-in for release 2.0
@@ -113,7 +181,7 @@ port registers of both clocks get clock leaves of their own, balanced to a table
 clock holds (record of runs 144 to 177). Measure M2 gave 0.38 mW for 0.18 ns of setup margin
 and was not adopted; M3 and M4 were not run (record, sections 6 and 8).
 
-Its figures stand beside release 2.0's in the table of section 2.1. The power of the
+Its figures stand beside release 2.0's in the table of section 3.1. The power of the
 workload run fell from 204.5 to 182.3 mW (run 175, estimates); the table by unit is in the
 record of runs 144 to 177. Mutants leave two survivors, the twiddle rounding bit and the early
 timing-fraction copy (run 175).
@@ -177,7 +245,7 @@ To rebuild it::
     make signoff     # every stage, the own checks, sign-off and the release bars
     make handoff     # the views of release 2.1
 
-2.1 Targets
+3.1 Targets
 -----------
 
 Each figure names the run that made it (run table in ``runs/runs.csv``, sign-off figures in
@@ -260,7 +328,7 @@ release 2.1, and run 143 rebuilt run 142's layout, so figures of either hold for
      - 6,194 each, 64 listed remaps (run 177)
      - 6,194 each (run 143)
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 2.1 is signed off. ``make signoff`` from a clean clone of commit 3ab3246 (run 177)
@@ -290,7 +358,7 @@ against the 19,500 planned and the ceiling of 39,000. Nothing was padded or cut 
 size. The outline is release 1.1's, 2,155.56 x 1,539.52 um (3,318,528 um2, against the goal of
 3,320,000 um2), and the placed cells fill 46.5% of its free core (run 177).
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 is commit be9ae57. The commits after it up to 298143a change documents, and one
@@ -350,7 +418,7 @@ Open items and weaknesses of release 2.0, as released:
 - The global routes end 28 gcell edges over the capacity cut for the detailed router, by at
   most 2 tracks; detailed routing closes them with no violation.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit fb887d4; the commits after it up to 9cc7691 change documents only. It
@@ -451,7 +519,7 @@ Open items and weaknesses:
   figure of vssd1 (0.68%) is the solver's join of the north-row straps, against about 0.14%
   on both rails when those straps are joined as drawn (integration notes, section 6).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit 1d33bc3. From a clean clone of it, ``make signoff`` built every stage to

@@ -195,3 +195,19 @@ run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 194,release-2-3-signoff-record,signoff,0.304,0.00,0.085,117,0,358641
 195,head-50537ed-rebuild-2-1-2-2,signoff,0.450,0.00,0.112,116,0,349834
 196,release-2-3-make-signoff,signoff,0.304,0.00,0.085,117,0,358641
+197,r24-first-layout-route-stop,global_route,,,,186,,
+198,r24-route-limit-lifted,eco,0.269,0.00,0.112,169,0,
+199,r24-port-rounds-sizes,eco,0.269,0.00,0.112,169,0,
+200,r24-port-rounds-raise,eco,0.269,0.00,0.112,169,0,
+201,r24-tap-copy-between-cells,eco,0.008,0.00,0.112,169,0,
+202,r24-tap-copy-from-trunk,eco,0.269,0.00,0.112,169,0,
+203,r24-tap-delay-cell,eco,0.269,0.00,0.112,169,0,
+204,r24-no-raise-onto-delay-cell,eco,0.269,0.00,0.112,169,0,
+205,r24-leaf-delay-cell-slew,eco,0.269,0.00,0.112,169,0,
+206,r24-committed-last-stage,eco,0.269,0.00,0.112,169,0,
+207,r21-rebuild-committed-flow,eco,0.255,0.00,0.118,116,0,
+208,r24-own-checks,own-checks,0.269,0.00,0.112,169,0,
+209,release-2-4-signoff-record,signoff,0.305,0.00,0.043,169,0,350444
+210,release-2-4-make-signoff-stopped,signoff,,,,,,
+211,release-2-4-make-signoff-no-record,signoff,0.305,0.00,0.043,169,0,350444
+212,release-2-4-make-signoff,signoff,0.305,0.00,0.043,169,0,350444

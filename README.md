@@ -30,7 +30,8 @@ The release run, `make signoff` from a clean clone of commit 6f4c22a (run 212), 
 ed4462f9da4e...), ran its own checks and the status reset bench, its whole sign-off run and
 its release bars (`SIGNOFF PASS fidenza_acq_100mhz_lp_2_4: 29 passed` both times), in 20
 minutes. The lock check is not applicable in a clone that stands alone; `signoff lock` passes
-in the working folder.
+in the working folder. `.ci/run` passed with an empty environment on a clean clone of 3c8193c
+(531 s), the last commit before this line.
 
 Its own checks passed on run 205's layout (run 208), each also on its planted bad input,
 where it failed: the clock report at ss, tt and ff (6,070 of 6,070 pins measured), the
